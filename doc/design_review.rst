@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work against concrete cases. Each row
+gives the failing case, its severity, the fix and the test or run that covers
+it. Run names are the testbench's runs (``+test=NAME``) and the flow's stages.
+The second table holds cases found later by reading the plan, each with its
+outcome.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 1,024 tones with two lanes: a first-stage butterfly needs samples
+       ``n``, ``n+256``, ``n+512`` and ``n+768`` in one word, which is
+       complete only at cycle 384, and the macros have no write mask.
+     - high
+     - Every buffer holds 4 consecutive samples per word. Each stage reads
+       the 4 words of ``n``, ``n+Q``, ``n+2Q`` and ``n+3Q`` and forms 4
+       butterflies in a 4 x 4 register buffer.
+     - run ``sizes``: model against RTL for 64, 256 and 1,024 points
+   * - R2
+     - A 4-RB hop gives 24, 12 or 6 tones, where NR uses table sequences, so
+       a Zadoff-Chu correlation shows no peak.
+     - high
+     - Groups run from 36 to 1,024 tones (two halves up to 1,632). A shorter
+       entry is not measured, carries the unsupported flag and is counted.
+     - run ``table``: a 24-tone entry beside normal entries in one slot
+   * - R3
+     - A 1,024-tone group ends in buffer B while the search reads B; the
+       next short group descrambles into A and its first stage writes B.
+     - high
+     - The first stage waits until the search releases its destination.
+       The profiles are held the same way against the end-of-slot search.
+     - run ``sizes``: a 1,024-tone group followed by the smallest group, and
+       a mixed-size slot
+   * - R4
+     - Comb 2 with eight resources on cyclic shifts 0 to 7 fills every tap
+       with windows, so no tap is left for the noise floor.
+     - medium
+     - The floor is taken over all taps outside every resource's span and
+       guard taps. With no such tap the floor is 0 and the record is
+       flagged.
+     - run ``combs``: eight resources on cyclic shifts 0 to 7
+   * - R5
+     - 36 tones on comb 4 (``N_ZC`` = 31) with two lanes: a reload at the
+       wrap would restart a lane at the wrong index.
+     - low
+     - No restart. With ``N_ZC`` odd the phase recursion continues correctly
+       past ``N_ZC``.
+     - run ``combs``: 36 tones on comb 4 with ``LANES`` = 2
+   * - R6
+     - The clock root position fell on a tone macro of the south row.
+     - medium
+     - Clock and reset pins on the south edge at about x = 145 um on M7,
+       crossing the south row; the root at the south boundary of the logic
+       band.
+     - insertion-delay script at every corner on the routed layout of both
+       revisions
+   * - R7
+     - Working buffers and twiddle memory cannot all face one pin channel.
+     - low
+     - The twiddle memory has its own channel facing the resource table.
+     - floorplan check in CI (orientation and pin-facing channels); global
+       routing without overflow
+   * - R8
+     - Shift-mode port limits bind every port, functional ones included.
+     - low
+     - The shift-mode constraints set delays and loads on every port.
+     - ``signoff run --early`` in CI for both modes
+   * - R9
+     - ``LANES`` of 1 or 3 changes the macro count to 23 or 25.
+     - low
+     - The floorplan is drawn for 24 macros; another choice redoes outline,
+       rows and macro list.
+     - first-synthesis cell count for each ``LANES`` value in the run record
+   * - R10
+     - ``hrst_n`` one hclk cycle into a table write clears held address and
+       data while the clk side writes them. With ``rst_n`` alone an access
+       stalls the bus or hangs.
+     - high
+     - Held address, data and target have no reset. ``rst_n`` is
+       synchronized into hclk, and clk-domain targets answer ERROR while the
+       clk domain is in reset, also ending a waiting access.
+     - run ``resets``: ``hrst_n`` and ``rst_n`` in each hclk cycle of a
+       transfer, then a read-back
+   * - R11
+     - ``hrst_n`` alone in mid-slot changes the configuration under the
+       running engine.
+     - medium
+     - The clk domain captures its configuration when it sees the enable
+       rise. ``hrst_n`` reaches it only through the enable synchronizer, and
+       the engine stops as specified when the enable falls.
+     - run ``resets``: ``hrst_n`` alone in mid-slot, report stream checked
+   * - R12
+     - A full-scale tone times a sequence value at -1/8 turn gives 46,340;
+       one sample's power reaches 2^31 and a tap sums up to 8 of them.
+     - medium
+     - Descrambler output scaled by 1/2, tap power shifted right by 4,
+       every accumulator saturating, widths stated.
+     - run ``edges``: full-scale tones on both branches with repetition 4
+   * - R13
+     - A sub-band that does not start on a 16-tone boundary leaves partial
+       words that are never written, so stale tones are read.
+     - medium
+     - A staged word is written when the next accepted tone falls outside
+       it or the symbol closes, with missing tones as zero.
+     - run ``edges``: a sub-band not aligned to 16 tones, and a dropped tone
+
+Later cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 15 45
+
+   * - Id
+     - Case
+     - Outcome
+     - Fix and test
+   * - L1
+     - The shadow is loaded for slot n+1 at its first tone, before symbol 13
+       of slot n has been processed, so that symbol uses the new roots and
+       windows.
+     - already handled
+     - The copy waits until the previous slot's groups and end-of-slot
+       search are done, and ``STATUS.COPIED`` tells firmware when it may
+       rewrite. Run ``table``: a resource in symbol 13 with the next slot's
+       root loaded early.
+   * - L2
+     - The last symbol before a gap is closed only by the next symbol, so its
+       report waits, or a repeated symbol number overwrites it.
+     - fixed in the plan
+     - ``CTRL.LAST_TONE`` closes a symbol, and the next tone opens a new one
+       even with the same number. Run ``edges``.
+   * - L3
+     - One noise floor is subtracted from resources that accumulated
+       different numbers of terms.
+     - fixed in the plan
+     - Noise sum and count are kept per set, whose resources share symbols,
+       branches and halves. Run ``table``: two resources of different
+       repetition in one slot.
+   * - L4
+     - A comb-2 resource over 272 RB has 1,632 tones; split into two groups,
+       each half restarted at index 0 with a smaller ``N_ZC``.
+     - fixed in the plan
+     - ``N_ZC`` comes from the full length and each half starts its phase at
+       its first index. Run ``sizes``: a 1,632-tone resource from the NR
+       definition.
+   * - L5
+     - A 46-bit entry written as two words can be copied half updated.
+     - fixed in the plan
+     - The first word is staged and the second writes all 46 bits in one
+       access. Runs ``ahb`` and ``table``.
+   * - L6
+     - The asynchronously asserted reset reaches functional D inputs at an
+       arbitrary time, so ``HREADYOUT`` or ``report_valid`` can go
+       metastable.
+     - fixed in the plan
+     - Two more flip-flops after each reset synchronizer make assertion
+       synchronous. Run ``resets`` checks that outputs change only after
+       clock edges; the crossings check of the sign-off holds the raw reset
+       to synchronizer chains.

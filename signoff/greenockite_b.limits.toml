@@ -1,0 +1,93 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeram7_256x32 = 1.0
+macro_mw.fakeram_32x46 = 1.0
+
+[timing]
+max_delay_ns = 0.9
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.9042
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.075]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.075]
+
+[[timing.port]]
+name = "tone_*"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "report_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.25]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 1.25]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[goal]]
+figure = "bench_group_cycles"
+max = 2700
