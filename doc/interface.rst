@@ -56,7 +56,11 @@ Each transfer carries tone ``tone_index`` of symbol ``tone_symbol`` for both
 branches. Symbol numbers 14 and 15 must not be sent. Tones of a symbol should arrive in increasing index. Tones may be
 left out. A symbol is closed by a change of ``tone_symbol`` or by the tone
 whose index equals ``CTRL.LAST_TONE``; the rules are in the specification.
-Tones that a closed symbol never received read as zero. While the engine is
+Within a word of 16 tones that received any tone of a symbol, the
+tones not received read as zero. A word that received no tone keeps older
+contents, so a resource's band must not cover such a word. Tones that return
+to an earlier word of the same symbol overwrite it, with zeros for the
+tones not received since. While the engine is
 disabled, ``tone_ready`` is 1 and tones are dropped. ``tone_ready`` falls
 only when a symbol must close while the engine still processes the previous
 one.
@@ -208,8 +212,15 @@ engine is enabled                          access waits in the clk domain
                                            until the engine is idle.
 New symbol while the other half is still   ``tone_ready`` falls until the
 read                                       half is released; no tone is lost.
-Table rewrite for the next slot            Free while ``STATUS.COPIED`` is 1
-                                           for the current slot.
+Table rewrite while the engine runs        An entry whose tag differs from
+                                           the next slot's may be rewritten
+                                           at any time. An entry of the
+                                           current slot's tag may be
+                                           rewritten once ``STATUS.COPIED``
+                                           is 1, and then serves four slots
+                                           later. A write that meets the
+                                           copy of its own entry lands
+                                           before or after it.
 Report back-pressure against the next      The next report waits. The search
 slot                                       and then the sequencer wait, and
                                            ``tone_ready`` falls once both

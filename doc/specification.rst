@@ -221,12 +221,14 @@ Each resource ``r`` of the set with cyclic shift ``n_cs`` owns the window of
 ``W`` taps ``t = (A_r + e) mod N``, ``e`` = 0 to ``W-1``, where::
 
     T = (N - floor(N*n_cs/C)) mod N          zero-delay tap of the shift
-    A_r = (4*floor(T/4) - 4) mod N
+    G = 4 where W > 4, else 0                early margin
+    A_r = (4*floor(T/4) - G) mod N
 
 A delay of the channel multiplies tone ``k`` by ``exp(-j*2*pi*k*tau/4096)``,
-so a later arrival moves the peak to higher ``t``, and to higher ``e``. The
-window starts 4 to 7 taps ahead of the zero-delay tap to hold an early
-arrival. ``A_r`` and ``W`` are multiples of 4, and the windows of one set's
+so a later arrival moves the peak to higher ``t``, and to higher ``e``. A window of
+more than 4 taps starts 4 to 7 taps ahead of the zero-delay tap to hold an
+early arrival; a 4-tap window (comb 4 at 64 points) starts at the aligned
+block that holds it. ``A_r`` and ``W`` are multiples of 4, and the windows of one set's
 distinct cyclic shifts do not overlap.
 
 Each resource has a profile of 256 taps (``e`` = 0 to 255, of which ``W`` are
