@@ -1,0 +1,65 @@
+TOOL_THREADS := 8
+GATESYN := gatesyn
+LAYPNR := laypnr
+EQCHECK := eqcheck
+
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>/dev/null) $(shell $(LAYPNR) --version 2>/dev/null | head -n 1) $(shell $(EQCHECK) --version 2>/dev/null | head -n 1)
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+commas = $(subst $(space),$(comma),$(strip $(1)))
+
+# synthesis: $(call synthesize,FOLDER,LANES) writes FOLDER/synth.v, its reports and the stages
+# that guide the equivalence check
+define synthesize
+@echo "$(1): synthesis, LANES=$(2)"
+@rm -rf $(1)/synth_stages
+@$(GATESYN) tools/synth.tcl top=$(DESIGN) lanes=$(2) sdc=$(abspath $(FUNC_SDC)) out=$(abspath $(1))/synth.v \
+  stages=$(abspath $(1))/synth_stages threads=$(TOOL_THREADS) libs=$(call commas,$(LIBERTY_FILES)) \
+  lefs=$(call commas,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) files=$(call commas,$(abspath $(RTL_FILES))) \
+  > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
+@grep -E '^Note: \[FLOW-040\]' $(1)/synth.log
+endef
+
+# place and route: $(call run_stage,FOLDER,SCRIPT,LOG,VARIABLES) runs one flow script in the level's folder
+define run_stage
+cd $(1) && env $(4) $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit $(abspath $(2)) > $(3) 2>&1 \
+  || { tail -n 40 $(3); exit 1; }
+endef
+
+# equivalence: $(call prove_equal,FOLDER,NETLIST,STAGES,LANES) proves a netlist of the flow equal to the RTL,
+# with scan_en held low and the scan outputs, which the RTL ties low, taken off both sides; the checker
+# refuses paths through links and inputs in its working folder, so it runs in the real folder
+define prove_equal
+@rm -rf $(1) && mkdir -p $(1)/in
+@echo "$(1): reference of the RTL"
+@$(GATESYN) ref --top $(DESIGN) -G LANES=$(4) $(addprefix --lib ,$(LIBERTY_FILES)) -o $(1)/in/ref.v \
+  --findings $(1)/in/ref.findings --remove-port scan_out $(abspath $(RTL_FILES)) > $(1)/ref.log 2>&1 \
+  || { tail -n 20 $(1)/ref.log; exit 1; }
+@$(PYTHON) scripts/drop_ports.py $(2) $(1)/in/net.v --top $(DESIGN) --port scan_out
+@cp -r $(3) $(1)/in/stages
+@{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(DESIGN)'"; \
+  echo "verilog_design2_top: '$(DESIGN)'"; \
+  echo "liberty_files: [$(call commas,$(foreach file,$(LIBERTY_FILES),'$(file)'))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: dont_care"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk', 'hclk']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "hints: ['in/stages']"; \
+  echo "threads: $(TOOL_THREADS)"; \
+  echo "budget_wall_s: 900"; \
+  echo "report_json: report.json"; \
+  echo "log_file: eqcheck.log"; } > $(1)/job.yaml
+@echo "$(1): $(notdir $(2)) against the RTL"
+@cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -n 1 run.log; exit $$status
+endef
+
+# the equivalence proof under the checker's own name
+.PHONY: eqcheck
+eqcheck: equivalence
