@@ -1,0 +1,224 @@
+source [file dirname [info script]]/settings.tcl
+
+set_thread_count $thread_count
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach file $liberty_files {
+  read_liberty $file
+}
+read_verilog $::env(NETLIST)
+link_design $design_top
+read_constraints
+set_dont_use [get_lib_cells $dont_use_cells]
+
+# outline
+source $::env(OUTLINE)
+if {$outline_revision ne $revision} {
+  error "floorplan: the outline is drawn for revision $outline_revision, not $revision"
+}
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+lassign $core_area core_left core_bottom core_right core_top
+set block [ord::get_db_block]
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+
+# macros, found by master and instance name, in index order
+proc find_macros {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern $name]} {
+      regexp {\[(\d+)\]} $name -> index
+      if {![info exists index]} {
+        set index 0
+      }
+      lappend found [list $index $inst]
+      unset index
+    }
+  }
+  if {![llength $found]} {
+    error "floorplan: no $master matches $pattern"
+  }
+  return [lmap item [lsort -integer -index 0 $found] { lindex $item 1 }]
+}
+
+proc pairs {insts} {
+  set units {}
+  foreach {west east} $insts {
+    lappend units [list pair $west $east]
+  }
+  return $units
+}
+
+set tone_banks [find_macros fakeram_256x128 {u_tone_buffer.g_bank\[*\].u_ram.*}]
+set tone_half0 {}
+set tone_half1 {}
+foreach inst $tone_banks {
+  regexp {g_bank\\?\[(\d+)} [$inst getName] -> bank
+  if {$bank < 8} {
+    lappend tone_half0 $inst
+  } else {
+    lappend tone_half1 $inst
+  }
+}
+
+# west to east; a pair turns its pin edges towards one channel, a stack faces a channel of its own
+set north_units [concat \
+  [pairs $tone_half1] \
+  [pairs [find_macros fakeram_256x128 {u_ifft.u_work*}]] \
+  [list [list pair [find_macros fakeram_256x128 {u_ifft.u_twiddle.*}] [find_macros fakeram_32x46 {u_sequencer.u_table.*}]]]]
+set south_units [concat \
+  [pairs $tone_half0] \
+  [list [concat stack [find_macros fakeram7_256x32 {u_descrambler.g_lane\[*\].u_sine.*}]]] \
+  [pairs [find_macros fakeram_256x128 {u_search.u_profile*}]]]
+
+# read data sits low on the macros' west edge: north macros stay upright and south macros
+# are flipped, so that it faces the band between the rows
+set facing(north,east) MY
+set facing(north,west) R0
+set facing(south,east) R180
+set facing(south,west) MX
+
+proc on_grid {value origin step direction} {
+  set steps [expr {($value - $origin) / $step}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [format %.3f [expr {$origin + $steps * $step}]]
+}
+
+proc place_row {side units} {
+  global core_left core_bottom core_top row_height site_width pin_channel macro_gap facing
+  set x $core_left
+  foreach unit $units {
+    set kind [lindex $unit 0]
+    set insts [lrange $unit 1 end]
+    if {$kind eq "pair"} {
+      set turns [list east west]
+    } else {
+      set turns [lrepeat [llength $insts] east]
+    }
+    set offset 0.0
+    set unit_right $x
+    foreach inst $insts turn $turns {
+      set master [$inst getMaster]
+      set width [ord::dbu_to_microns [$master getWidth]]
+      set height [ord::dbu_to_microns [$master getHeight]]
+      if {$side eq "north"} {
+        set y [on_grid [expr {$core_top - $offset - $height}] $core_bottom $row_height down]
+      } else {
+        set y [on_grid [expr {$core_bottom + $offset}] $core_bottom $row_height up]
+      }
+      set left [on_grid $x $core_left $site_width up]
+      place_macro -macro_name [$inst getName] -location [list $left $y] -orientation $facing($side,$turn) -exact
+      $inst setPlacementStatus FIRM
+      if {$kind eq "pair"} {
+        set x [expr {$left + $width + $pin_channel}]
+        set unit_right [expr {$left + $width}]
+      } else {
+        set offset [expr {$offset + $height}]
+        set unit_right [expr {$left + $width + $pin_channel}]
+      }
+    }
+    set x [expr {$unit_right + $macro_gap}]
+  }
+  return $unit_right
+}
+
+set north_end [place_row north $north_units]
+place_row south $south_units
+
+# rows are cut around the macros, which keeps cells out of their halos; the tap cells end every row too
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins
+proc port_order {pattern} {
+  set ports {}
+  foreach port [get_ports $pattern] {
+    set name [get_name $port]
+    if {![regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+      set base $name
+      set bit -1
+    }
+    lappend ports [list $base $bit $name]
+  }
+  return [lmap item [lsort -index 0 [lsort -integer -index 1 $ports]] { lindex $item 2 }]
+}
+
+proc place_side {names layer edge start pitch size} {
+  global die_area
+  lassign $die_area die_left die_bottom die_right die_top
+  set position $start
+  foreach name $names {
+    switch $edge {
+      west { set location [list $die_left $position] }
+      east { set location [list $die_right $position] }
+      north { set location [list $position $die_top] }
+      south { set location [list $position $die_bottom] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set position [expr {$position + $pitch}]
+  }
+}
+
+set band_bottom $core_bottom
+set band_top $core_top
+foreach unit [concat $north_units $south_units] {
+  foreach inst [lrange $unit 1 end] {
+    set box [$inst getBBox]
+    if {$unit in $north_units} {
+      set band_top [expr {min($band_top, [ord::dbu_to_microns [$box yMin]])}]
+    } else {
+      set band_bottom [expr {max($band_bottom, [ord::dbu_to_microns [$box yMax]])}]
+    }
+  }
+}
+set band_middle [expr {($band_bottom + $band_top) / 2}]
+
+set west_pins [port_order {tone_*}]
+set west_start [expr {$band_middle - ([llength $west_pins] - 1) * $west_pin_pitch / 2}]
+place_side $west_pins $west_pin_layer west $west_start $west_pin_pitch [list $pin_length 0.024]
+
+set east_pins [concat [port_order {report_*}] [port_order {scan_en test_mode scan_in* scan_out*}]]
+set east_start [expr {$band_middle - ([llength $east_pins] - 1) * $east_pin_pitch / 2}]
+place_side $east_pins $east_pin_layer east $east_start $east_pin_pitch [list $pin_length 0.024]
+
+# AHB pins end at the east end of the north row, inside the narrower second revision
+set north_pins [concat [port_order {ahb_*}] irq]
+set north_start [expr {$north_end - $north_pin_east_margin - [llength $north_pins] * $north_pin_pitch}]
+place_side $north_pins $north_pin_layer north $north_start $north_pin_pitch [list 0.024 $pin_length]
+
+place_side {clk rst_n hclk hrst_n} $clock_pin_layer south $clock_pin_x $clock_pin_pitch [list 0.032 $pin_length]
+
+# power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach layer {M5 M6 M7 M8 M9} {
+  set strap [set [string tolower $layer]_strap]
+  add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# the macros' M4 supply pins join the M5 straps that cross them
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
+  -halo [lrepeat 4 $macro_halo] -default
+add_pdn_connect -grid macros -layers {M4 M5}
+pdngen
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+save_stage $::env(STAGE_OUT)

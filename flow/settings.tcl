@@ -1,0 +1,223 @@
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib/NLDM
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram_32x46}
+set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
+
+# slow corner, every threshold flavour; the macros have a typical view only
+set liberty_files {}
+foreach flavour {RVT LVT SLVT} {
+  lappend liberty_files \
+    $lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
+}
+foreach master $macro_masters {
+  lappend liberty_files $lib_dir/$master.lib
+}
+
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+# weak cells crowd the pins; flip-flops without a scan twin would break the chains
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set thread_count 8
+
+# design
+set design_top greenockite
+set results $::env(RESULTS)
+set revision $::env(REV)
+set sdc_file $::env(SDC)
+set scan_ports_free 1
+
+# floorplan: the core outline comes from the scan-inserted netlist (outline.tcl of the level); the second
+# revision keeps the first one's height and gives up a strip at the east edge
+set core_utilization {a 0.51 b 0.56}
+set core_aspect_ratio 1.4
+set core_margin 1.08
+set macro_halo 2.0
+set pin_channel 10.0
+set macro_gap [expr {2 * $macro_halo}]
+set tap_distance 25
+
+# pins, all coordinates in um on the die; the band between the macro rows holds the west and east pins
+set pin_length 0.5
+set west_pin_layer M4
+set east_pin_layer M4
+set north_pin_layer M5
+set clock_pin_layer M7
+set west_pin_pitch 0.576
+set east_pin_pitch 0.576
+set north_pin_pitch 0.384
+set north_pin_east_margin 4.0
+set clock_pin_x 145.0
+set clock_pin_pitch 1.024
+
+# routing layers: signals up to M7, M8 and M9 carry only the supply
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.216 spacing 0.144 pitch 6.48 offset 1.08}
+set m6_strap {width 0.288 spacing 0.192 pitch 6.48 offset 1.62}
+set m7_strap {width 0.544 spacing 0.448 pitch 21.6 offset 4.32}
+set m8_strap {width 1.6 spacing 1.6 pitch 25.92 offset 6.48}
+set m9_strap {width 1.6 spacing 1.6 pitch 25.92 offset 6.48}
+# the deck's via spacing on V6 and V8 needs wider cut pitches than the generator's default
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# placement
+set place_density 0.62
+set place_seed 1
+set place_repair_timing 1
+
+# scan: chains 0 to 6 on clk and chain 7 on hclk
+set scan_clock_chains {clk {0 1 2 3 4 5 6} hclk {7}}
+set scan_enable_port scan_en
+
+# stage databases
+proc open_stage {database} {
+  global liberty_files thread_count platform_dir
+  set_thread_count $thread_count
+  foreach file $liberty_files {
+    read_liberty $file
+  }
+  read_db $database
+  read_constraints
+  set_dont_use [get_lib_cells $::dont_use_cells]
+  source $platform_dir/setRC.tcl
+  # the platform gives the supply layers no resistance
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc save_stage {name} {
+  global results
+  write_db $results/$name.odb
+  write_def $results/$name.def
+}
+
+proc save_netlist {name} {
+  global results tap_master
+  write_verilog -remove_cells [list $tap_master] $results/$name.v
+}
+
+# every pattern of a query in the constraints must find something
+set constraint_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+
+proc strict_query {query args} {
+  set found [uplevel 1 [list ::strict_$query {*}$args]]
+  set options {}
+  set patterns {}
+  for {set i 0} {$i < [llength $args]} {incr i} {
+    set word [lindex $args $i]
+    if {$word in {-filter -of_objects -hsc}} {
+      lappend options $word [lindex $args [incr i]]
+    } elseif {[string match -* $word]} {
+      lappend options $word
+    } else {
+      lappend patterns {*}$word
+    }
+  }
+  if {"-of_objects" ni $options && "-quiet" ni $options} {
+    foreach pattern $patterns {
+      if {![llength [uplevel 1 [list ::strict_$query -quiet {*}$options $pattern]]]} {
+        lappend ::unmatched_constraints "$query $pattern"
+      }
+    }
+  }
+  return $found
+}
+
+proc read_constraints {} {
+  global sdc_file constraint_queries unmatched_constraints
+  set unmatched_constraints {}
+  foreach query $constraint_queries {
+    rename $query ::strict_$query
+    interp alias {} $query {} strict_query $query
+  }
+  read_sdc $sdc_file
+  foreach query $constraint_queries {
+    interp alias {} $query {}
+    rename ::strict_$query $query
+  }
+}
+
+# the rules that every placed stage keeps
+proc check_flow_rules {stage} {
+  global unmatched_constraints
+  set faults {}
+
+  foreach query $unmatched_constraints {
+    lappend faults "constraint matches nothing: $query"
+  }
+  if {![check_setup -unconstrained_endpoints -verbose]} {
+    lappend faults "unconstrained endpoints"
+  }
+
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set macros [lmap inst [$block getInsts] { if {[$inst isBlock]} { set inst } else { continue } }]
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend faults "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "macro $name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % [$site getWidth] || ([$box yMin] - [$core yMin]) % [$site getHeight]} {
+      lappend faults "macro $name is off the placement grid"
+    }
+    foreach other $macros {
+      set next [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+        lappend faults "macro $name overlaps [$other getName]"
+      }
+    }
+  }
+
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend faults "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -floorplanning} message]} {
+      lappend faults "supply $net: $message"
+    }
+  }
+
+  if {[llength $faults]} {
+    foreach fault [lrange $faults 0 49] {
+      puts "$stage: $fault"
+    }
+    error "$stage: [llength $faults] faults against the flow rules"
+  }
+  puts "$stage: flow rules kept"
+}
+
+# slack at the slow corner and the worst paths
+proc report_timing_summary {stage} {
+  global results
+  set file $results/$stage.timing.txt
+  report_worst_slack -max > $file
+  report_tns >> $file
+  report_checks -path_delay max -group_path_count 40 -format summary >> $file
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $file
+  puts "$stage: worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+}
