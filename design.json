@@ -71,10 +71,14 @@
   "plusargs": [
    "+test=workload +case=tests/cases/workload.hex",
    "+test=combs +case=tests/cases/combs.hex",
+   "+test=combs +case=tests/cases/combs.hex +seed=2 +tone_gap=20 +report_stall=30",
    "+test=table +case=tests/cases/table.hex",
+   "+test=table +case=tests/cases/table.hex +seed=3 +tone_gap=10 +report_stall=85",
    "+test=sizes +case=tests/cases/sizes.hex",
+   "+test=sizes +case=tests/cases/sizes.hex +seed=4 +tone_gap=20 +report_stall=30",
    "+test=edges +case=tests/cases/edges.hex",
-   "+test=overdrive +case=tests/cases/overdrive.hex",
+   "+test=edges +case=tests/cases/edges.hex +seed=5 +tone_gap=30 +report_stall=50",
+   "+test=overdrive +case=tests/cases/overdrive.hex +seed=6 +tone_gap=15 +report_stall=40",
    "+test=ahb",
    "+test=resets"
   ]
