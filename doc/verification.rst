@@ -1,0 +1,282 @@
+Verification
+============
+
+The testbench ``greenockite_tb`` checks ``greenockite`` at its ports. It holds
+one instance of the design, ``dut``, with default parameters, and reaches
+nothing inside it. The checks follow the specification and the interface
+specification. Report words are compared with the bit-exact reference model
+through the cases in ``tests/cases``. A run either executes one case or a
+directed test written in the testbench.
+
+Testbench
+---------
+
+==================== =========================================================
+File                 Content
+==================== =========================================================
+``greenockite_tb``   clocks, resets, the design, case interpreter, group period
+                     measurement, run selection, watchdog
+``ahb_master``       AHB-Lite master and the checks of the slave's responses
+``tone_driver``      tone stream source with optional gaps, stall records
+``report_monitor``   report stream sink with random back-pressure, word
+                     comparison and report framing
+``reset_tracker``    reset state of one domain, seen from its port
+``ahb_test.svh``     directed test of the register file and windows
+``reset_test.svh``   directed test of the resets
+==================== =========================================================
+
+``clk`` runs at ``+period_ns`` (0.9042 ns unless given). Its edges fall on
+multiples of half the period, rounded to the picosecond, so the mean period is
+exact. ``hclk`` runs at 2.5 ns with its first edge at 0.7913 ns, so the two
+clocks slide against each other through every run.
+
+Every process of the testbench drives its inputs and samples the design's
+outputs at the falling edge of its own clock. A transfer happens at a rising
+edge when both handshake signals were 1 at the falling edge before it. The
+testbench therefore has no race with the design, whether RTL or a zero-delay
+netlist.
+
+Both resets are asserted 0.1 ns into every run, held for 50 ns and released
+on falling edges. The testbench counts rising edges to know each domain's
+state. A domain is held in reset from the third rising edge after its reset
+input falls (two synchronizer stages, then the functional flip-flops) up to
+and including the fourth after it rises.
+
+The AHB-Lite master issues single transfers (``HBURST`` SINGLE, ``HPROT``
+0011). It is pipelined: the address phase of the next transfer overlaps the
+data phase of the last and is held while ``HREADYOUT`` is low. ``HREADY`` is
+``HREADYOUT``, as for a single slave. Each transfer carries its expected
+response and, for a read, the expected data under a mask.
+
+The tone driver offers the next tone in the cycle after the last one was
+accepted. ``+tone_gap=P`` inserts an idle cycle before a tone with a
+probability of P percent. The report monitor lowers ``report_ready`` in each
+cycle with a probability of ``+report_stall=P`` percent. Both draw from their
+own generators, seeded by ``+seed=N``, so a run repeats exactly in every
+simulator.
+
+Checks
+------
+
+=============================================== ===============================
+Check                                           Where
+=============================================== ===============================
+every accepted report word and ``report_last``  report monitor, case runs
+equal the next expected word
+header reserved bits 0, at most 8 records, 8    report monitor, every run
+records when overflow is set, ``report_last``
+on the last word only, slot count consecutive
+from 0 after each enable, entries ascending,
+unsupported records with peak and value 0
+``report_valid``, ``report_data`` and           report monitor
+``report_last`` held until the transfer
+``tone_ready``, ``report_valid`` and            tone driver, report monitor
+``report_last`` 0 while the clk domain is held
+in reset
+``HREADYOUT`` 1 and OKAY while the hclk domain  AHB master
+is held in reset
+ERROR in two cycles, the first with             AHB master
+``HREADYOUT`` low; a zero-wait OKAY when no
+transfer is in its data phase; no wait state
+from ``CTRL``, ``IRQ``, ``IRQ_EN``,
+``HSTATUS``
+response and read data of each transfer         AHB master
+no unknown value on a control output outside    all three
+reset
+outputs change only at a rising edge of their   all three
+own clock
+=============================================== ===============================
+
+A run ends with ``BENCH FAIL`` after 40 errors, and at once when it cannot go
+on: a transfer that waits 20,000 hclk cycles, a poll that is not met within
+200,000 clk cycles, 400,000 clk cycles without a report word while one is
+awaited, tones still queued after 400,000 clk cycles, or the watchdog at
+1,000 us of simulated time (``+watchdog_us`` changes it). Otherwise it ends
+with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. ``+verbose`` prints
+each report word, each symbol's first tone and each stall of the tone stream.
+
+Case scripts
+------------
+
+A case is a text file of 128-bit commands in hex, one a line, read with
+``$readmemh``. The first line may be a comment. Commands run in order and each
+completes before the next starts; consecutive ``TONE`` commands run back to
+back. ``EXPECT`` commands are collected into the expected queue before the
+script starts.
+
+=== ============== =================================== ==================================
+Op  Name           Fields                              Action
+=== ============== =================================== ==================================
+0   END                                                wait for every expected word, then
+                                                       2,000 cycles with no further word
+1   AHB_WRITE      address [111:96], data [63:32],     one write, response checked
+                   response [0]
+2   AHB_READ       address, mask [95:64], data,        one read, ``(data & mask)`` and
+                   response                            response checked
+3   TONE           symbol [115:112], index [107:96],   offer one tone until accepted
+                   data [63:0]
+4   IDLE           cycles [31:0]                       wait with ``tone_valid`` low
+5   WAIT_REPORTS   count [31:0]                        wait until that many words have
+                                                       been accepted since the start
+6   EXPECT         last [32], word [31:0]              next expected report word
+7   POLL           address, mask, value                read until ``(data & mask)``
+                                                       equals ``value & mask``
+=== ============== =================================== ==================================
+
+Runs
+----
+
+The runs below stand in the bench entry of ``design.json``, in this order.
+Each gets ``+period_ns`` from the first clock. Every case runs once as it
+stands and once with back-pressure on both streams (``overdrive`` only with
+it). The workload runs without back-pressure, since it measures throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Plusargs
+     - Content
+   * - ``+test=workload +case=tests/cases/workload.hex``
+     - case ``workload``, then the group period below
+   * - ``+test=combs +case=tests/cases/combs.hex``
+     - case ``combs``
+   * - ``+test=combs +case=tests/cases/combs.hex +seed=2 +tone_gap=20 +report_stall=30``
+     - case ``combs`` with back-pressure
+   * - ``+test=table +case=tests/cases/table.hex``
+     - case ``table``
+   * - ``+test=table +case=tests/cases/table.hex +seed=3 +tone_gap=10 +report_stall=85``
+     - case ``table`` with heavy report back-pressure
+   * - ``+test=sizes +case=tests/cases/sizes.hex``
+     - case ``sizes``
+   * - ``+test=sizes +case=tests/cases/sizes.hex +seed=4 +tone_gap=20 +report_stall=30``
+     - case ``sizes`` with back-pressure
+   * - ``+test=edges +case=tests/cases/edges.hex``
+     - case ``edges``
+   * - ``+test=edges +case=tests/cases/edges.hex +seed=5 +tone_gap=30 +report_stall=50``
+     - case ``edges`` with back-pressure
+   * - ``+test=overdrive +case=tests/cases/overdrive.hex +seed=6 +tone_gap=15 +report_stall=40``
+     - case ``overdrive`` with back-pressure
+   * - ``+test=ahb``
+     - register file, windows, errors and interrupts
+   * - ``+test=resets``
+     - resets of each domain alone and of both
+
+The cases themselves are described with the reference model. The directed
+tests load the sine table, the twiddle words they use and all 32 table
+entries. Their traffic is one 36-tone resource on comb 8 (``N_ZC`` 31, 64
+points) in symbol 0, with ``LAST_TONE`` closing every symbol, so that a slot
+takes about 1,000 clk cycles. Equal tones give equal records on a first
+occasion, which lets a directed test compare reports without the model.
+
+The ``ahb`` run covers:
+
+- reset values of ``CTRL``, ``IRQ``, ``IRQ_EN``, ``HSTATUS``, ``STATUS`` and
+  ``PERF``
+- every field of ``CTRL``, and a write while enabled that changes only
+  ``ENABLE``
+- read-only registers that ignore writes, and ``IRQ`` bits that stay clear
+  when written with 1
+- a read in the data phase of a write to the same register, and a transfer
+  held during an ERROR
+- ERROR for every ``HSIZE`` other than 2 on hclk and clk-domain targets, for
+  20 unlisted addresses, and for sine and twiddle while enabled, each leaving
+  the target unchanged
+- the group count of ``PERF`` after 4 and after 20 slots of one group each,
+  with the interval still 0 since no slot holds two groups
+- unselected and idle transfers ignored with a zero-wait OKAY
+- all 32 table entries, the staging of ``+0`` (the later of two writes
+  staged, the entry read back unchanged until ``+4``), and a ``+4`` write
+  that reuses the staged word
+- the whole sine table, the twiddle staging of parts 0 and 1, part 3 reading
+  0 and ignoring writes, and every fifth twiddle word
+- ``IRQ.REPORT`` and ``IRQ.UNSUPPORTED`` from slots with a 24-tone entry
+  beside a measured one, each bit cleared alone, ``irq`` against each enable
+- a clear of ``IRQ.REPORT`` swept over 16 hclk cycles around its set: a bit
+  that ends clear must have raised ``irq`` first, and the sweep must see both
+  outcomes
+- 44 slots with 9, 8, 8 and 0 active unsupported entries: overflow header,
+  the empty report of a header alone, ``STATUS.UNSUPPORTED`` saturating at 255
+- ``HSTATUS`` within 4 hclk cycles of ``rst_n`` falling, ERROR from
+  ``STATUS``, ``PERF`` and all three windows while the clk domain is in
+  reset, hclk registers still served, no write landing, and ``STATUS`` and
+  ``PERF`` at 0 afterwards
+
+The ``resets`` run covers, with every reset at the minimum length of 40 ns:
+
+- ``rst_n`` alone while tones flow, a report is offered and a table read
+  waits for its acknowledge: the read ends with ERROR within 7 hclk cycles,
+  ``STATUS`` gives ERROR, the offered report is dropped, a tone offered
+  through the reset is taken afterwards, and the first slot reports exactly as
+  the first slot after enable (new slot count and averages, macros kept),
+  with ``PERF`` counting one group
+- ``hrst_n`` alone in mid-slot: transfers during the reset are ignored, a
+  transfer in the last cycle of reset is ignored and one in the first cycle
+  after it is taken, the engine stops and the slot posts no report
+- ``hrst_n`` alone once a report is offered and held, with two more slots
+  behind it: the tone stream must stop once both halves are full, the
+  offered report completes with the reference words after the reset, and the
+  slots behind it post nothing
+- both resets together in mid-traffic: registers at reset values, table,
+  sine and twiddle contents kept, the first slot reports as the reference
+- a table write through the handshake with ``hrst_n``, and then ``rst_n``,
+  asserted in each of its first 16 hclk cycles: the entry read back is the
+  old or the new value, never a mix, and the new value wherever the write
+  was answered OKAY before the reset. The other 31 entries hold values of
+  their own and must not change.
+
+Review findings
+~~~~~~~~~~~~~~~
+
+======= ============================================================
+Finding Run
+======= ============================================================
+R1      ``sizes``: 64, 256 and 1,024 points against the model
+R2      ``table``; ``ahb`` has a 24-tone entry beside a measured one
+R3      ``sizes``: a 1,024-point group followed by a 64-point group
+R4      ``combs``: eight resources on cyclic shifts 0 to 7
+R5      ``combs``; the directed tests also use 36 tones with ``N_ZC`` 31
+R10     ``resets``: each reset in each hclk cycle of a table write
+R11     ``resets``: ``hrst_n`` alone in mid-slot and after a report is
+        offered
+R12     ``edges`` and ``overdrive``
+R13     ``edges``: a band from tone 100 and a dropped tone
+L1, L3  ``table``
+L2      ``edges``
+L4      ``sizes``
+L5      ``ahb`` and ``table``
+L6      every run: outputs change only at rising edges of their clock
+======= ============================================================
+
+Group period
+------------
+
+``group_cycles`` is the longest interval between the completions of
+consecutive groups after the first, over back-to-back 1,024-point groups with
+the tone buffer always ready. The design measures it in ``PERF``, and the
+workload run reads it twice.
+
+The case ``workload`` runs 28 groups of 1,024 points, 14 in each of two
+symbols, so its groups never wait for tones. ``PERF`` is read after the case.
+
+The run then programs four resources of 1,020 tones on comb 2 (170 resource
+blocks, ``N_ZC`` 1,019, 1,024 points) on symbols 0 to 3, 4 to 7, 8 to 11 and
+12 to 13, with one branch, so that every symbol carries exactly one group. It
+enables the engine again, which clears ``PERF``, and streams the 14 symbols
+back to back, 1,020 tones each, with ``LAST_TONE`` closing each symbol,
+followed by the first symbols of the next slot. A symbol arrives in 1,020
+cycles while a group takes longer, so the read side always has a closed
+symbol waiting. ``PERF`` must then count 14 groups.
+
+The same period is also measured at the tone port. Once both halves are full,
+the tone writer stops at each symbol until the read side releases the half of
+the symbol two before, which happens when that symbol's group has been
+descrambled. Every group passes through the same steps (descramble, wait for
+the buffer, transform, accumulate), so in this steady state the intervals
+between releases equal those between completions. Intervals across the slot
+end and the first interval, which includes the filling of the buffer, are
+left out. At least 8 intervals must be measured, and the longest must agree
+with ``PERF`` within 5%.
+
+The run prints the larger of the two ``PERF`` readings as
+``FIGURE group_cycles``.
