@@ -220,6 +220,11 @@ def late(entry, taps):
     return (delay_for_taps(entry, taps),) * 2
 
 
+def late_block(entry):
+    resource = Resource(0, entry, 1)
+    return resource.width - 3 - resource.zero_position
+
+
 def room(entry):
     resource = Resource(0, entry, 1)
     return resource.width - 1 - resource.zero_position
@@ -253,7 +258,8 @@ def case_workload(keep_groups=False):
 
 
 def case_combs(keep_groups=False):
-    script = Script("combs", "comb 2, 4 and 8 in one slot, 8 shifts of one band (R4), 36 tones (R5)",
+    script = Script("combs", "comb 2, 4 and 8 in one slot, 8 shifts of one band (R4), 36 tones (R5), "
+                    "a late comb-4 arrival at the eighth shadow place",
                     branches=2, seed=12, keep_groups=keep_groups)
     slot0 = {
         0: Entry(tag=0, first_symbol=0, comb=0, first_tone=0, m_rb=40, root=37, cyclic_shift=3),
@@ -269,7 +275,10 @@ def case_combs(keep_groups=False):
              for shift in range(8)}
     slot2 = {16 + shift: Entry(tag=2, first_symbol=2, comb=0, first_tone=3001, m_rb=10, root=23, cyclic_shift=shift)
              for shift in range(8)}
-    start(script, {**slot0, **slot1, **slot2})
+    slot3 = {24 + position: Entry(tag=3, first_symbol=5, comb=1, first_tone=2202, m_rb=100, root=211,
+                                  cyclic_shift=shift)
+             for position, shift in enumerate((0, 1, 3, 5, 6, 8, 10, 4))}
+    start(script, {**slot0, **slot1, **slot2, **slot3})
 
     delays = {0: 6, 1: 25, 2: 9, 3: 0, 4: 30, 5: 0, 6: 0}
     gains = {0: (1.0, 0.6j), 1: (0.8, 0.8), 2: (1.0, -0.5), 3: (0.5, 1.0), 4: (1.2, 0.3j), 5: (1.0, 1.0),
@@ -279,6 +288,10 @@ def case_combs(keep_groups=False):
     script.send_symbol(0, close=False)
     script.send_symbol(1)
     script.end_slot()
+
+    # the eighth resource of slot 4 is a comb-4 member of the set of entry 2
+    rewritten = Entry(**{**slot0[2].__dict__, "cyclic_shift": 2})
+    script.write_entry(7, rewritten)
 
     script.transmitters = [
         Transmitter(entry, amplitude=1500 + 200 * shift, gains=(1.0, np.exp(1j * shift)),
@@ -292,6 +305,20 @@ def case_combs(keep_groups=False):
         Transmitter(entry, amplitude=2500, gains=(1.0, 1j), delays=late(entry, 0.006))
         for entry in slot2.values()]
     script.send_symbol(2, noise=0.0)
+    script.end_slot()
+
+    # the eighth resource in slots 3 and 4 peaks in the last block of a window of an odd number of blocks
+    last_delays = {24: 0, 25: 15, 26: 30, 27: 44, 28: 58, 29: 66, 30: 5, 31: late_block(slot3[31])}
+    script.transmitters = [Transmitter(entry, amplitude=6000, gains=(1.0, np.exp(0.5j * index)),
+                                       delays=late(entry, last_delays[index])) for index, entry in slot3.items()]
+    script.send_symbol(5)
+    script.end_slot()
+
+    script.transmitters = [Transmitter(slot0[index], amplitude=5000, gains=gains[index],
+                                       delays=late(slot0[index], delays[index])) for index in (2, 3, 5)]
+    script.transmitters.append(Transmitter(rewritten, amplitude=5000, gains=(0.7, 1.0),
+                                           delays=late(rewritten, late_block(rewritten))))
+    script.send_symbol(1)
     script.end_slot()
     script.finish()
 
@@ -308,6 +335,30 @@ def case_combs(keep_groups=False):
         script.require(flags_of(record) == FLAG_NO_NOISE and peak_of(record) == 2, f"entry {index} no-noise")
     resource = Resource(6, slot0[6], 2)
     script.require(resource.tones == 36 and resource.n_zc == 31, "R5 resource has M 36 and N_ZC 31")
+
+    for slot, index, size, width in ((3, 31, 1024, 84), (4, 7, 256, 20)):
+        resources = script.engine.slots[slot]["resources"]
+        last = resources[7]
+        script.require(len(resources) == 8 and all(resource.supported for resource in resources),
+                       f"slot {slot} has eight supported resources")
+        script.require(last.entry_index == index and last.spacing == 4 and last.size == size
+                       and last.width == width and (width // 4) % 2 == 1,
+                       f"entry {index} is the eighth, comb 4, {size} points, {width // 4} blocks")
+        record = script.record(slot, index)
+        script.require(peak_of(record) >= width - 8, f"entry {index} peaks in the last 8 taps of its window")
+        profile = script.engine.slots[slot]["details"][7]["profile"]
+        script.require(2 * int(profile[-4:].sum()) > int(profile.sum()),
+                       f"the last block of entry {index} holds most of its window's power")
+    for index in slot3:
+        record = script.record(3, index)
+        script.require(flags_of(record) == 0 and record[1] > 100000, f"entry {index} measured in slot 3")
+    for index in (2, 3, 5):
+        record = script.record(4, index)
+        script.require(flags_of(record) == 0 and record[1] > 100000, f"entry {index} measured in slot 4")
+    for index in (0, 1, 4, 6):
+        record = script.record(4, index)
+        script.require(flags_of(record) == FLAG_INCOMPLETE and record[1] == script.record(0, index)[1],
+                       f"entry {index} has no group in slot 4 and keeps its average")
     return script
 
 

@@ -9,15 +9,16 @@ module fakeram_256x128 (
 
   reg [127:0] mem [0:255];
 
-  // a write replaces the word; the output is undefined after a write or an idle cycle
+  // a write replaces the word. The output is undefined after a write or an idle
+  // cycle; it is inverted there, so a two-state simulation that uses it sees wrong data
   always @(posedge clk) begin
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
-      rd_out <= {128{1'bx}};
+      rd_out <= ~rd_out;
     end else if (ce_in) begin
       rd_out <= mem[addr_in];
     end else begin
-      rd_out <= {128{1'bx}};
+      rd_out <= ~rd_out;
     end
   end
 

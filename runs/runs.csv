@@ -1,0 +1,5 @@
+run,level,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
+synth-lanes,greenockite,before f48db55,synthesis,,,,,,,"cells for LANES 1, 2, 3: 46050, 50954, 56698"
+place-1,greenockite,before f48db55,detailed placement,-113,,,,,,"synthesis without margin; search span sums and sequencer decode on the worst paths"
+place-2,greenockite,before f48db55,detailed placement,22.4,0,,,,8869.7,"synthesis with 10% late derate, setup repair at placement"
+place-2,greenockite_b,before f48db55,detailed placement,15.4,0,,,,8869.7,"revision b from revision a's stitched netlist"
