@@ -45,8 +45,11 @@ Port               Width Dir    Edge Meaning
 
 Both streams transfer a word in each clk cycle in which valid and ready are
 1. ``tone_valid`` and ``report_valid`` must not fall, and the offered word
-must not change, until the transfer. Every input goes first to a flip-flop
-and every output comes from one. ``scan_out`` is 0 in functional mode until
+must not change, until the transfer. Every output comes from a flip-flop, and
+every input goes first to a flip-flop, with two exceptions that the
+protocols need: ``report_ready`` enables the report output registers in the
+cycle in which it is seen, and the AHB address phase is decoded into the
+registers that hold it. ``scan_out`` is 0 in functional mode until
 the chains are stitched.
 
 Tone stream

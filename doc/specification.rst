@@ -216,7 +216,8 @@ for 256.
 Tap power and profiles
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The power of a tap ``(vr, vi)`` is ``p = (vr*vr + vi*vi) >> 4`` (27 bits).
+The power of a tap ``(vr, vi)`` is ``p = (vr*vr + vi*vi) >> 4`` (28 bits,
+since both parts at -32,768 give exactly 2^27).
 Each resource ``r`` of the set with cyclic shift ``n_cs`` owns the window of
 ``W`` taps ``t = (A_r + e) mod N``, ``e`` = 0 to ``W-1``, where::
 
@@ -280,7 +281,7 @@ tone I, Q           16 s     as received
 sequence value      16 s     Q1.15 from the sine table
 descrambled sample  16 s     scaled by 1/2, saturated
 transform sample    16 s     scaled by 1/4 per stage, saturated
-tap power           27 u     shifted right by 4
+tap power           28 u     shifted right by 4
 profile tap         32 u     up to 16 passes, saturating
 span sum            32 u     saturating
 noise sum           32 u     saturating

@@ -218,6 +218,7 @@ module group_sequencer (
   logic        tf_launch;
   logic [7:0]  set_members;
   logic        entry_unsupported;
+  logic        shift_repeated;
   logic [7:0]  resource_valid;
   logic        repeated_window;
 
@@ -537,9 +538,11 @@ module group_sequencer (
         SCAN_MATCH: begin
           if ({1'b0, match_index} == set_total) begin
             match_found <= 1'b0;
+            shift_repeated <= 1'b0;
             scan_state <= SCAN_WRITE;
           end else if (key_equal) begin
             match_found <= 1'b1;
+            shift_repeated <= repeated_window;
             scan_state <= SCAN_WRITE;
           end else begin
             match_index <= match_index + 3'd1;
@@ -587,7 +590,7 @@ module group_sequencer (
   end
 
   // a member that repeats the cyclic shift of an earlier one is unsupported
-  assign entry_unsupported = derive_unsupported || (match_found && repeated_window);
+  assign entry_unsupported = derive_unsupported || shift_repeated;
 
   always_comb begin
     repeated_window = 1'b0;

@@ -38,7 +38,7 @@ module search (
   input  logic         rep_taken
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     END_IDLE,
     END_WAIT,
     END_RESOURCE,
@@ -54,6 +54,7 @@ module search (
     END_VALUE0,
     END_VALUE1,
     END_VALUE2,
+    END_VALUE3,
     END_HANDOFF
   } end_state_t;
 
@@ -124,6 +125,7 @@ module search (
   logic [12:0]  header;
 
   // profile update
+  logic [31:0]  profile_base [4];
   logic [32:0]  profile_sum [4];
   logic [127:0] profile_update;
   logic         profile_overflow;
@@ -446,14 +448,13 @@ module search (
     end
   end
 
-  // profile update, written instead of added on the first pass
+  // profile update, the first pass adds to zero
   always_comb begin
     profile_overflow = 1'b0;
     for (int t = 0; t < 4; t++) begin
-      profile_sum[t] = {1'b0, profile_word[32*t +: 32]} + {5'd0, leaving[t]};
-      if (acc_first) begin
-        profile_update[32*t +: 32] = {4'd0, leaving[t]};
-      end else if (profile_sum[t][32]) begin
+      profile_base[t] = acc_first ? 32'd0 : profile_word[32*t +: 32];
+      profile_sum[t] = {1'b0, profile_base[t]} + {5'd0, leaving[t]};
+      if (profile_sum[t][32]) begin
         profile_update[32*t +: 32] = 32'hffff_ffff;
         profile_overflow = 1'b1;
       end else begin
@@ -602,7 +603,7 @@ module search (
       if (noise_update && noise_total[40:32] != 9'd0) begin
         noise_saturated[noise_index] <= 1'b1;
       end
-      if (leave_go && write_hit && !acc_first && profile_overflow) begin
+      if (leave_go && write_hit && profile_overflow) begin
         profile_saturated[{write_macro, write_address[7:6]}] <= 1'b1;
       end
     end
@@ -706,6 +707,9 @@ module search (
           end_state <= END_VALUE2;
         end
         END_VALUE2: begin
+          end_state <= END_VALUE3;
+        end
+        END_VALUE3: begin
           end_state <= END_RECORD;
         end
         END_HANDOFF: begin
@@ -754,7 +758,7 @@ module search (
         current_normal <= !eos_unsupported[resource_low] && !eos_empty[resource_low];
         current_empty <= !eos_unsupported[resource_low] && eos_empty[resource_low];
       end
-      END_VALUE2: begin
+      END_VALUE3: begin
         resource <= resource + 4'd1;
       end
       default: begin
@@ -875,7 +879,9 @@ module search (
     end
     if (end_state == END_VALUE1) begin
       level <= shifted_level;
-      difference <= {1'b0, shifted_level} - {1'b0, old_average};
+    end
+    if (end_state == END_VALUE2) begin
+      difference <= {1'b0, level} - {1'b0, old_average};
     end
   end
 
@@ -896,12 +902,12 @@ module search (
     if (reset || flush) begin
       average_write <= 1'b0;
     end else begin
-      average_write <= end_state == END_VALUE2 && current_normal;
+      average_write <= end_state == END_VALUE3 && current_normal;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (end_state == END_VALUE2) begin
+    if (end_state == END_VALUE3) begin
       average_write_entry <= current_entry;
       average_write_value <= new_value;
     end
@@ -929,7 +935,7 @@ module search (
       END_FLOOR: begin
         record_no_noise[resource_low] <= current_normal && noise_count[current_set] == 11'd0;
       end
-      END_VALUE2: begin
+      END_VALUE3: begin
         record_saturated[resource_low] <= record_saturated[resource_low] || (current_normal && noise_saturated[current_set]);
       end
       default: begin
@@ -941,7 +947,7 @@ module search (
   for (genvar r = 0; r < 8; r++) begin : g_record
     clock_gate u_gate (
       .clk         (clk),
-      .enable      ((end_state == END_NOISE || end_state == END_VALUE2) && resource_low == 3'(r)),
+      .enable      ((end_state == END_NOISE || end_state == END_VALUE3) && resource_low == 3'(r)),
       .test_enable (scan_en),
       .gated_clk   (record_clk[r])
     );

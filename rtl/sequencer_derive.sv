@@ -66,8 +66,8 @@ module sequencer_derive (
   logic [11:0] tones;
   logic [15:0] span;
   logic [10:0] candidate;
-  logic [11:0] remainder;
-  logic [12:0] doubled;
+  logic [10:0] remainder;
+  logic [11:0] doubled;
   logic [4:0]  step;
   logic [3:0]  shifts;
   logic        shift_fits;
@@ -190,7 +190,7 @@ module sequencer_derive (
             default: width <= (comb == 2'd0) ? 8'd128 : (comb == 2'd1) ? 8'd84 : 8'd168;
           endcase
           zero_block <= 8'(((points - (shift_offset >> {2'd2 - nsize, 1'b0})) & (points - 11'd1)) >> 2);
-          remainder <= {1'b0, root};
+          remainder <= root;
           step <= 5'd0;
           if (root == 11'd0 || root >= candidate) begin
             unsupported <= 1'b1;
@@ -204,11 +204,11 @@ module sequencer_derive (
         // c = floor(q * 2^32 / N_ZC), one bit a cycle
         DIVIDE: begin
           start_tap <= 10'(({1'b0, zero_block, 2'b00} - ((width > 8'd4) ? 11'd4 : 11'd0)) & (points - 11'd1));
-          if (doubled >= {2'd0, candidate}) begin
-            remainder <= 12'(doubled - {2'd0, candidate});
+          if (doubled >= {1'b0, candidate}) begin
+            remainder <= 11'(doubled - {1'b0, candidate});
             phase_step <= {phase_step[30:0], 1'b1};
           end else begin
-            remainder <= doubled[11:0];
+            remainder <= 11'(doubled);
             phase_step <= {phase_step[30:0], 1'b0};
           end
           step <= step + 5'd1;
