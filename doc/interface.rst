@@ -157,7 +157,8 @@ STATUS:
 ======= ============ ========================================================
 Bits    Field        Meaning
 ======= ============ ========================================================
-7:0     SLOT         slot count since enable, modulo 256
+7:0     SLOT         slot count since enable, modulo 256; it steps when
+                     the copy for a new slot starts
 15:8    UNSUPPORTED  unsupported resources counted since enable, saturating
 16      ACTIVE       the engine is enabled in the clk domain
 17      COPIED       set when the shadow is loaded for a slot, cleared
@@ -177,7 +178,8 @@ TABLE entry ``e`` lies at ``0x1000 + 8*e``. The word at ``+0`` holds bits
 31:0 of the entry and the word at ``+4`` bits 45:32. A write to ``+0`` is held
 in a staging register; a write to ``+4`` writes all 46 bits, from the staging
 register and the written word, in one access. Firmware must therefore write
-``+0`` first. Reads of either word return the entry as stored.
+``+0`` first. Reads of either word return the entry as stored, with bits 31:14 of the
+``+4`` word at 0.
 
 =========== =============== =================================================
 Bits        Field           Meaning
@@ -205,8 +207,9 @@ Where requests meet
 ========================================== ===================================
 Case                                       Outcome
 ========================================== ===================================
-AHB table write and the slot-start copy    The write waits while the copy
-                                           runs. An entry copied before the
+AHB table access and the slot-start copy   The access waits for a cycle in
+                                           which the copy does not read the
+                                           table. An entry copied before a
                                            write lands keeps its old value in
                                            the shadow, so the shadow holds
                                            either value, never a mix.

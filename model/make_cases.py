@@ -100,6 +100,11 @@ class Script:
         self.ahb_write(TABLE + 8 * index + 4, high)
         self.engine.write_entry(index, entry)
 
+    def read_entry(self, index):
+        value = self.engine.table[index]
+        self.ahb_read(TABLE + 8 * index, 0xFFFFFFFF, value & 0xFFFFFFFF)
+        self.ahb_read(TABLE + 8 * index + 4, 0xFFFFFFFF, value >> 32)
+
     def write_table(self, entries):
         for index in range(32):
             self.write_entry(index, entries.get(index, Entry(tag=index % 4, m_rb=0)))
@@ -397,6 +402,31 @@ def case_table(keep_groups=False):
     entries[28] = Entry(**{**entries[28].__dict__, "cyclic_shift": entries[27].cyclic_shift})
     start(script, entries)
 
+    # table accesses right after the first symbol of a slot; the copy waits for the previous slot's search, so
+    # they run on for up to 1,200 ns to cover it, with the writes where a late copy runs
+    def meet_copy(before, rewrites, after):
+        slot = script.engine.slot
+        tag = slot["count"] % 4
+        shadow = [resource.entry_index for resource in slot["resources"]]
+        script.require(script.engine.copied and not slot["symbols"][1:], f"slot {slot['count']} has just started")
+        script.require(any(index in shadow for index in after), f"a late read in slot {slot['count']} is of its shadow")
+        for index in before:
+            script.read_entry(index)
+        for index, entry in rewrites:
+            values = (Entry.unpack(script.engine.table[index]), entry)
+            script.require(index not in shadow and all(value.tag != tag or value.m_rb == 0 for value in values),
+                           f"entry {index} is not active in slot {slot['count']}")
+            script.write_entry(index, entry)
+            script.read_entry(index)
+        for index in after:
+            script.read_entry(index)
+
+    def unused(root, cyclic_shift):
+        return (31, Entry(**{**entries[31].__dict__, "root": root, "cyclic_shift": cyclic_shift}))
+
+    def inactive(first_tone, root):
+        return (18, Entry(tag=2, first_tone=first_tone, m_rb=0, root=root))
+
     def transmitters_for(table, amplitudes):
         result = []
         for index, amplitude in amplitudes.items():
@@ -408,6 +438,7 @@ def case_table(keep_groups=False):
     occasion0 = {0: 3000, 1: 2000, 3: 2500, 4: 3500, 5: 1800, 6: 2200, 7: 1200}
     script.transmitters = transmitters_for(entries, occasion0)
     script.send_symbol(0)
+    meet_copy((0,), (inactive(2222, 1234), unused(77, 9)), (2, 5, 7, 12, 3, 16))
     script.wait_copied(0)
     hopped = dict(entries)
     for index, root in ((0, 17), (1, 17), (3, 40), (4, 7), (5, 201), (6, 11), (7, 17)):
@@ -419,6 +450,7 @@ def case_table(keep_groups=False):
 
     script.transmitters = transmitters_for(entries, {11: 3000, 13: 2500})
     script.send_symbol(4)
+    meet_copy((0, 1, 2, 3, 4, 5, 6, 7, 15, 16, 17, 19, 20, 21), (unused(78, 10), inactive(1111, 999)), (8, 9, 11, 13))
     script.wait_copied(1)
     for index, root in ((11, 23), (13, 3)):
         hopped[index] = Entry(**{**entries[index].__dict__, "root": root})
@@ -428,13 +460,19 @@ def case_table(keep_groups=False):
     script.check_status()
 
     script.transmitters = transmitters_for(entries, {19: 2600, 20: 2100, 21: 3100})
-    for symbol in range(8, 13):
+    script.send_symbol(8)
+    meet_copy((15,), (unused(79, 11),), (16, 19, 20, 21, 22, 0))
+    for symbol in range(9, 13):
         script.send_symbol(symbol)
     script.end_slot()
 
     script.transmitters = transmitters_for(entries, {22 + offset: 1500 + 100 * offset for offset in range(10)
                                                      if offset != 6})
     script.send_symbol(11)
+
+    # entry 6 is written during the copy of slot 3 and measured with root 13 in slot 4
+    hopped[6] = Entry(**{**hopped[6].__dict__, "root": 13})
+    meet_copy((8, 9, 10, 11, 12), ((6, hopped[6]), inactive(3333, 1500)), (22, 24, 27, 28, 29, 30))
     script.send_symbol(12)
 
     # entry 30 is measured with root 5 in symbol 13 of slot 5 and rewritten for slot 6 before that symbol
@@ -443,6 +481,8 @@ def case_table(keep_groups=False):
     occasion1 = {0: 1500, 1: 2500, 3: 5000, 4: 3500, 5: 900, 6: 4400, 7: 2400}
     script.transmitters = transmitters_for(hopped, occasion1)
     script.send_symbol(0)
+    meet_copy((8, 9, 10, 11, 12, 13, 14, 22, 23, 24), ((19, Entry(**{**entries[19].__dict__, "root": 37})),
+                                                      unused(80, 12)), (0, 1, 3, 4, 5, 6, 7))
     script.wait_copied(4)
     script.write_entry(30, last_symbol)
     for symbol in range(1, 8):
@@ -451,6 +491,8 @@ def case_table(keep_groups=False):
 
     script.transmitters = transmitters_for(hopped, {11: 1000, 13: 5000})
     script.send_symbol(4)
+    meet_copy((0, 1, 2, 3, 4, 5, 6, 7, 15, 16, 17, 19, 20, 21), (inactive(4000, 2047), unused(81, 13)),
+              (8, 11, 13, 14, 30))
     script.wait_copied(5)
     script.send_symbol(5)
     script.write_entry(30, next_slot)
@@ -458,6 +500,8 @@ def case_table(keep_groups=False):
     script.send_symbol(13, transmitters=[Transmitter(last_symbol, amplitude=amplitude, delays=late(last_symbol, 3))])
     boundary = len(script.lines)
     script.send_symbol(0, transmitters=[])
+    meet_copy(tuple(range(14)), ((0, Entry(**{**hopped[0].__dict__, "root": 2, "first_tone": 3000})), unused(82, 14)),
+              (15, 16, 19, 21, 30, 18))
     script.send_symbol(13, transmitters=[Transmitter(next_slot, amplitude=amplitude, delays=late(next_slot, 20))])
     script.finish()
 
