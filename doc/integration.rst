@@ -152,7 +152,9 @@ Test
 
 Full scan with 8 chains: chains 0 to 6 on clk and chain 7 on hclk, stitched
 by location after the first global placement. ``scan_en`` and ``test_mode``
-are 1 in shift mode. ``test_mode`` bypasses the reset synchronizers. Every
+are 1 in shift mode. ``test_mode`` holds the reset synchronizers' asynchronous clear off, so
+scan controls each domain's reset through the synchronizers' two plain
+stages. Every
 clock gate is the kit's integrated clock gate with ``scan_en`` on its test
 enable.
 

@@ -38,7 +38,7 @@ Port               Width Dir    Edge Meaning
 ``report_data``    32    out    E    report word
 ``report_last``    1     out    E    last word of a slot's report
 ``scan_en``        1     in     E    scan shift enable
-``test_mode``      1     in     E    test mode: reset synchronizers bypassed
+``test_mode``      1     in     E    test mode: reset synchronizers' clear held off
 ``scan_in``        8     in     E    scan chain inputs
 ``scan_out``       8     out    E    scan chain outputs
 ================== ===== ====== ==== ============================================

@@ -510,8 +510,11 @@ Each domain has an asynchronously asserted reset (``rst_n`` for clk,
 ``hrst_n`` for hclk), released by a two-stage ``reset_sync`` and then passed
 through two more flip-flops, so that the functional logic sees both edges of
 its reset synchronously. Functional flip-flops use synchronous reset, because
-the kit's scan flip-flops have no asynchronous reset. ``test_mode`` bypasses
-the synchronizers. ``rst_n`` is also synchronized into hclk, so the register
+the kit's scan flip-flops have no asynchronous reset. In test mode
+(``test_mode`` at 1) the synchronizers' asynchronous clear is held off, so
+the chain shifts and captures like any register, and scan drives each
+domain's reset through the two plain stages. No path leads from a reset pin
+to functional logic other than through its synchronizer. ``rst_n`` is also synchronized into hclk, so the register
 file knows when the clk domain is in reset.
 
 The reset of one domain alone, the first access after it and the minimum

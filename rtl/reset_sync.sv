@@ -5,14 +5,19 @@ module reset_sync (
   output logic reset
 );
 
+  logic clear_n;
   logic meta;
   logic synced;
   logic hold1;
   logic hold2;
 
+  // test mode holds the asynchronous clear off, so the chain shifts and
+  // captures like any register and scan drives the reset through hold1 and hold2
+  assign clear_n = reset_n | test_mode;
+
   // asynchronous assertion, released after two stages
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       meta <= 1'b0;
       synced <= 1'b0;
     end else begin
@@ -28,6 +33,6 @@ module reset_sync (
     hold2 <= hold1;
   end
 
-  assign reset = test_mode ? !reset_n : !hold2;
+  assign reset = !hold2;
 
 endmodule

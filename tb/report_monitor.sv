@@ -141,7 +141,8 @@ module report_monitor
   endtask
 
   always @(negedge clk) begin
-    if (valid_seen && ready_driven) accept(last_seen, data_seen);
+    // before and during reset the outputs are not judged, apart from the reset check below
+    if (valid_seen && ready_driven && !u_reset.busy()) accept(last_seen, data_seen);
 
     if (u_reset.busy()) begin
       restart_framing();
