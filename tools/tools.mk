@@ -63,3 +63,12 @@ endef
 # the equivalence proof under the checker's own name
 .PHONY: eqcheck
 eqcheck: equivalence
+
+# simulation: $(call simulate,LOG,TOP,SOURCES AND OPTIONS) runs a testbench in four states and zero delay, with its
+# output in LOG; the exit status is the simulator's, which is 1 after an $error
+POPPY := poppy
+SIMULATION_THREADS := 2
+
+define simulate
+$(POPPY) sim --top $(2) --threads $(SIMULATION_THREADS) -nospecify $(3) > $(1) 2>&1
+endef

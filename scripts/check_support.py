@@ -1,0 +1,212 @@
+import glob
+import os
+import re
+import sys
+
+FLAVOURS = ("R", "L", "SL")
+
+
+class Verdict:
+    """Result lines of one check; any failed item, or anything unread, fails the check."""
+
+    def __init__(self, name):
+        self.name = name
+        self.failed = 0
+        self.items = 0
+
+    def item(self, label, good, text):
+        print(f"{'PASS' if good else 'FAIL'}  {label}: {text}")
+        self.items += 1
+        if not good:
+            self.failed += 1
+
+    def note(self, text):
+        print(f"      {text}")
+
+    def finish(self):
+        if self.items == 0:
+            print(f"{self.name}: FAIL, nothing was judged")
+            sys.exit(1)
+        if self.failed:
+            print(f"{self.name}: FAIL, {self.failed} of {self.items} items failed")
+            sys.exit(1)
+        print(f"{self.name}: PASS, {self.items} items")
+
+
+def unreadable(name, text):
+    print(f"FAIL  input: {text}")
+    print(f"{name}: FAIL, an input could not be read")
+    sys.exit(1)
+
+
+def need_file(name, path):
+    if not path or not os.path.isfile(path) or os.path.getsize(path) == 0:
+        unreadable(name, f"{path} is missing or empty")
+    return path
+
+
+def read_lef(paths):
+    """Cells of the LEF files: size, class and pin directions."""
+    cells = {}
+    sites = {}
+    for path in paths:
+        macro = None
+        pin = None
+        site = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = {"size": None, "class": "", "pins": {}}
+                    cells[words[1]] = macro
+                elif macro is None and words[0] == "SITE" and len(words) == 2:
+                    site = words[1]
+                elif macro is None and site is not None and words[0] == "SIZE":
+                    sites[site] = (float(words[1]), float(words[3]))
+                elif macro is not None and pin is None and words[0] == "CLASS":
+                    macro["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif macro is not None and pin is None and words[0] == "SIZE":
+                    macro["size"] = (float(words[1]), float(words[3]))
+                elif macro is not None and words[0] == "PIN":
+                    pin = words[1]
+                    macro["pins"][pin] = ""
+                elif pin is not None and words[0] == "DIRECTION":
+                    macro["pins"][pin] = words[1]
+                elif words[0] == "END" and len(words) == 2:
+                    if pin is not None and words[1] == pin:
+                        pin = None
+                    elif macro is not None and pin is None and words[1] in cells and cells[words[1]] is macro:
+                        macro = None
+                    elif words[1] == site:
+                        site = None
+    return cells, sites
+
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bhd][0-9a-fA-FxXzZ_]+|\d+|[(){}\[\],.:;]")
+
+
+def clean(name):
+    """A net or instance name without the escape and its closing blank."""
+    return name[1:] if name.startswith("\\") else name
+
+
+class Netlist:
+    """Structural Verilog as the layout tools write it: one flat module of cell instances."""
+
+    def __init__(self, path, top):
+        self.path = path
+        self.ports = {}
+        self.instances = {}
+        with open(path) as source:
+            text = source.read()
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
+        found = False
+        for match in re.finditer(r"\bmodule\s+(\S+?)\s*\((.*?)\bendmodule\b", text, re.S):
+            if match.group(1) == top:
+                self._read_module(match.group(2))
+                found = True
+        if not found:
+            raise ValueError(f"no module {top} in {path}")
+        if not self.instances:
+            raise ValueError(f"module {top} in {path} has no instances")
+
+    def _read_module(self, body):
+        for statement in body.split(";"):
+            tokens = TOKEN.findall(statement)
+            if not tokens:
+                continue
+            head = tokens[0]
+            if head in ("input", "output", "inout"):
+                width = 1
+                index = 1
+                if len(tokens) > 4 and tokens[1] == "[":
+                    width = abs(int(tokens[2]) - int(tokens[4])) + 1
+                    index = 6
+                for token in tokens[index:]:
+                    if token != ",":
+                        self.ports[clean(token)] = (head, width)
+                continue
+            if head in ("wire", "assign", "supply0", "supply1") or len(tokens) < 3 or tokens[2] != "(":
+                continue
+            pins = {}
+            index = 3
+            while index < len(tokens):
+                if tokens[index] == "." and index + 2 < len(tokens):
+                    pin = tokens[index + 1]
+                    depth = 0
+                    nets = []
+                    cursor = index + 2
+                    while cursor < len(tokens):
+                        token = tokens[cursor]
+                        if token in "({":
+                            depth += 1
+                        elif token in ")}":
+                            depth -= 1
+                            if depth == 0:
+                                break
+                        elif token not in (",",):
+                            nets.append(clean(token))
+                        cursor += 1
+                    pins[pin] = nets
+                    index = cursor + 1
+                else:
+                    index += 1
+            self.instances[clean(tokens[1])] = (head, pins)
+
+    def masters(self):
+        counts = {}
+        for master, _pins in self.instances.values():
+            counts[master] = counts.get(master, 0) + 1
+        return counts
+
+
+def kit_models():
+    """The kit's behavioural cell models, read where they lie."""
+    folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
+    files = sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_*_RVT_*.v")))
+    if not files:
+        raise ValueError(f"no cell models in {folder}")
+    return files
+
+
+def write_flavour_models(masters, path):
+    """The kit models only the RVT cells; an LVT or SLVT cell has the same function, so it is modelled by a
+    module of its own name around the RVT model."""
+    headers = {}
+    for model in kit_models():
+        with open(model) as source:
+            text = source.read()
+        for match in re.finditer(r"^module\s+(\w+)_ASAP7_75t_R\s*\(([^)]*)\);(.*?)^endmodule", text, re.S | re.M):
+            ports = [port.strip() for port in match.group(2).split(",")]
+            directions = {}
+            for kind, names in re.findall(r"^\s*(input|output)\s+([^;]+);", match.group(3), re.M):
+                for name in names.split(","):
+                    directions[name.strip()] = kind
+            headers[match.group(1)] = [(port, directions.get(port)) for port in ports]
+    lines = []
+    missing = []
+    for master in sorted(masters):
+        match = re.match(r"(\w+)_ASAP7_75t_(L|SL|R)$", master)
+        if not match:
+            continue
+        base, flavour = match.groups()
+        if base not in headers or any(direction is None for _port, direction in headers[base]):
+            missing.append(master)
+            continue
+        if flavour == "R":
+            continue
+        ports = headers[base]
+        lines.append(f"module {master} ({', '.join(port for port, _direction in ports)});")
+        for port, direction in ports:
+            lines.append(f"  {direction} {port};")
+        connections = ", ".join(f".{port}({port})" for port, _direction in ports)
+        lines.append(f"  {base}_ASAP7_75t_R model ({connections});")
+        lines.append("endmodule")
+        lines.append("")
+    with open(path, "w") as out:
+        out.write("// generated by scripts/check_support.py: LVT and SLVT cells around the kit's RVT models\n")
+        out.write("`timescale 1ns/10ps\n")
+        out.write("\n".join(lines))
+    return missing
