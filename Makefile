@@ -35,7 +35,7 @@ OUTLINE_INPUTS := scripts/outline.py scripts/flow_settings.py $(SETTINGS)
 OUTLINE = $(PYTHON) scripts/outline.py --top $(DESIGN) --settings $(SETTINGS) \
   $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 
-.PHONY: all synth floorplan place ci-flow equivalence early check-floorplan picture ci clean FORCE
+.PHONY: all synth floorplan place ci-flow equivalence early check-floorplan picture model-test ci clean FORCE
 .DELETE_ON_ERROR:
 # one tool run at a time, each on its own 8 threads
 .NOTPARALLEL:
@@ -105,6 +105,66 @@ floorplan: $(LEVEL_A)/2_floorplan.odb $(LEVEL_B)/2_floorplan.odb
 
 place: $(LEVEL_A)/3_place.odb $(LEVEL_B)/3_place.odb
 
+# clock tree, routing, ECO and finishing; each revision runs the same stages from its own placement
+$(eval $(call stage,$(LEVEL_A),4_cts,flow/cts.tcl,$(LEVEL_A)/3_place.odb,a))
+$(eval $(call stage,$(LEVEL_A),5_1_global_route,flow/global_route.tcl,$(LEVEL_A)/4_cts.odb,a))
+$(eval $(call stage,$(LEVEL_A),5_2_detail_route,flow/detail_route.tcl,$(LEVEL_A)/5_1_global_route.odb,a))
+$(eval $(call stage,$(LEVEL_A),5_3_eco,flow/eco.tcl,$(LEVEL_A)/5_2_detail_route.odb,a))
+$(eval $(call stage,$(LEVEL_A),final,flow/finish.tcl,$(LEVEL_A)/5_3_eco.odb,a))
+
+$(eval $(call stage,$(LEVEL_B),4_cts,flow/cts.tcl,$(LEVEL_B)/3_place.odb,b))
+$(eval $(call stage,$(LEVEL_B),5_1_global_route,flow/global_route.tcl,$(LEVEL_B)/4_cts.odb,b))
+$(eval $(call stage,$(LEVEL_B),5_2_detail_route,flow/detail_route.tcl,$(LEVEL_B)/5_1_global_route.odb,b))
+$(eval $(call stage,$(LEVEL_B),5_3_eco,flow/eco.tcl,$(LEVEL_B)/5_2_detail_route.odb,b))
+$(eval $(call stage,$(LEVEL_B),final,flow/finish.tcl,$(LEVEL_B)/5_3_eco.odb,b))
+
+# GDS and hand-off views: $(call hand_off,FOLDER,REVISION); each timing model is written in a session of
+# its own corner
+VIEW_CORNERS := slow typical fast
+CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+STREAM = $(PYTHON) scripts/stream_gds.py --top $(DESIGN) --tech $(PLATFORM)/KLayout/asap7.lyt \
+  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --empty 'fakeram.*'
+
+define hand_off
+$(1)/final_%.spef: $(1)/final.odb ;
+
+$(1)/final.gds: $(1)/final.def scripts/stream_gds.py
+	@echo "$(1): final.gds"
+	@$$(STREAM) --def $(1)/final.def --out $$@ > $(1)/final.gds.log 2>&1 || { tail -n 20 $(1)/final.gds.log; exit 1; }
+
+$(1)/views/$(DESIGN).lef $(1)/views/$(DESIGN).sdc $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(DESIGN)_$(corner).lib) &: \
+  $(1)/final.odb $(foreach corner,$(VIEW_CORNERS),$(1)/final_$(corner).spef) flow/views.tcl $$(STAGE_INPUTS) | $(1)/views/
+	@$(foreach corner,$(VIEW_CORNERS),echo "$(1): views, $(corner) corner" && \
+	  ( $$(call run_stage,$(1),flow/views.tcl,views_$(corner).log,RESULTS=. REV=$(2) SDC=$$(abspath $$(FUNC_SDC)) \
+	  STAGE_IN=final.odb VIEW_CORNER=$(corner)) ) && ) true
+
+$(1)/views/$(DESIGN).gds: $(1)/final.gds | $(1)/views/
+	cp $$< $$@
+
+$(1)/views/$(DESIGN).v: $(1)/final.v | $(1)/views/
+	cp $$< $$@
+
+$(1)/views/$(DESIGN)_%.spef: $(1)/final_%.spef | $(1)/views/
+	cp $$< $$@
+
+$(1)/views: $(addprefix $(1)/views/$(DESIGN),.gds .lef .v .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+endef
+
+$(eval $(call hand_off,$(LEVEL_A),a))
+$(eval $(call hand_off,$(LEVEL_B),b))
+
+.PHONY: cts route gds views final $(LEVEL_A)/views $(LEVEL_B)/views
+
+cts: $(LEVEL_A)/4_cts.odb $(LEVEL_B)/4_cts.odb
+
+route: $(LEVEL_A)/5_2_detail_route.odb $(LEVEL_B)/5_2_detail_route.odb
+
+gds: $(LEVEL_A)/final.gds $(LEVEL_B)/final.gds
+
+views: $(LEVEL_A)/views $(LEVEL_B)/views
+
+final: gds views
+
 # continuous integration: synthesis through global placement of the first revision, which fails on
 # an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply
 ci-flow: $(LEVEL_A)/3_3_global_place.odb
@@ -135,8 +195,102 @@ picture: $(LEVEL_A)/3_place.def
 	  || { tail -n 20 $(LEVEL_A)/picture.log; exit 1; }
 	@echo "$(LEVEL_A)/3_place.png"
 
-ci: ci-flow equivalence early check-floorplan
-	signoff run signoff/greenockite.toml --only lock,design,bench
+# continuous integration: the model, the flow through global placement and the sign-off's early and
+# function checks
+model-test:
+	$(PYTHON) model/test_model.py
+
+ci: model-test ci-flow equivalence early check-floorplan
+	signoff run signoff/greenockite.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 clean:
 	rm -rf $(LEVEL_A) $(LEVEL_B) $(BUILD)/greenockite_lanes*
+
+# project checks: the block's own checks that the sign-off command does not make, run on the files that the
+# flow left for both revisions. They rebuild nothing, so a missing or unread file fails them. Each prints a
+# line per item and a PASS or FAIL line, and exits non-zero on FAIL.
+CHECK_DIR ?= $(BUILD)/h_checks
+CHECK_BUILD ?= $(BUILD)
+CHECK_SDC_DIR ?= constraints
+CHECK_RTL ?= $(RTL_FILES)
+CHECK_LEVELS := greenockite:a greenockite_b:b
+CHECK_CORNERS := slow typical fast
+CHECK_SDC = $(sort $(wildcard $(CHECK_SDC_DIR)/*.sdc))
+CHECK_LEFS := $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+CELL_MODELS := $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+MACRO_MODELS := $(sort $(wildcard models/*.v))
+check_level = $(word 1,$(subst :, ,$(1)))
+check_revision = $(word 2,$(subst :, ,$(1)))
+check_files = $(CHECK_BUILD)/$(call check_level,$(1))/outline.json:$(CHECK_BUILD)/$(call check_level,$(1))/final.def
+CHECK_NAMES := $(foreach level,$(CHECK_LEVELS),$(call check_level,$(level)))
+PROJECT_CHECKS := check-scan-shift check-reset-x check-clock-insertion check-slvt check-utilization \
+  check-clock-slew check-pins
+
+.PHONY: project-checks $(PROJECT_CHECKS)
+
+project-checks:
+	@failed=""; for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "project checks: FAIL:$$failed"; exit 1; fi; echo "project checks: PASS"
+
+# scan shift through every chain of each final netlist; the second revision is stitched as the first
+check-scan-shift:
+	@$(foreach name,$(CHECK_NAMES),mkdir -p $(CHECK_DIR)/$(name) && rm -f $(CHECK_DIR)/$(name)/scan_shift.* && \
+	  $(PYTHON) scripts/check_scan_shift.py prepare --netlist $(CHECK_BUILD)/$(name)/final.v \
+	  --chains $(CHECK_BUILD)/greenockite/scan_chains.txt $(CHECK_LEFS) --folder $(CHECK_DIR)/$(name) && \
+	  { $(call simulate,$(CHECK_DIR)/$(name)/scan_shift.log,scan_shift_tb,$(CELL_MODELS) \
+	  $(CHECK_DIR)/$(name)/cell_flavours.v $(MACRO_MODELS) $(CHECK_BUILD)/$(name)/final.v tb/scan_shift_tb.sv \
+	  -f $(CHECK_DIR)/$(name)/scan_shift.f) || true; }; ) true
+	@$(PYTHON) scripts/check_scan_shift.py judge $(foreach name,$(CHECK_NAMES),--level $(name)=$(CHECK_DIR)/$(name))
+
+# four-state simulation of both resets at their minimum length, on the RTL and each final netlist
+check-reset-x:
+	@mkdir -p $(CHECK_DIR)/rtl && rm -f $(CHECK_DIR)/rtl/reset_x.log && \
+	  { $(call simulate,$(CHECK_DIR)/rtl/reset_x.log,reset_xcheck_tb,$(CELL_MODELS) $(MACRO_MODELS) $(CHECK_RTL) \
+	  tb/reset_xcheck_tb.sv) || true; }
+	@$(foreach name,$(CHECK_NAMES),mkdir -p $(CHECK_DIR)/$(name) && rm -f $(CHECK_DIR)/$(name)/reset_x.log && \
+	  $(PYTHON) scripts/check_reset_x.py models --netlist $(CHECK_BUILD)/$(name)/final.v \
+	  --out $(CHECK_DIR)/$(name)/cell_flavours.v && \
+	  { $(call simulate,$(CHECK_DIR)/$(name)/reset_x.log,reset_xcheck_tb,$(CELL_MODELS) \
+	  $(CHECK_DIR)/$(name)/cell_flavours.v $(MACRO_MODELS) $(CHECK_BUILD)/$(name)/final.v tb/reset_xcheck_tb.sv) || true; }; ) true
+	@$(PYTHON) scripts/check_reset_x.py judge --run rtl=$(CHECK_DIR)/rtl/reset_x.log \
+	  $(foreach name,$(CHECK_NAMES),--run $(name)=$(CHECK_DIR)/$(name)/reset_x.log)
+
+# clock reports of one mode: $(call clock_reports,MODE) times each final layout with its parasitics at each
+# corner, one session a corner and three side by side, into $(CHECK_DIR)/LEVEL/clock_MODE_CORNER.txt
+define clock_reports
+$(foreach level,$(CHECK_LEVELS),mkdir -p $(CHECK_DIR)/$(call check_level,$(level)) && \
+  $(foreach corner,$(CHECK_CORNERS),{ rm -f $(CHECK_DIR)/$(call check_level,$(level))/clock_$(1)_$(corner).txt; \
+  RESULTS=$(CHECK_DIR)/$(call check_level,$(level)) REV=$(call check_revision,$(level)) SDC=$(CHECK_SDC_DIR)/$(1).sdc \
+  CHECK_CORNER=$(corner) CHECK_DEF=$(CHECK_BUILD)/$(call check_level,$(level))/final.def \
+  CHECK_SPEF=$(CHECK_BUILD)/$(call check_level,$(level))/final_$(corner).spef \
+  CHECK_REPORT=$(CHECK_DIR)/$(call check_level,$(level))/clock_$(1)_$(corner).txt \
+  openroad -no_splash -threads 1 -exit flow/check_clock_insertion.tcl \
+  > $(CHECK_DIR)/$(call check_level,$(level))/clock_$(1)_$(corner).log 2>&1 & } && ) wait; )
+endef
+
+# clk insertion delay to every sink at each corner, in functional mode
+check-clock-insertion:
+	@$(call clock_reports,func)
+	@$(PYTHON) scripts/check_clock_insertion.py $(foreach name,$(CHECK_NAMES),$(foreach corner,$(CHECK_CORNERS),\
+	  --report $(name):$(corner)=$(CHECK_DIR)/$(name)/clock_func_$(corner).txt))
+
+# share of SLVT cells in each final netlist
+check-slvt:
+	@$(PYTHON) scripts/check_slvt_share.py $(foreach name,$(CHECK_NAMES),--netlist $(name)=$(CHECK_BUILD)/$(name)/final.v)
+
+# utilization of each revision from the scan-inserted netlist and the final layout's core
+check-utilization:
+	@$(PYTHON) scripts/check_utilization.py --netlist $(CHECK_BUILD)/greenockite/scan.v $(CHECK_LEFS) \
+	  $(foreach level,$(CHECK_LEVELS),--level $(call check_level,$(level)):$(call check_revision,$(level)):$(call check_files,$(level)))
+
+# clock-path slew at each corner and mode whose constraints limit it
+check-clock-slew:
+	@modes="$$($(PYTHON) scripts/check_clock_slew.py modes $(CHECK_SDC))" || exit 1; \
+	  for mode in $$modes; do $(call clock_reports,$${mode}) done
+	@$(PYTHON) scripts/check_clock_slew.py judge $(CHECK_SDC) \
+	  $(foreach name,$(CHECK_NAMES),--level $(name)=$(CHECK_DIR)/$(name)) $(addprefix --corner ,$(CHECK_CORNERS))
+
+# pin sides, coordinates and order between the two final layouts, with the floorplan check's comparison
+check-pins:
+	@$(PYTHON) scripts/check_pins.py --first $(CHECK_BUILD)/greenockite/final.def --second $(CHECK_BUILD)/greenockite_b/final.def

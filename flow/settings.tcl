@@ -85,6 +85,45 @@ set place_repair_timing 1
 set scan_clock_chains {clk {0 1 2 3 4 5 6} hclk {7}}
 set scan_enable_port scan_en
 
+# clock tree of BUFx12-class cells; clock wires are estimated on M5, where they will mostly run, and a
+# register delayed for useful skew takes a smaller buffer
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 30
+set macro_clock_pin clk
+set macro_clock_reach 12.0
+set useful_skew_buffer BUFx4f_ASAP7_75t_SL
+set useful_skew_rounds 2
+
+# repair behind the clock tree, in ps
+set setup_margin 10
+set hold_margin 10
+
+# routing: the router's default cut of a quarter of each layer's tracks; M8 and M9 stay out of reach
+set route_layer_adjustments {M2-M7 0.25}
+
+# fill: every row is closed before detailed routing, so that each well reaches a tap and the router sees
+# the decoupling cells' own metal; the widest cells go first, which keeps the count of fill cells low
+set filler_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+
+# ECO on the routed database, and extraction by the kit's rules; hold keeps a margin there, because the
+# sign-off times each corner in a session of its own, where the port budgets refer to that corner's
+# mean clock arrival, and reads hold at the ports a few ps worse than the flow's session of all corners
+set eco_rounds 3
+set eco_hold_margin 10
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# timing corners behind the placement: slow for setup, fast for hold, typical for clock slew; the
+# macros have a typical view only, which every corner reads
+set flow_corners {slow typical fast}
+set corner_suffix {slow SS typical TT fast FF}
+
 # stage databases
 proc open_stage {database} {
   global liberty_files thread_count platform_dir
@@ -220,4 +259,106 @@ proc report_timing_summary {stage} {
   report_checks -path_delay max -group_path_count 40 -format summary >> $file
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $file
   puts "$stage: worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+}
+
+# liberty files of one corner, the macros' typical views included
+proc corner_liberty_files {corner} {
+  global liberty_files corner_suffix
+  set suffix [dict get $corner_suffix $corner]
+  return [lmap file $liberty_files { string map [list _SS_ _${suffix}_] $file }]
+}
+
+proc open_corners {database corners} {
+  global thread_count platform_dir
+  set_thread_count $thread_count
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_db $database
+  read_stage_constraints
+  set_dont_use [get_lib_cells $::dont_use_cells]
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# the test controls carry input delays on both clocks; while the flow leaves them free, a clk launch
+# captured by hclk registers, or the reverse, is a path of neither mode, and its multicycle hold lands
+# 16 ns from any edge, which hold repair would try to pad
+proc read_stage_constraints {} {
+  global scan_ports_free
+  read_constraints
+  if {$scan_ports_free} {
+    set controls [get_ports {scan_en test_mode}]
+    set_false_path -from [get_clocks clk] -through $controls -to [get_clocks hclk]
+    set_false_path -from [get_clocks hclk] -through $controls -to [get_clocks clk]
+  }
+}
+
+# arrival of the rising clock edge at every register and macro clock pin, per corner and clock, and the
+# slew there; the insertion delay is the latest late arrival at the slow corner
+proc report_clock_tree {stage} {
+  global results flow_corners
+  set file [open $results/$stage.clock.txt w]
+  set pins [all_registers -clock_pins]
+  foreach corner $flow_corners {
+    set arrivals {}
+    foreach pin $pins {
+      with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+      if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        continue
+      }
+      with_output_to_variable text {report_slews -scenes $corner -digits 3 $pin}
+      set slew [tcl::mathfunc::max {*}[regexp -all -inline {[0-9.]+(?=\s|$)} [lindex [split $text \n] 0]]]
+      set macro [[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]
+      dict lappend arrivals $clock [list $early $late $slew $macro [get_full_name $pin]]
+    }
+    dict for {clock rows} $arrivals {
+      set latest [lindex [lsort -real -index 1 $rows] end]
+      set earliest [lindex [lsort -real -index 0 $rows] 0]
+      set sharpest [lindex [lsort -real -index 2 $rows] end]
+      set middles [lmap row $rows { expr {([lindex $row 0] + [lindex $row 1]) / 2} }]
+      set macro_middles [lmap row $rows { if {[lindex $row 3]} { expr {([lindex $row 0] + [lindex $row 1]) / 2} } else { continue } }]
+      set line [format "%-8s %-5s sinks %5d  late max %6.1f ps (%s)  early min %6.1f ps  mean %6.1f ps  spread %5.1f ps  slew max %5.1f ps (%s)" \
+        $corner $clock [llength $rows] [lindex $latest 1] [lindex $latest 4] [lindex $earliest 0] \
+        [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}] \
+        [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}] [lindex $sharpest 2] [lindex $sharpest 4]]
+      if {[llength $macro_middles]} {
+        append line [format "  macros %6.1f to %6.1f ps" [tcl::mathfunc::min {*}$macro_middles] [tcl::mathfunc::max {*}$macro_middles]]
+      }
+      puts $file $line
+      puts "$stage: $line"
+    }
+  }
+  close $file
+}
+
+# setup and hold slack at each corner, and the worst hold paths
+proc report_corner_slack {stage} {
+  global results flow_corners
+  set file [open $results/$stage.corners.txt w]
+  foreach corner $flow_corners {
+    set line [format "%-8s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    puts $file $line
+    puts "$stage: $line"
+  }
+  close $file
+  report_checks -path_delay min -group_path_count 20 -format summary > $results/$stage.hold.txt
+  report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} >> $results/$stage.hold.txt
+}
+
+# once input delays refer to a register's clock pin, the unloaded AHB inputs that the design ignores
+# count as unconstrained endpoints, so the rules are kept against the constraints as read before the
+# tree, which match the same objects
+proc check_stage_rules {stage} {
+  set ::clock_tree_built 0
+  read_stage_constraints
+  check_flow_rules $stage
+  set ::clock_tree_built 1
+  read_stage_constraints
 }

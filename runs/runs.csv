@@ -3,3 +3,4 @@ synth-lanes,greenockite,before f48db55,synthesis,,,,,,,"cells for LANES 1, 2, 3:
 place-1,greenockite,before f48db55,detailed placement,-113,,,,,,"synthesis without margin; search span sums and sequencer decode on the worst paths"
 place-2,greenockite,before f48db55,detailed placement,22.4,0,,,,8869.7,"synthesis with 10% late derate, setup repair at placement"
 place-2,greenockite_b,before f48db55,detailed placement,15.4,0,,,,8869.7,"revision b from revision a's stitched netlist"
+signoff-1,greenockite,f48db55..b320c37,sign-off,26.8,0,8.7,0,0,9758.3,"gatesim, structure, crossings, ir and record failed; see signoff-1.rst"
