@@ -35,7 +35,7 @@ OUTLINE_INPUTS := scripts/outline.py scripts/flow_settings.py $(SETTINGS)
 OUTLINE = $(PYTHON) scripts/outline.py --top $(DESIGN) --settings $(SETTINGS) \
   $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 
-.PHONY: all synth floorplan place ci-flow equivalence early check-floorplan picture model-test ci clean FORCE
+.PHONY: all synth floorplan place ci-flow equivalence early check-floorplan picture doc-pictures model-test ci signoff clean FORCE
 .DELETE_ON_ERROR:
 # one tool run at a time, each on its own 8 threads
 .NOTPARALLEL:
@@ -195,6 +195,14 @@ picture: $(LEVEL_A)/3_place.def
 	  || { tail -n 20 $(LEVEL_A)/picture.log; exit 1; }
 	@echo "$(LEVEL_A)/3_place.png"
 
+# the small pictures of both final layouts that the documents show
+doc-pictures: $(LEVEL_A)/final.def $(LEVEL_B)/final.def
+	@mkdir -p doc/images
+	$(foreach level,greenockite greenockite_b,QT_QPA_PLATFORM=offscreen RESULTS=. REV=a SDC=$(FUNC_SDC) \
+	  PICTURE_DEF=$(BUILD)/$(level)/final.def PICTURE=doc/images/$(level)_final.png PICTURE_RESOLUTION=0.5 PICTURE_ROUTED=1 \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(level)/doc_picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(level)/doc_picture.log; exit 1; };)
+
 # continuous integration: the model, the flow through global placement and the sign-off's early and
 # function checks
 model-test:
@@ -294,3 +302,12 @@ check-clock-slew:
 # pin sides, coordinates and order between the two final layouts, with the floorplan check's comparison
 check-pins:
 	@$(PYTHON) scripts/check_pins.py --first $(CHECK_BUILD)/greenockite/final.def --second $(CHECK_BUILD)/greenockite_b/final.def
+
+# sign-off of every level from its final layout, one whole run at a time, then the project checks; every
+# step runs and the target fails at the end if any of them failed
+signoff: final
+	@failed=""; \
+	  signoff run signoff/greenockite.toml || failed="$$failed greenockite"; \
+	  signoff run signoff/greenockite_b.toml || failed="$$failed greenockite_b"; \
+	  $(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
+	  if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; echo "make signoff: done"

@@ -24,6 +24,10 @@ the resource's Zadoff-Chu sequence, the repeated periods are branches, repeated
 symbols and occasions, and the noise that remains is measured on taps that
 carry no signal and subtracted.
 
+The RTL was frozen at commit 77a5668. The die areas as built from it are
+78,114 um2 (330.3 x 236.5 um) for the first revision and 71,179 um2 (300.9 x
+236.5 um) for the second.
+
 Terms
 -----
 

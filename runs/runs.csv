@@ -4,3 +4,5 @@ place-1,greenockite,before f48db55,detailed placement,-113,,,,,,"synthesis witho
 place-2,greenockite,before f48db55,detailed placement,22.4,0,,,,8869.7,"synthesis with 10% late derate, setup repair at placement"
 place-2,greenockite_b,before f48db55,detailed placement,15.4,0,,,,8869.7,"revision b from revision a's stitched netlist"
 signoff-1,greenockite,f48db55..b320c37,sign-off,26.8,0,8.7,0,0,9758.3,"gatesim, structure, crossings, ir and record failed; see signoff-1.rst"
+signoff-2,greenockite,77a5668,sign-off,28.6,0,0.7,0,0,9749.1,"ir and record failed"
+signoff-2,greenockite_b,77a5668,sign-off,36.6,0,8.0,0,0,9670.7,"frozen, ir and record failed"

@@ -1,0 +1,93 @@
+# Greenockite-CLI
+
+Greenockite-CLI is the cross-link interference SRS-RSRP measurement engine of
+a 5G TDD handset modem. It takes frequency-domain tones of two receive
+branches from the FFT, correlates each sounding resource with its Zadoff-Chu
+base sequence, transforms the product into a delay profile with a
+memory-based radix-4 inverse transform, and reports per slot the power in
+each resource's delay window, less the noise floor and averaged over
+occasions. It is one flat block in ASAP7 at 1,105.92 MHz with 24 SRAM macros
+and about 51,000 standard cells, delivered in two outlines: the first
+revision (`greenockite`) and the second (`greenockite_b`), which gives up an
+east strip to the channel estimator.
+
+![routed first revision](doc/images/greenockite_final.png)
+
+## Targets and results
+
+The layout figures come from the whole sign-off runs `signoff-2` of both
+revisions (run table `runs/runs.csv`, records in `runs/`), on layouts built
+from the RTL of commit 77a5668 with the flow of commit 8585d0f. Other rows
+name their run.
+
+| Target | Limit | First revision | Second revision | Run |
+|---|---|---|---|---|
+| group period (`bench_group_cycles`) | at most 2,700 cycles | 1,892 | same RTL | sign-off bench |
+| standard cells | about 50,000 | 51,977 synthesized, LANES = 2 | same netlist | signoff-2 |
+| macros | 24 | 24 | 24 | synthesis |
+| utilization of the scan-inserted netlist | 51% / 56% | 50.99% | 56.00% | checks-3 |
+| outline | 1.4:1, wider than tall | core 328.1 x 234.4 um | core 298.8 x 234.4 um | signoff-2 |
+| setup, SS, func | no negative slack | +28.6 ps | +36.6 ps | signoff-2 |
+| hold, FF | no negative slack | +0.7 ps | +8.0 ps | signoff-2 |
+| setup, SS, shift | no negative slack | +211 ps | | signoff-2 |
+| clk insertion delay, SS | at most 350 ps | 284 ps | 263 ps | checks-3 |
+| SLVT share | at most 25% of cells | 10.1% | 8.6% | checks-3 |
+| clock slew at registers, TT | at most 60 ps | 34.0 ps | | signoff-2 |
+| static IR drop | at most 3% per rail | 4.44% (VSS), 3.67% (VDD) | 4.55%, 3.75% | signoff-2, open |
+| DRC, router markers | none | 0, 0 | 0, 0 | signoff-2 |
+| mutants | 85% of 30, 70% of 20 | 86.7%, 85% | | signoff-2 |
+| coverage, lines and branches | 90% | 98.7%, 97.8% | | signoff-2 |
+| sign-off | SIGNOFF PASS | FAIL: ir, record | FAIL: frozen, ir, record | signoff-2 |
+
+The design is not signed off. The open items stand in `signoff/pending`.
+
+## What is closed and what is open
+
+RTL freeze was declared at commit 77a5668; an RTL change after it needs a
+reason from a report, a review or a failing test, named in its commit.
+
+Closed: the specification, the interface, the design review table, the
+reference model and its cases, the RTL of every unit, the self-checking
+testbench (twelve runs, all passing), coverage and mutants, the constraints
+of both modes, the flow from synthesis to GDS and hand-off views for both
+revisions, scan stitched and shifted through every chain, and the project's
+own checks (scan shift, unknown control outputs after reset, insertion
+delay, SLVT share, utilization, clock-path slew, pins between revisions).
+
+Open:
+
+- the static IR drop of both revisions, 4.4% to 4.5% against 3%, highest at
+  the resource table macro at the north-east end of the north row;
+- the second revision's `[frozen]` logic comparison with the first revision,
+  because timing repair of the second revision changes more than sizes and
+  buffers;
+- the `record` check, until a whole run with `--record` is committed.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: `make ci` |
+| `make ci` | model self-tests, synthesis through global placement with the flow's own checks, equivalence of that netlist with the RTL, the early sign-off of both levels on their placed layouts, the floorplan check, and `signoff run --only lock,design,bench,coverage,mutants` |
+| `make synth LANES=n` | synthesis and cell count |
+| `make place` | both revisions through detailed placement |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command and the project's own checks |
+| `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
+
+The project needs the installed `signoff` command (the sign-off), Verilator,
+OpenROAD, KLayout with its Python module, Python 3 with NumPy, and the ASAP7
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The team's synthesis,
+layout, simulation and equivalence tools and their versions are listed in
+[tools/README.rst](tools/README.rst), which also says which tool runs each
+step.
+
+## Documents
+
+- [Specification](doc/specification.rst): processing, number formats, units,
+  cycle budget, clocks and resets.
+- [Interface](doc/interface.rst): ports, streams, registers, the outcome where
+  requests meet, resets.
+- [Integration notes](doc/integration.rst): floorplan, pins, power grid,
+  clocking, port timing, test, hand-off.
+- [Design review](doc/design_review.rst) and [verification](doc/verification.rst).
+- [Run records](runs/).
