@@ -309,5 +309,6 @@ signoff: final
 	@failed=""; \
 	  signoff run signoff/greenockite.toml || failed="$$failed greenockite"; \
 	  signoff run signoff/greenockite_b.toml || failed="$$failed greenockite_b"; \
+	  $(MAKE) --no-print-directory revision-equivalence || failed="$$failed revision-equivalence"; \
 	  $(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
 	  if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; echo "make signoff: done"
