@@ -280,3 +280,55 @@ with ``PERF`` within 5%.
 
 The run prints the larger of the two ``PERF`` readings as
 ``FIGURE group_cycles``.
+
+Four-state runs
+---------------
+
+The sign-off runs the testbench in Verilator, in two states.
+``make bench-four-state`` runs the same twelve runs in the project's
+four-state simulator, with the kit's cell model for the clock gate and the
+own macro models. Every run ended with BENCH PASS at commit 77a5668 and the
+testbench of that time.
+
+The macro models invert their output in every cycle without a read, since
+the macros leave it undefined there. In two states a design that used such an
+output would otherwise see the last word read, and pass.
+
+Mutants
+-------
+
+The sign-off draws 30 mutants over all modules and 20 in control logic. In
+the run ``signoff-2`` 26 of 30 and 17 of 20 were caught (bars 26 and 14).
+Two earlier survivors were answered with better tests: a comb-4 resource at
+the last shadow position with a window of an odd number of blocks, and table
+accesses timed into the slot-start copy. These survivors remain:
+
+============================================ ===================================
+Survivor                                     Why no run catches it
+============================================ ===================================
+``group_sequencer``: ``scan_state ==         The mutant lets a table access
+SCAN_READ`` stuck at 0 in the table port's   start in a cycle of the copy that
+next state                                   reads; the cases' accesses land in
+                                             the copy window but have not met
+                                             that exact cycle
+``group_sequencer``: ``!scan_uses_port``     as above
+stuck at 0
+``sequencer_derive``: ``state[2]`` stuck at  the extra shift of the quotient in
+1 in the divider's state compare             the SPAN state is shifted out by
+                                             the 32 division steps, so the
+                                             result is unchanged
+``zc_phase``: bit 4 of lane 1's first phase  an error of 16 in 2^32 of a turn
+stuck at 0                                   changes the sine index only where
+                                             the phase lies within 16 of a
+                                             rounding boundary
+``sync_cell``: ``u_report_sync.stage1``      inverts the synchronized toggle,
+inverted                                     whose edges, not its level, set
+                                             the interrupt; the only difference
+                                             is an edge right after power-up,
+                                             while the clk domain is in reset
+``group_sequencer``: ``stop`` stuck at 0 in  the buffer choice after a disable
+the working buffer choice                    differs, and either buffer serves
+``reset_sync``: ``u_reset_view.meta`` stuck  the view of the clk domain's reset
+at 1                                         in hclk then rises only through
+                                             the plain stages, two cycles late
+============================================ ===================================
