@@ -328,7 +328,8 @@ inverted                                     whose edges, not its level, set
                                              while the clk domain is in reset
 ``group_sequencer``: ``stop`` stuck at 0 in  the buffer choice after a disable
 the working buffer choice                    differs, and either buffer serves
-``reset_sync``: ``u_reset_view.meta`` stuck  the view of the clk domain's reset
-at 1                                         in hclk then rises only through
-                                             the plain stages, two cycles late
+``reset_sync``: ``u_reset_view.meta`` stuck  hclk's view of the clk domain's
+at 1                                         reset then ends one hclk cycle
+                                             earlier, still after the clk
+                                             domain has left reset
 ============================================ ===================================
