@@ -71,7 +71,10 @@ Open:
 | `make ci` | model self-tests, synthesis through global placement with the flow's own checks, equivalence of that netlist with the RTL, the early sign-off of both levels on their placed layouts, the floorplan check, and `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth LANES=n` | synthesis and cell count |
 | `make place` | both revisions through detailed placement |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command and the project's own checks |
+| `make final` | both revisions to GDS and hand-off views (`build/LEVEL/views`) |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command, the equivalence of the two revisions and the project's own checks |
+| `make project-checks` | the project's own checks on the final layouts ([doc/checks.rst](doc/checks.rst)) |
+| `make doc-pictures` | the pictures of both final layouts in `doc/images` |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 
 The project needs the installed `signoff` command (the sign-off), Verilator,
@@ -80,6 +83,10 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The team's synthesis,
 layout, simulation and equivalence tools and their versions are listed in
 [tools/README.rst](tools/README.rst), which also says which tool runs each
 step.
+
+The second revision, with the east strip given up:
+
+![routed second revision](doc/images/greenockite_b_final.png)
 
 ## Documents
 
