@@ -6,3 +6,5 @@ place-2,greenockite_b,before f48db55,detailed placement,15.4,0,,,,8869.7,"revisi
 signoff-1,greenockite,f48db55..b320c37,sign-off,26.8,0,8.7,0,0,9758.3,"gatesim, structure, crossings, ir and record failed; see signoff-1.rst"
 signoff-2,greenockite,77a5668,sign-off,28.6,0,0.7,0,0,9749.1,"ir and record failed"
 signoff-2,greenockite_b,77a5668,sign-off,36.6,0,8.0,0,0,9670.7,"frozen, ir and record failed"
+signoff-3,greenockite,77a5668,sign-off --record,28.6,0,12.3,0,0,9889.5,"SIGNOFF OPEN: ir open"
+signoff-3,greenockite_b,77a5668,sign-off --record,36.5,0,12.0,0,0,9818.4,"SIGNOFF OPEN: frozen and ir open"

@@ -15,29 +15,31 @@ east strip to the channel estimator.
 
 ## Targets and results
 
-The layout figures come from the whole sign-off runs `signoff-2` of both
-revisions (run table `runs/runs.csv`, records in `runs/`), on layouts built
-from the RTL of commit 77a5668 with the flow of commit 8585d0f. Other rows
-name their run.
+The layout figures come from the whole sign-off runs `signoff-3` of both
+revisions, which were recorded in `runs/signoff.csv` (run table
+`runs/runs.csv`, records in `runs/`). Their layouts were built from the RTL
+of commit 77a5668 with the flow of commit 8585d0f. Other rows name their
+run.
 
 | Target | Limit | First revision | Second revision | Run |
 |---|---|---|---|---|
 | group period (`bench_group_cycles`) | at most 2,700 cycles | 1,892 | same RTL | sign-off bench |
-| standard cells | about 50,000 | 51,977 synthesized, LANES = 2 | same netlist | signoff-2 |
+| standard cells | about 50,000 | 51,977 synthesized, LANES = 2 | same netlist | signoff-3 |
 | macros | 24 | 24 | 24 | synthesis |
 | utilization of the scan-inserted netlist | 51% / 56% | 50.99% | 56.00% | checks-3 |
-| outline | 1.4:1, wider than tall | core 328.1 x 234.4 um | core 298.8 x 234.4 um | signoff-2 |
-| setup, SS, func | no negative slack | +28.6 ps | +36.6 ps | signoff-2 |
-| hold, FF | no negative slack | +0.7 ps | +8.0 ps | signoff-2 |
-| setup, SS, shift | no negative slack | +211 ps | | signoff-2 |
+| outline | 1.4:1, wider than tall | core 328.1 x 234.4 um, die 78,114 um2 | core 298.8 x 234.4 um, die 71,179 um2 | signoff-3 |
+| setup, SS, func | no negative slack | +28.6 ps | +36.5 ps | signoff-3 |
+| hold, all corners | no negative slack | +12.3 ps | +12.0 ps | signoff-3 |
+| setup, SS, shift | no negative slack | +211 ps | +273 ps | signoff-3 |
 | clk insertion delay, SS | at most 350 ps | 284 ps | 263 ps | checks-3 |
 | SLVT share | at most 25% of cells | 10.1% | 8.6% | checks-3 |
-| clock slew at registers, TT | at most 60 ps | 34.0 ps | | signoff-2 |
-| static IR drop | at most 3% per rail | 4.44% (VSS), 3.67% (VDD) | 4.55%, 3.75% | signoff-2, open |
-| DRC, router markers | none | 0, 0 | 0, 0 | signoff-2 |
-| mutants | 85% of 30, 70% of 20 | 86.7%, 85% | | signoff-2 |
-| coverage, lines and branches | 90% | 98.7%, 97.8% | | signoff-2 |
-| sign-off | SIGNOFF PASS | FAIL: ir, record | FAIL: frozen, ir, record | signoff-2 |
+| clock slew at registers, TT | at most 60 ps | 34.0 ps | 33.6 ps | signoff-3 |
+| static IR drop | at most 3% per rail | 4.44% (VSS), 3.67% (VDD) | 4.55%, 3.76% | signoff-3, open |
+| DRC, router markers | none | 0, 0 | 0, 0 | signoff-3 |
+| mutants | 85% of 30, 70% of 20 | 86.7%, 85% | same RTL | signoff-3 |
+| coverage, lines and branches | 90% | 98.7%, 97.8% | same RTL | signoff-3 |
+| second revision equal to the first | proved | | EQUIVALENT, register by register | make revision-equivalence |
+| sign-off | SIGNOFF PASS | OPEN: ir | OPEN: frozen, ir | signoff-3 |
 
 The design is not signed off. The open items stand in `signoff/pending`.
 
@@ -60,8 +62,8 @@ Open:
   the resource table macro at the north-east end of the north row;
 - the second revision's `[frozen]` logic comparison with the first revision,
   because timing repair of the second revision changes more than sizes and
-  buffers;
-- the `record` check, until a whole run with `--record` is committed.
+  buffers; the two final netlists are proved equal by the equivalence
+  checker, so the function is the same.
 
 ## Use
 
