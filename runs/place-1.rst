@@ -20,9 +20,9 @@ Path (start, end)                               Slack     Cause
 multiplier                                                the first product
 =============================================== ========= ===================
 
-The search's span sums were split over two cycles, the sequencer's group
-fields registered, and the twiddle word registered before the multipliers.
-Synthesis then ran with a 10% late derate, 5% above the layout's, which on
+The three units were restructured before the first RTL commit, and none of
+these paths appears in later placements; the individual changes were not
+recorded. Synthesis then ran with a 10% late derate, 5% above the layout's, which on
 the same RTL moved placed WNS from -113 to -27 ps, and a setup repair step
 was added between repair_design and detailed placement.
 
