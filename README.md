@@ -59,7 +59,14 @@ delay, SLVT share, utilization, clock-path slew, pins between revisions).
 Open:
 
 - the static IR drop of both revisions, 4.4% to 4.5% against 3%, highest at
-  the resource table macro at the north-east end of the north row;
+  the resource table macro at the north-east end of the north row. The
+  sign-off adds the locked macro powers to each macro's own Liberty power,
+  so a 256x128 macro counts about 5.7 mW where the specification assumes
+  2.5 mW; with the specification's figures a scratch re-solve of the worst
+  rail gave 1.74%. The grid's M6 and M7 layers carry most of the drop;
+- global routing leaves 3 (first revision) and 4 (second) gcell edges one
+  track over the router's reserve at macro pin edges; detailed routing
+  finishes with no violation;
 - the second revision's `[frozen]` logic comparison with the first revision,
   because timing repair of the second revision changes more than sizes and
   buffers; the two final netlists are proved equal by the equivalence
