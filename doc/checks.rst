@@ -181,6 +181,13 @@ failed; every other check passed there too. ``scan_out`` is not a control
 output, so the check now leaves it out. Run ``checks-3`` on the same files
 then passed the reset check with every control output known, 21 items.
 
+Run ``checks-4`` read the layouts of the recorded sign-off ``signoff-3``
+(``final.def`` prefixes ``6ad0dbe9e4a1`` and ``17487e07f9a8``) and passed
+every check: 8 chains shifted in each revision, every control output known
+after reset, clk insertion at most 284.4 ps (first) and 262.5 ps (second)
+at the slow corner, SLVT 9.84% (6,009 of 61,075) and 8.32% (5,055 of
+60,725), utilization 50.992% and 55.997%, and equal pins.
+
 Faults seen
 -----------
 

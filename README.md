@@ -17,7 +17,8 @@ east strip to the channel estimator.
 
 The layout figures come from the whole sign-off runs `signoff-3` of both
 revisions, which were recorded in `runs/signoff.csv` (run table
-`runs/runs.csv`, records in `runs/`). Their layouts were built from the RTL
+`runs/runs.csv`, records in `runs/`), and from the project checks `checks-4`
+on the same layouts ([doc/checks.rst](doc/checks.rst)). Their layouts were built from the RTL
 of commit 77a5668 with the flow of commit 8585d0f. Other rows name their
 run.
 
@@ -26,13 +27,13 @@ run.
 | group period (`bench_group_cycles`) | at most 2,700 cycles | 1,892 | same RTL | sign-off bench |
 | standard cells | about 50,000 | 51,977 synthesized, LANES = 2 | same netlist | signoff-3 |
 | macros | 24 | 24 | 24 | synthesis |
-| utilization of the scan-inserted netlist | 51% / 56% | 50.99% | 56.00% | checks-3 |
+| utilization of the scan-inserted netlist | 51% / 56% | 50.99% | 56.00% | checks-4 |
 | outline | 1.4:1, wider than tall | core 328.1 x 234.4 um, die 78,114 um2 | core 298.8 x 234.4 um, die 71,179 um2 | signoff-3 |
 | setup, SS, func | no negative slack | +28.6 ps | +36.5 ps | signoff-3 |
 | hold, all corners | no negative slack | +12.3 ps | +12.0 ps | signoff-3 |
 | setup, SS, shift | no negative slack | +211 ps | +273 ps | signoff-3 |
-| clk insertion delay, SS | at most 350 ps | 284 ps | 263 ps | checks-3 |
-| SLVT share | at most 25% of cells | 10.1% | 8.6% | checks-3 |
+| clk insertion delay, SS | at most 350 ps | 284 ps | 263 ps | checks-4 |
+| SLVT share | at most 25% of cells | 9.8% | 8.3% | checks-4 |
 | clock slew at registers, TT | at most 60 ps | 34.0 ps | 33.6 ps | signoff-3 |
 | static IR drop | at most 3% per rail | 4.44% (VSS), 3.67% (VDD) | 4.55%, 3.76% | signoff-3, open |
 | DRC, router markers | none | 0, 0 | 0, 0 | signoff-3 |
@@ -67,6 +68,9 @@ Open:
 - global routing leaves 3 (first revision) and 4 (second) gcell edges one
   track over the router's reserve at macro pin edges; detailed routing
   finishes with no violation;
+- `make signoff` exists (both revisions to GDS, both sign-offs, the
+  equivalence of the revisions, the project checks) but has not been run as
+  one command from a clean checkout; its parts were run one by one;
 - the second revision's `[frozen]` logic comparison with the first revision,
   because timing repair of the second revision changes more than sizes and
   buffers; the two final netlists are proved equal by the equivalence
