@@ -117,6 +117,17 @@ Accesses to clk-domain targets (``STATUS``, ``PERF`` and the three windows) pass
 through a request and acknowledge handshake and hold ``HREADYOUT`` low until
 the acknowledge returns, typically 8 to 12 hclk cycles.
 
+Edge by edge, from an idle handshake: the request rises at the second hclk
+edge after the address phase, passes two clk flops and is taken at the next
+clk edge. ``STATUS`` and ``PERF`` answer at the clk edge after that, or one
+clk edge later where that edge starts a table read of the slot copy; the
+port then spends one clk cycle in its end state, and a copy read due on that
+edge waits one cycle. The acknowledge is taken at the next clk edge, passes
+two hclk flops, and ``HREADYOUT`` rises two hclk edges later: the transfer
+ends, with ``HREADYOUT`` high, at the fourth hclk edge after the first hclk
+edge that follows the clk edge taking the acknowledge. Table accesses take the port for longer and wait for the copy,
+as the section on where requests meet says.
+
 =========== ======= ====== ==================================================
 Address     Name    Access Content
 =========== ======= ====== ==================================================

@@ -24,6 +24,10 @@ File                 Content
 ``ahb_test.svh``     directed test of the register file and windows
 ``copy_test.svh``    table accesses swept across the slot-start copy, part
                      of the ``ahb`` run
+``status_timing_``   wait states of ``STATUS`` and ``PERF`` reads predicted
+``test.svh``         from the logged edges of both clocks, with the engine
+                     disabled and through the slot-start copy, part of the
+                     ``ahb`` run
 ``reset_test.svh``   directed test of the resets
 ==================== =========================================================
 
@@ -204,6 +208,8 @@ The ``ahb`` run covers:
   reset, hclk registers still served, no write landing, and ``STATUS`` and
   ``PERF`` at 0 afterwards
 - a table write or read swept across the slot-start copy, described below
+- the wait states of ``STATUS`` and ``PERF`` reads, predicted edge by edge
+  with the engine disabled and through the slot-start copy, described below
 
 The ``resets`` run covers, with every reset at the minimum length of 40 ns:
 
@@ -273,6 +279,36 @@ access crosses the handshake on hclk edges, so it moves through the copy by
 one clk cycle per slot only on average. The sweep must see slots before the
 copy, writes that reached the shadow with a delay of 3 cycles, and slots
 after the last such write.
+
+Register reads against the copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``ahb`` run then times ``STATUS`` and ``PERF`` reads against the
+handshake as the interface specification gives it edge by edge (Registers).
+The bench logs the time of every rising edge of both clocks while a read is
+in flight and predicts the hclk cycle in which the read ends, for an answer
+at the prompt clk edge, one edge later and two edges later. Where an edge of
+one clock falls on an edge of the other, either order is allowed. Each read
+starts from an idle handshake, eight hclk cycles after the last one ended.
+
+- 24 reads with the engine disabled, with gaps of 0 to 4 hclk cycles between
+  them so that the clocks' phase moves: each must end at the prompt answer.
+- 40 slots set up as in the copy sweep. In each, reads start one clk cycle
+  later after the 16th tone of symbol 0 than in the slot before and follow
+  each other until 150 clk cycles after that tone. The bench places each
+  read by the clk edge at which the target sees it, counted from that tone.
+
+The copy reads entry j at a start edge plus 4 j, and a copy read due in the
+cycle after an acknowledge, when the port is in its end state, waits one
+cycle, which moves the later reads of that slot. The bench tries every
+start edge from 0 to 149 with that rule: exactly one must explain every read
+of every slot, with a read that the target sees on the edge of a copy read
+ending one clk edge late and every other read ending promptly. The run must
+also see at least 8 reads on a copy read, and at least one where an answer
+two edges late would end in another hclk cycle than one edge late, since
+only there does the timing tell a lost cycle apart. In the run at the
+commit of this text, start edge 26 explained all 120 reads: 66 prompt, 54 on
+a copy read, 29 of them where two edges late would show.
 
 Review findings
 ~~~~~~~~~~~~~~~
@@ -350,7 +386,7 @@ The sign-off draws 30 mutants over all modules and 20 in control logic. In
 the run ``signoff-2`` 26 of 30 and 17 of 20 were caught (bars 26 and 14).
 Two earlier survivors were answered with better tests: a comb-4 resource at
 the last shadow position with a window of an odd number of blocks, and table
-accesses timed into the slot-start copy. Three more were answered since:
+accesses timed into the slot-start copy. Four more were answered since:
 
 ============================================ ===================================
 Former survivor                              Caught by
@@ -361,19 +397,21 @@ stuck at 0                                   below)
 stuck at 0 (``scan_uses_port`` taken as 0)
 ``reset_sync``: ``u_reset_view.meta`` stuck  the ``resets`` run, ``HSTATUS`` at
 at 1                                         each edge of ``rst_n``
+``group_sequencer``: ``scan_state ==         the ``ahb`` run, register reads
+SCAN_READ`` stuck at 0 in the table port's   against the copy
+next state
 ============================================ ===================================
 
 With these tests, a run of ``signoff run signoff/greenockite.toml --only
-bench,mutants`` (same draw) caught 27 of 30 and 19 of 20. The four
-survivors below remain. Three change no output, as argued in full
-after the table; the fourth is a test gap.
+bench,coverage,mutants`` (run ``status-timing``, same draw, on the RTL of
+commit 77a5668) caught 28 of 30 and 19 of 20, with one more mutant of the
+control draw proved equivalent and one set aside by the sign-off's rule. The
+three survivors below remain; each changes no output, as argued in full
+after the table.
 
 ============================================ ===================================
 Survivor                                     Status
 ============================================ ===================================
-``group_sequencer``:                         open: changes only the cycle of
-``scan_state == SCAN_READ`` stuck at 0 in    an acknowledge
-the table port's next state
 ``sequencer_derive``: ``state[2]`` stuck at  equivalent
 1 in the compare that shifts ``phase_step``
 ``sync_cell``: ``u_report_sync.stage1``      equivalent from the start that
@@ -414,6 +452,21 @@ with the mutant, none without).
 domain's reset ends one hclk cycle early, still after the clk domain has
 left reset. In the ``resets`` run the ``HSTATUS`` read taken at the fourth
 hclk edge after ``rst_n`` rises returns 0 with the mutant.
+
+``group_sequencer``, ``scan_state == SCAN_READ`` stuck at 0 in the next
+state of the table port. Only the port's state register sees the stuck
+condition; the copy's read, ``cfg_ack`` and ``cfg_rdata`` are decided as in
+the design. A ``STATUS`` or ``PERF`` read that the port sees in the cycle in
+which the copy starts a read sends the port to its end state without an
+acknowledge, back to idle, and is answered two clk edges after the prompt
+one instead of one. Its value is the same, since no field of ``STATUS`` or
+``PERF`` changes in those cycles of a copy, and the copy is not delayed. The
+read's wait states change where an hclk edge falls between the two answers.
+The register reads against the copy predict every read's last hclk cycle and
+fail there; in a local run of the ``ahb`` test with the mutant written into
+the RTL, no start edge of the copy explained the reads and the run ended
+with ``BENCH FAIL``, and the sign-off's run ``status-timing`` counts the
+mutant caught by the ``ahb`` run.
 
 Survivors without a difference at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -479,25 +532,3 @@ edge and takes ``source`` from ``tf_buffer`` at that edge, by then equal.
 Until then neither reader uses the value, and ``tf_buffer`` is not a port,
 so every output is equal.
 
-Open survivor
-~~~~~~~~~~~~~
-
-``group_sequencer``, ``scan_state == SCAN_READ`` stuck at 0 in the next
-state of the table port. Only the port's state register sees the stuck
-condition; the copy's read, ``cfg_ack`` and ``cfg_rdata`` are decided as in
-the design. A table access that reaches an idle port in the cycle in which
-the copy starts a read still waits, since ``scan_uses_port`` holds it back.
-A ``STATUS`` or ``PERF`` read that arrives in that cycle sends the port to
-its end state without an acknowledge, back to idle, and is answered one clk
-cycle later than in the design. Its value is the same, because no field of
-``STATUS`` or ``PERF`` changes between those two cycles of a copy: the slot
-count steps before the first read, the unsupported count in the cycle
-before a read, ``COPIED`` after the last check, no group completes during
-a copy, and ``ACTIVE`` changes only with a write of ``CTRL``, which cannot
-be issued while the read holds the bus, or with a reset, which ends the
-read. The copy is not delayed either. The mutant moves only the acknowledge, by one clk cycle, and with
-it ``HREADYOUT`` by one hclk cycle or not at all, depending on the phase of
-the clocks. No run predicts the wait states of a clk-domain read to the
-cycle, and a check that does would need the handshake's latency modeled
-clock edge by clock edge, so this survivor is a test gap. The copy sweep
-passes with the mutant.

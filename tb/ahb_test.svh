@@ -414,4 +414,5 @@
     check_overflow_and_saturation();
     check_clk_domain_in_reset();
     check_copy_sweep();
+    check_status_timing();
   endtask

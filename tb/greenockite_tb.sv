@@ -564,6 +564,7 @@ module greenockite_tb;
 
   `include "ahb_test.svh"
   `include "copy_test.svh"
+  `include "status_timing_test.svh"
   `include "reset_test.svh"
 
   initial begin
