@@ -526,6 +526,13 @@ revision, every control output known after reset, clk insertion at most
 constraints read back (44 items), and the static drop at 1.48% and 1.43%
 (first) and 1.47% and 1.42% (second).
 
+The closing run ``closing-2`` (commit 8608e6c, whose changes against c5a2d26
+are the testbench, documents and records) ran them again on the layouts it
+built and gave ``project checks: PASS`` with the same figures to the printed
+digit and the same item counts (scan shift 20, reset 21, insertion 12, SLVT
+2, utilization 5, clock slew 2, pins 13, timing model 54, constraints read
+back 44, drop 6).
+
 Faults seen
 -----------
 

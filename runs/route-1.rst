@@ -91,13 +91,17 @@ in the band removed the first revision's last edge, but the M2 rails,
 0.018 um wide, then fed the cells beside the macro rows over twice the
 distance and the drop rose to 3.60%.
 
-The remaining edge of the first revision lies in the logic band at
-(112.3, 125.4) um, a track over a capacity of 12 where an M5 strap pair and
-its vias to the M2 rails cross a cell cluster at 72% density between the
-channel mouths of tone banks 4/5 and 12/13. It has free tracks, and detailed
-routing finishes it with no violation. This item stays open with three
-different attempts behind it (placement density, channel width, strap
-density in the band).
+The remaining edge of the first revision stays open with three different
+attempts behind it (placement density, channel width, strap density in the
+band). An earlier text of this record placed it in the logic band at
+(112.3, 125.4) um, under an M5 strap pair. The final congestion report of
+the layouts that the committed flow builds (the closing runs ``closing-1``
+and ``closing-2``) places it at (121.98, 87.21) to (122.55, 87.78) um,
+capacity 26 against a usage of 27 of the vertical layers after the reserve:
+the gcell at the north-west corner of tone bank 5's macro, where the pin
+channel between banks 4 and 5 opens into the band and the nets of bank 5's
+west-edge pins leave it. It has free tracks, and detailed routing finishes
+it with no violation.
 
 The drop figures come from the project's stand-in check, not from the
 sign-off, and rest on the macros' typical-only Liberty power.

@@ -29,6 +29,15 @@ and the release runs (`signoff run --release` on each level) are recorded in
 **The design is not signed off.** Every sign-off check but two passes on both
 levels, the two revisions are proved equal, and all project checks pass.
 
+Since Release 1.0, the testbench times `STATUS` and `PERF` reads against
+the handshake edge by edge (commit 8608e6c), which catches the last mutant
+survivor that was a test gap; the remaining three survivors are argued
+equivalent in full in the verification document. The closing run
+`closing-2` of that commit ([runs/closing-2.rst](runs/closing-2.rst)) gave
+the same verdicts, SIGNOFF OPEN on both levels with `power` and `ir` open,
+and the same layout figures. The two tool rows were tried again with
+sign-off version 1.6d and stopped with the same error.
+
 Closed: the specification and interface, the design review, the reference
 model and cases, the RTL of every unit, the testbench (12 runs, all
 passing), coverage and mutants above their bars, the constraints of both
@@ -50,22 +59,22 @@ Open, with figure and cause (`signoff/pending` holds the sign-off rows):
   sites that the integration notes state as a requirement on the chip's
   power plan.
 - Global routing of the first revision ends with one gcell edge a track over
-  the router's reserve, at a cell cluster under an M5 strap pair in the band;
-  the second revision has none. Detailed routing is clean on both. Three
-  different attempts (placement density, channel width, strap density in the
-  band) moved the edge rather than removing it
-  ([runs/route-1.rst](runs/route-1.rst)).
-- One surviving mutant (`group_sequencer`, `scan_state == SCAN_READ` in the
-  table port) is a test gap: it only moves an acknowledge by a cycle, which no
-  test measures ([doc/verification.rst](doc/verification.rst)).
+  the router's reserve, at the north-west corner of tone bank 5's macro where
+  its pin channel opens into the logic band; the second revision has none.
+  Detailed routing is clean on both. Three different attempts (placement
+  density, channel width, strap density in the band) moved edges rather than
+  removing this one ([runs/route-1.rst](runs/route-1.rst),
+  [runs/closing-2.rst](runs/closing-2.rst)).
 
 ## Targets and results
 
-The figures come from the closing run `closing-1`: one `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of commit c5a2d26, which built both
+The figures come from the closing run `closing-2`: one `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 8608e6c, which built both
 revisions from the RTL of commit 77a5668 (RTL freeze), signed them off and
-ran the project checks on the same layouts ([runs/closing-1.rst](runs/closing-1.rst),
-figures in `runs/signoff.csv`).
+ran the project checks on the same layouts ([runs/closing-2.rst](runs/closing-2.rst),
+figures in `runs/signoff.csv`). Its layout figures equal those of
+`closing-1`, the closing run of Release 1.0; the testbench of commit 8608e6c
+catches one more mutant.
 
 | Target | Limit | First revision | Second revision | Source |
 |---|---|---|---|---|
@@ -83,7 +92,7 @@ figures in `runs/signoff.csv`).
 | static IR drop | at most 3% per rail | 1.48% (VDD), 1.43% (VSS) | 1.47%, 1.42% | project check `check-ir`, standing in: the sign-off's `ir` does not run (tool row) |
 | DRC, router markers | none | 0, 0 | 0, 0 | sign-off |
 | LVS | pass | pass | pass | sign-off |
-| mutants | 85% of 30, 70% of 20 | 90%, 95% | same RTL | sign-off |
+| mutants | 85% of 30, 70% of 20 | 93.3%, 95% | same RTL | sign-off |
 | coverage, lines and branches | 90% | 98.7%, 97.8% | same RTL | sign-off |
 | second revision equal to the first | proved | | EQUIVALENT (strict); `frozen` passes | `make revision-equivalence`, sign-off |
 | hand-off views | checked | timing model, LEF, constraints: pass | pass | project checks |
