@@ -68,6 +68,9 @@ route-10  as route-9, the dense grid over the table    0       4       +25.1 / +
           macro only
 route-11  as route-10 with the band M5 at 6.48 um      1       0       +20.3 / +25.4 ps   1.48% / 1.43%
           again, the flow as committed
+route-12  as route-11 with soft placement blockages    1       2       +25.0 / +23.7 ps   not run
+          3 um deep over the band side of each pin
+          channel's mouth (11 channels); not kept
 ========= ============================================ ======= ======= ================== =================
 
 The columns give the edges over the reserve at the end of global routing in
@@ -91,9 +94,9 @@ in the band removed the first revision's last edge, but the M2 rails,
 0.018 um wide, then fed the cells beside the macro rows over twice the
 distance and the drop rose to 3.60%.
 
-The remaining edge of the first revision stays open with three different
+The remaining edge of the first revision stays open with four different
 attempts behind it (placement density, channel width, strap density in the
-band). An earlier text of this record placed it in the logic band at
+band, and soft blockages over the channel mouths in route-12 below). An earlier text of this record placed it in the logic band at
 (112.3, 125.4) um, under an M5 strap pair. The final congestion report of
 the layouts that the committed flow builds (the closing runs ``closing-1``
 and ``closing-2``) places it at (121.98, 87.21) to (122.55, 87.78) um,
@@ -102,6 +105,16 @@ the gcell at the north-west corner of tone bank 5's macro, where the pin
 channel between banks 4 and 5 opens into the band and the nets of bank 5's
 west-edge pins leave it. It has free tracks, and detailed routing finishes
 it with no violation.
+
+Run route-12 aimed at that cause: soft placement blockages, which keep
+global placement out, 3 um deep beyond the halo over the band side of each
+pin channel's mouth, 5 in the south row and 6 in the north. The first
+revision still ended with one edge, moved to (125.40, 147.06) to (125.97,
+147.63) um, horizontal, where the nets of the channel between tone banks 12
+and 13 turn east beside the blockage and cross an M5 strap pair with its
+vias to the rails; the second revision ended with two (vertical, at
+(28.50, 145.35) um and at the same place as the first's), where it had none.
+The change was not kept (the flow stays as in route-11).
 
 The drop figures come from the project's stand-in check, not from the
 sign-off, and rest on the macros' typical-only Liberty power.

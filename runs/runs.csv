@@ -19,3 +19,5 @@ release-1,greenockite_b,77a5668,sign-off --release,40.7,0,12.0,0,0,10539.1,"comm
 status-timing,greenockite,77a5668,"sign-off --only bench,coverage,mutants",,,,,,,"testbench of commit 8608e6c; mutants 28 of 30 and 19 of 20"
 closing-2,greenockite,77a5668,make signoff --record,27.1,0,11.5,1,0,10535.0,"commit 8608e6c; SIGNOFF OPEN: power and ir open as tool rows; mutants 28 of 30, 19 of 20"
 closing-2,greenockite_b,77a5668,make signoff --record,40.7,0,12.0,0,0,10539.1,"commit 8608e6c; SIGNOFF OPEN: power and ir open as tool rows; mutants 28 of 30, 19 of 20"
+route-12,greenockite,77a5668,global route,25.0,0,,1,,,"soft placement blockages over the channel mouths; not kept"
+route-12,greenockite_b,77a5668,global route,23.7,0,,2,,,"soft placement blockages over the channel mouths; not kept"

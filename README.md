@@ -61,9 +61,9 @@ Open, with figure and cause (`signoff/pending` holds the sign-off rows):
 - Global routing of the first revision ends with one gcell edge a track over
   the router's reserve, at the north-west corner of tone bank 5's macro where
   its pin channel opens into the logic band; the second revision has none.
-  Detailed routing is clean on both. Three different attempts (placement
-  density, channel width, strap density in the band) moved edges rather than
-  removing this one ([runs/route-1.rst](runs/route-1.rst),
+  Detailed routing is clean on both. Four different attempts (placement
+  density, channel width, strap density in the band, soft blockages over the
+  channel mouths) moved edges rather than removing this one ([runs/route-1.rst](runs/route-1.rst),
   [runs/closing-2.rst](runs/closing-2.rst)).
 
 ## Targets and results
