@@ -306,9 +306,10 @@ of every slot, with a read that the target sees on the edge of a copy read
 ending one clk edge late and every other read ending promptly. The run must
 also see at least 8 reads on a copy read, and at least one where an answer
 two edges late would end in another hclk cycle than one edge late, since
-only there does the timing tell a lost cycle apart. In the run at the
-commit of this text, start edge 26 explained all 120 reads: 66 prompt, 54 on
-a copy read, 29 of them where two edges late would show.
+only there does the timing tell a lost cycle apart. In a local run of the
+``ahb`` test on the testbench of commit 8608e6c (``runs/status-timing.rst``),
+start edge 26 explained all 120 reads: 66 prompt, 54 on a copy read, 29 of
+them where two edges late would show.
 
 Review findings
 ~~~~~~~~~~~~~~~
