@@ -374,7 +374,8 @@ The sign-off runs the testbench in Verilator, in two states.
 ``make bench-four-state`` runs the same twelve runs in the project's
 four-state simulator, with the kit's cell model for the clock gate and the
 own macro models. Every run ended with BENCH PASS at commit 77a5668 and the
-testbench of that time.
+testbench of that time, and again with the RTL of that commit and the
+testbench of commit 8608e6c.
 
 The macro models invert their output in every cycle without a read, since
 the macros leave it undefined there. In two states a design that used such an

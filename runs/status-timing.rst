@@ -43,3 +43,7 @@ in the design), the same run printed 63 errors, the first
 ``status timing: 0 starts of the copy explain the reads' wait states, one
 expected``, and ended with ``BENCH FAIL``. The twelve runs of the bench took
 5.0 s together on this machine.
+
+``make bench-four-state`` (the project's four-state simulator, twelve runs)
+ended every run with ``BENCH PASS`` on the same files, and its ``ahb`` run
+printed the same three status-timing lines as above.
