@@ -9,13 +9,9 @@ ir_drop_pct = 3.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-# the specification assumes 2.5 mW for each 256x128 macro and 1.0 mW for each smaller one; the macros'
-# own Liberty views already draw about 3.1 mW each at the functional clock, and macro_mw would be added
-# on top, so nothing is added
-macro_mw.fakeram_256x128 = 0.0
-macro_mw.fakeram7_256x32 = 0.0
-macro_mw.fakeram_32x46 = 0.0
+# [power] macro_mw is left unset: the sign-off then counts each macro with its own Liberty power at the
+# workload, which lies above the specification's basis of 2.5 mW per 256x128 macro and 1.0 mW per
+# smaller macro. macro_mw would be added on top of that power, and must be above zero where set.
 
 [timing]
 max_delay_ns = 0.9
