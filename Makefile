@@ -230,8 +230,8 @@ power-tables:
 	$(foreach name,greenockite greenockite_b,$(PYTHON) scripts/power_table.py --level $(name) --run "$(POWER_RUN)" \
 	  $(BUILD)/signoff/$(name)/power/instances.tsv -o doc/power_$(name).rst || exit 1;)
 
-# static drop map of the first revision from the drop check, both supply nets
-DROP_RUN ?= $(CHECK_DIR)/greenockite/ir
+# static drop map of the first revision from the sign-off's last whole run, both supply nets
+DROP_RUN ?= $(BUILD)/signoff/greenockite/ir
 DROP_PICTURE ?= doc/images/greenockite_drop.png
 .PHONY: drop-picture
 drop-picture:
@@ -268,7 +268,7 @@ check_revision = $(word 2,$(subst :, ,$(1)))
 check_files = $(CHECK_BUILD)/$(call check_level,$(1))/outline.json:$(CHECK_BUILD)/$(call check_level,$(1))/final.def
 CHECK_NAMES := $(foreach level,$(CHECK_LEVELS),$(call check_level,$(level)))
 PROJECT_CHECKS := check-scan-shift check-reset-x check-clock-insertion check-slvt check-utilization \
-  check-clock-slew check-pins check-timing-model check-sdc-readback check-ir
+  check-clock-slew check-pins check-timing-model check-sdc-readback
 
 .PHONY: project-checks $(PROJECT_CHECKS)
 
@@ -370,22 +370,6 @@ check-sdc-readback:
 	@$(PYTHON) scripts/check_sdc_readback.py $(foreach name,$(CHECK_NAMES),--level $(name)=$(CHECK_DIR)/$(name) \
 	  --signoff $(name)=$(CHECK_SIGNOFF)/$(name)/report.json --layout $(name)=$(CHECK_BUILD)/$(name)/final.def) \
 	  $(addprefix --mode ,$(READBACK_MODES)) $(addprefix --corner ,$(CHECK_CORNERS))
-
-# static drop of each final layout, in place of the sign-off's ir check, which stops on the specification's
-# macro powers of zero; the rate of toggling draws at least the logic power of the last simulated workload
-IR_ACTIVITY ?= 0.03
-IR_LOGIC_MW ?= 20.7
-check-ir:
-	@$(foreach level,$(CHECK_LEVELS),mkdir -p $(CHECK_DIR)/$(call check_level,$(level))/ir && \
-	  $(PYTHON) scripts/check_ir.py sources --config signoff/$(call check_level,$(level)).toml \
-	  --out $(abspath $(CHECK_DIR)/$(call check_level,$(level))/ir) && \
-	  ( $(call run_stage,$(CHECK_DIR)/$(call check_level,$(level))/ir,flow/check_ir.tcl,ir.log,RESULTS=. \
-	  REV=$(call check_revision,$(level)) SDC=$(abspath $(FUNC_SDC)) \
-	  CHECK_DB=$(abspath $(CHECK_BUILD)/$(call check_level,$(level))/final.odb) \
-	  CHECK_SPEF=$(abspath $(CHECK_BUILD)/$(call check_level,$(level))/final_typical.spef) \
-	  CHECK_OUT=. CHECK_ACTIVITY=$(IR_ACTIVITY)) ) && ) true
-	@$(PYTHON) scripts/check_ir.py judge --logic-mw $(IR_LOGIC_MW) \
-	  $(foreach name,$(CHECK_NAMES),--level $(name)=$(CHECK_DIR)/$(name)/ir)
 
 # pin sides, coordinates and order between the two final layouts, with the floorplan check's comparison,
 # and each revision's LEF abstract against its layout

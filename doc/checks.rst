@@ -38,8 +38,6 @@ Target                    Check                   Limit                         
 ``check-sdc-readback``    hand-off constraints    every object matched, no message;    ``views/greenockite.sdc``, ``.v`` and
                                                   worst slack 15 ps below to 3 ps      ``_CORNER.spef``, ``shift.sdc``, the
                                                   above the sign-off's                 sign-off's ``report.json``
-``check-ir``              static drop, in place   at most 3% of 0.7 V on each rail, at ``final.odb``, ``final_typical.spef``,
-                          of the sign-off's       a logic power of at least 20.7 mW    the bump sites of ``signoff/LEVEL.toml``
 ========================= ======================= ==================================== ==========================================
 
 The limits are those of the specification and the interface specification.
@@ -427,37 +425,15 @@ second: a sign-off report of another ``final.def``  the sign-off run refused, no
 Static drop
 -----------
 
-The sign-off's ``power`` and ``ir`` checks stop on the specification's
-macro powers of zero (``power.macro_mw: fakeram_256x128 must be a macro of
-the layout, with a power above zero``), so neither the workload power nor
-the drop is judged there, and both stand as tool rows in
-``signoff/pending``. ``make check-ir`` stands in for the drop until the
-sign-off judges it again.
-
-``flow/check_ir.tcl`` opens each final database at the typical corner in
-functional mode, with the typical SPEF, and lets the layout tool's static
-solver compute the drop of ``VDD`` and ``VSS``. The sources are the bump
-pads of the sign-off configuration's ``[power] sources``: each run of points
-on one M9 strap becomes a 16 um pad at its centre (``scripts/check_ir.py
-sources``). Cell and macro power is the Liberty power at a toggle rate of
-0.03 on every input and register output (``IR_ACTIVITY``), with the clocks
-at their constrained periods; the macros are counted with their own
-Liberty power and nothing added. No workload reaches this session, so the
-check also requires the logic power (all but the macros) to be at least the
-logic power of the last simulated workload, 20.7 mW (``IR_LOGIC_MW``), from
-the sign-off run ``signoff-3`` (154.40 mW in all, 133.66 mW of it in the
-macros with the earlier limits' additions). A drop over 3% of 0.7 V on
-either rail, a logic power below that figure, or a log without both
-reports fails.
-
-The solver is not the sign-off's: it models each pad as a square of its
-length on M9, where the sign-off feeds the points themselves, and it
-counts the power at a uniform toggle rate. On the layouts of
-``signoff-3`` it gave 3.91% (VDD) and 4.81% (VSS) where the sign-off had
-given 3.67% and 4.44% with the macros counted about 2.5 mW higher, so it
-reads higher than the sign-off there. It failed on those layouts (the
-first bad input) and is the check that the grid of ``runs/route-1.rst`` was
-judged with.
+The static drop is judged by the sign-off's ``ir`` check at the bump sites
+of ``[power] sources``, with the power of the simulated workload, and is not
+a project check. Up to Release 1.0 the locked limits gave the macros an
+added power of zero, on which the sign-off's power check stopped, and a
+project check ``check-ir`` solved the drop with the layout tool's static
+solver at a uniform toggle rate in its place. It was taken out once the
+limits left the macro power unset and the sign-off judged the drop again.
+Its last figures stand beside the sign-off's in the run record of the
+closing run ``closing-3``.
 
 Results
 -------
