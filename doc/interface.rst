@@ -156,10 +156,30 @@ Bits    Field      Meaning
 A write while ``ENABLE`` is 1 changes only ``ENABLE``. The clk domain takes
 the other fields when it sees ``ENABLE`` rise.
 
-IRQ: bit 0 REPORT is set when the last word of a report is accepted; bit 1
-UNSUPPORTED is set when a slot copy finds an unsupported resource. Writing 1
-clears a bit. ``irq`` is 1 while any bit of ``IRQ & IRQ_EN`` is 1. Both bits
-reset to 0, and a set and a clear in the same cycle leave the bit set.
+IRQ and IRQ_EN have one bit per event. Release 1.1 adds bit 2 OVERFLOW.
+
+======= ============ ===========================================================
+Bit     Name         Set in IRQ when
+======= ============ ===========================================================
+0       REPORT       the last word of a report is accepted
+1       UNSUPPORTED  a slot copy finds an unsupported resource
+2       OVERFLOW     a slot copy finds more than 8 active entries, which is
+                     each slot whose report header carries overflow (release
+                     1.1)
+======= ============ ===========================================================
+
+Writing 1 to a bit of IRQ clears it. ``irq`` is 1 while any bit of ``IRQ &
+IRQ_EN`` is 1. Every bit of both registers resets to 0, and a set and a clear
+of an IRQ bit in the same cycle leave it set. Reads of IRQ and IRQ_EN return
+bits 2:0 in release 1.1 and bits 1:0 in release 1.0, with the bits above at 0.
+
+UNSUPPORTED and OVERFLOW are found at the end of the slot copy, in the same
+clk cycle, and cross into hclk in the same way. The bit is set, and ``irq``
+changes, at the third hclk edge after the event's toggle flips in the clk
+domain, as the specification gives it (Clocks, resets and modes). A write to
+IRQ or IRQ_EN takes effect, on the register and on ``irq``, at the hclk edge
+that ends its data phase, and a read returns the bits as they stand after the
+edge of its address phase.
 
 HSTATUS: bit 0 is 1 while the clk domain is in reset, as seen in hclk.
 
@@ -244,6 +264,10 @@ slot                                       and then the sequencer wait, and
                                            halves are full.
 Two writes to one entry's ``+0``           The later one is staged.
 ``IRQ`` set and clear in one cycle         The bit stays set.
+``CTRL.ENABLE`` falls around the end of    An UNSUPPORTED or OVERFLOW event
+a slot copy                                that the copy found still sets its
+                                           bit. A copy that the disable stops
+                                           sets none.
 ========================================== ===================================
 
 Resets
@@ -266,11 +290,15 @@ alone      ``report_valid`` and ``report_last`` are 0 and a report in
            its acknowledge is ended with ERROR. Macro contents are kept.
            Once both the clk domain and its hclk view have left reset,
            the engine starts again if ``CTRL.ENABLE`` is 1, as after any
-           enable, with a new slot count and new averages.
+           enable, with a new slot count and new averages. IRQ and IRQ_EN
+           keep their values and the reset sets no IRQ bit. An event in
+           flight when ``rst_n`` falls sets its bit or is lost.
 ``hrst_n`` The hclk domain returns to its reset state: ``CTRL`` is 0x0FFF_0002
-alone      so the engine is disabled, as stated in the specification, and
-           ``irq`` is 0. A table, sine or twiddle write in flight either
-           completes with the values that firmware wrote or does not
+alone      so the engine is disabled, as stated in the specification, IRQ
+           and IRQ_EN are 0 and ``irq`` is 0. An event that reaches the
+           register file during the reset is lost, and none is set by the
+           reset once it ends. A table, sine or twiddle write in flight
+           either completes with the values that firmware wrote or does not
            happen. The clk domain keeps its macro contents.
 both       Both domains return to reset. Macro contents are kept.
 ========== ================================================================

@@ -95,7 +95,8 @@ counter is 0 for the first slot after enable and counts every slot.
 At the start of each slot, and only after the previous slot's last group and
 its end-of-slot search have finished, the sequencer copies the active entries
 into the shadow, in ascending entry index, at most 8. Further active entries
-are left out and counted in the header's overflow flag. Groups of the slot
+are left out and counted in the header's overflow flag, and in release 1.1
+such a copy also sets ``IRQ.OVERFLOW``. Groups of the slot
 use only the shadow, so firmware may rewrite any entry once ``STATUS.COPIED``
 is set for the slot. Each copy reads one entry in one macro access, and a
 table write from AHB lands in one access, so the shadow holds either the old
@@ -472,7 +473,9 @@ rising edge, and firmware changes them only while the engine is disabled. When
 the synchronized enable falls, the tone writer, sequencer, descrambler,
 transform and search return to idle in the next cycle and the slot in
 progress is dropped; a report whose first word has been offered is completed,
-and one not yet started is dropped.
+and one not yet started is dropped. A disable clears no interrupt event, so
+an event that a copy found before the sequencer returned to idle still sets
+its ``IRQ`` bit.
 
 Cycle budget of one group
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -523,6 +526,29 @@ file knows when the clk domain is in reset.
 
 The reset of one domain alone, the first access after it and the minimum
 reset length are stated in the interface specification.
+
+Interrupt events cross from clk to hclk as toggles. The clk domain flips one
+toggle flip-flop per kind of event: when the report unit has the last word of
+a report accepted (REPORT), and when the sequencer ends a slot copy with an
+unsupported resource (UNSUPPORTED) or with active entries left out
+(OVERFLOW, release 1.1). UNSUPPORTED and OVERFLOW are decided in the same
+clk cycle at the end of the copy, and their toggles flip at the next clk
+edge. In hclk each toggle passes a two-stage ``sync_cell`` without reset and
+one more flip-flop, which holds the last synchronized value. The event is
+seen in the hclk cycle in which the two differ, and ``ahb_regs`` sets the
+``IRQ`` bit at the edge that ends that cycle, the third hclk edge after the
+toggle flips. In simulation a slot with both UNSUPPORTED and OVERFLOW
+therefore sets both at the same hclk edge. In silicon the two synchronizers
+can resolve toggles that change close to an hclk edge differently, so one
+bit may be set one hclk cycle after the other.
+
+``rst_n`` clears the toggles, so events are ignored while the register file
+sees the clk domain in reset (``HSTATUS`` bit 0). An event whose toggle
+flipped just before ``rst_n`` fell is then either set or ignored, in
+simulation alike for UNSUPPORTED and OVERFLOW of one copy. ``hrst_n`` leaves
+the synchronizers and the held values running, so the hclk domain never
+sees a false event when it leaves reset, and an event that arrives while it
+is in reset is lost.
 
 Scan has 8 chains, chains 0 to 6 on clk and chain 7 on hclk, with
 ``scan_en`` and ``test_mode`` at 1 in shift mode. Clock gates are the kit's

@@ -534,3 +534,135 @@ edge and takes ``source`` from ``tf_buffer`` at that edge, by then equal.
 Until then neither reader uses the value, and ``tf_buffer`` is not a port,
 so every output is equal.
 
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``IRQ`` bit 2 (OVERFLOW). The release 1.0.1 testbench and
+cases stay as they are and still run on the release 1.0.1 RTL. The release
+1.1 testbench is a patch of it, applied with the RTL change to a copy of
+both, and the model writes the release 1.1 case into ``tests/cases_1_1``.
+The sign-off takes at most twelve runs, so the release 1.1 level keeps the
+twelve runs above. The new checks are part of the ``ahb`` and ``resets``
+runs, and the ``ahb`` run is given ``+case=tests/cases_1_1/overflow.hex``,
+which it runs after its directed part, counting report words from the
+case's start. The release 1.0 cases read ``IRQ`` under bits 1:0 only.
+
+The patch adds ``overflow_test.svh``, which the ``ahb`` and ``resets`` runs
+call after their release 1.0 checks, and widens the ``IRQ`` and ``IRQ_EN``
+reads of ``ahb_test.svh`` and ``reset_test.svh`` to all 32 bits. The
+directed checks use the mini traffic with entries of two sets on the
+same band (root 5 on the six shifts of comb 8, root 7 on more), so that one
+tag can hold 8, 9 or more active entries. Where a check needs OVERFLOW and
+UNSUPPORTED together, the third entry is the unsupported 24-tone entry and a
+ninth entry follows. While a slot runs, the bench reads ``IRQ`` in every hclk
+cycle and logs each edge of ``irq``, so every set is placed at its hclk edge.
+
+The ``ahb`` run adds:
+
+- ``IRQ`` and ``IRQ_EN`` read with all 32 bits at reset, after writes of all
+  ones (``IRQ_EN`` reads 7, ``IRQ`` 0) and back to back with a write of bit 2
+  alone; the ``IRQ`` reads of the release 1.0 checks read bit 2 as 0
+- 8 slots over tags of exactly 8 supported entries, 9 entries, 9 with the
+  unsupported one, and none, each twice: OVERFLOW set once in each slot of 9
+  and never in the others, in the same read as UNSUPPORTED, and at the edge
+  at which ``irq`` rises with ``IRQ_EN`` at 4; ``IRQ`` exactly as expected
+  after the report; the other bits cleared alone; ``irq`` falling at the edge
+  of a write of 3 to ``IRQ_EN`` and rising at the edge of a write of 4; a
+  write of all ones but bit 2 leaving it, a write of 4 clearing it with
+  ``irq`` falling at that write's edge
+- a clear of OVERFLOW written to end at each hclk edge from 3 before to 3
+  after the edge at which a reference slot set it, twice over: where the
+  clear ends at or before the set's edge the bit stays set and ``irq`` does
+  not fall, otherwise the bit is clear and ``irq`` falls at the clear's edge;
+  the sweep must see a clear before, in and after the set's cycle
+- ``CTRL.ENABLE`` written 0 at 12 hclk edges around the end of the copy:
+  UNSUPPORTED and OVERFLOW equal in every read, no bit falling, and both
+  outcomes (set and not set) seen
+- the case ``overflow``, whose ``IRQ`` after each slot the model gives
+
+The ``resets`` run adds:
+
+- ``rst_n`` alone at 11 hclk edges around the set, with ``IRQ`` read through
+  the reset: UNSUPPORTED and OVERFLOW equal in every read, and both outcomes
+  seen
+- ``rst_n`` alone after an event, with the toggles at 1 and ``IRQ`` cleared:
+  no bit set through the reset and after it, ``IRQ_EN`` kept
+- ``hrst_n`` alone at 9 hclk edges around the set: ``irq`` 0 in reset, a write
+  of ``IRQ_EN`` in the last cycle of reset ignored, a read of ``IRQ`` in the
+  first cycle after it returning 0, no bit set in the next 400 hclk cycles,
+  ``IRQ_EN`` and ``CTRL`` at their reset values; the sweep must reset both
+  before and after the set
+
+``IRQ`` is read in the hclk cycles that the bench names, and the set is placed
+by the read and by ``irq``; the edge at which the toggle flips is inside the
+design, so the third-edge latency of the interface specification is not
+measured, only its equality with UNSUPPORTED. That equality holds in
+simulation, where a synchronizer stage never goes metastable.
+
+The runs below used the RTL and testbench patches of release 1.1, in a local
+build of the ``eco-source`` target. The figures of the sweeps are those of the
+Verilator runs and were the same in four states.
+
+=============================================== =============== ===============
+Run                                             Verilator       four states
+=============================================== =============== ===============
+the twelve runs of the release 1.1 level        12 BENCH PASS   12 BENCH PASS
+the same, through the sign-off's ``design`` and PASS, PASS      not run
+``bench`` checks
+the twelve runs of release 1.0.1, unpatched     12 BENCH PASS   not run
+=============================================== =============== ===============
+
+The model's self-tests passed (17 of 17), including the test of the
+OVERFLOW bit and the check that the release 1.0 cases regenerate byte for
+byte.
+
+In the ``ahb`` run OVERFLOW was set 161 or 162 hclk cycles after the 16th
+tone of symbol 0, in the same read as UNSUPPORTED. The clear sweep ended
+before the set 6 times, in its cycle 2 times and after it 6 times; the
+disable left the event 5 times and dropped it 7 times. In the ``resets`` run
+``rst_n`` left it 5 times and dropped it 6, and ``hrst_n`` fell after the set
+3 times and before it 6 times.
+
+Mutants of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mutant below was written into a copy of the patched RTL by hand, and the
+twelve runs of the release 1.1 level were run on it in Verilator. A mutant is
+caught when a run ends with ``BENCH FAIL``.
+
+=============================================== ==================================
+Mutant                                          Caught by
+=============================================== ==================================
+``group_sequencer``: ``overflow_found`` always  ``ahb`` (``IRQ`` after a slot of 9
+0                                               entries) and ``resets``
+``group_sequencer``: ``overflow_found`` from    ``ahb`` (poll of the case after a
+the unsupported flag instead of the overflow    slot of 9 supported entries timed
+flag                                            out)
+``ahb_regs``: bit 2 not cleared by a write of 1 ``ahb`` and ``resets``
+``ahb_regs``: ``IRQ_EN`` bit 2 ignored, so      ``ahb`` (``irq`` at the edges of the
+OVERFLOW always raises ``irq``                  ``IRQ_EN`` writes)
+``ahb_regs``: ``IRQ_EN`` bit 2 not stored       ``ahb`` (reset and register checks)
+                                                and ``resets``
+``ahb_regs``: a clear of bit 2 wins over a set  ``ahb`` (clear in the set's cycle)
+in the same cycle
+``ahb_regs``: bit 2 not cleared by ``hrst_n``   ``resets`` (first read after
+                                                ``hrst_n``)
+``greenockite``: OVERFLOW event not masked      ``resets`` (``rst_n`` alone: OVERFLOW
+while the clk domain is in reset                without UNSUPPORTED)
+``greenockite``: OVERFLOW toggle flipped one    ``ahb`` (OVERFLOW one hclk cycle
+clk cycle late                                  after UNSUPPORTED)
+``greenockite``: OVERFLOW toggle without reset  not in Verilator (all twelve runs
+                                                pass); in four states the ``table``,
+                                                ``ahb`` and ``resets`` runs fail on
+                                                an unknown ``IRQ`` read and ``irq``
+=============================================== ==================================
+
+The toggle without reset starts unknown in four states and stays so, which
+the ``IRQ`` reads show from the first one. In two states it starts at a
+random value, and the synchronizer and held value follow it without an
+event. By the timing of the reset synchronizers, the design's own reset of
+the toggle reaches the register file only once the clk domain is seen in
+reset, where the event is masked, so leaving it out should change no output
+in two states. This is reasoned from the RTL and not proved, and the mutant
+stays a survivor of the two-state runs.

@@ -454,12 +454,23 @@ class Engine:
         self.average = [0] * TABLE_ENTRIES
         self.measured = [False] * TABLE_ENTRIES
         self.unsupported_count = 0
+        self.irq_report = False
         self.irq_unsupported = False
+        self.irq_overflow = False
         self.copied = False
 
     def status(self):
         slot = max(self.slot_count, 0) & 0xFF
         return slot | (self.unsupported_count << 8) | (int(self.enabled) << 16) | (int(self.copied) << 17)
+
+    # IRQ bits REPORT, UNSUPPORTED and OVERFLOW (release 1.1) set since enable or the last clear
+    def irq(self):
+        return int(self.irq_report) | (int(self.irq_unsupported) << 1) | (int(self.irq_overflow) << 2)
+
+    def clear_irq(self, bits):
+        self.irq_report = self.irq_report and not bits & 1
+        self.irq_unsupported = self.irq_unsupported and not bits & 2
+        self.irq_overflow = self.irq_overflow and not bits & 4
 
     def tone(self, symbol, index, data):
         if not 0 <= symbol < SYMBOLS_PER_SLOT or not 0 <= index < 4096:
@@ -501,6 +512,8 @@ class Engine:
         self.unsupported_count = min(255, self.unsupported_count + unsupported)
         if unsupported:
             self.irq_unsupported = True
+        if len(active) > SHADOW_SIZE:
+            self.irq_overflow = True
         self.copied = True
         self.slot = {
             "count": self.slot_count,
@@ -577,6 +590,7 @@ class Engine:
             words += [word0, word1]
         report = [(word, index == len(words) - 1) for index, word in enumerate(words)]
         self.reports.append(report)
+        self.irq_report = True
         self.slots.append({"count": slot["count"], "resources": resources, "sets": sets,
                            "symbols": [buffer.number for buffer in slot["symbols"]],
                            "details": self.last_details})

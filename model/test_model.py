@@ -339,6 +339,46 @@ def test_status_copied():
         raise AssertionError("STATUS was checked inside a slot")
 
 
+def test_overflow_interrupt():
+    band = dict(first_symbol=0, comb=0, first_tone=0, m_rb=10, root=5)
+    for active, overflow in ((8, False), (9, True), (12, True)):
+        entries = {index: model.Entry(tag=0, **band, cyclic_shift=index % 8) for index in range(active)}
+        engine = run_slot(entries, [signals.Transmitter(entries[0], amplitude=3000)], symbols=[0])
+        header = engine.reports[0][0][0]
+        assert bool(header & 1 << 12) == overflow and (header >> 8) & 0xF == 8, f"{active} active: header {header:x}"
+        assert engine.irq_overflow == overflow and not engine.irq_unsupported, f"{active} active"
+        assert engine.irq() == (5 if overflow else 1), f"{active} active: IRQ {engine.irq()}"
+
+    # an inactive entry of the slot's tag and the entries of other tags do not count
+    entries = {index: model.Entry(tag=0, **band, cyclic_shift=index) for index in range(8)}
+    entries[8] = model.Entry(tag=0, **{**band, "m_rb": 0})
+    entries[9] = model.Entry(tag=1, **band)
+    engine = run_slot(entries, [signals.Transmitter(entries[0], amplitude=3000)], symbols=[0])
+    assert not engine.irq_overflow and engine.irq() == 1
+
+    # each bit clears alone and is set again by the next event only
+    entries = {index: model.Entry(tag=0, **band, cyclic_shift=index % 8) for index in range(9)}
+    entries[2] = model.Entry(tag=0, **{**band, "m_rb": 4})
+    engine = run_slot(entries, [signals.Transmitter(entries[0], amplitude=3000)], symbols=[0])
+    assert engine.irq() == 7
+    engine.clear_irq(4)
+    assert engine.irq() == 3
+    engine.clear_irq(3)
+    assert engine.irq() == 0
+    engine.tone(0, 4095, 0)
+    engine.tone(13, 4095, 0)
+    assert len(engine.reports) == 2 and engine.irq() == 1, "slot 1 has tag 1, with no entry"
+    engine.enable(True, 0, 4095)
+    assert engine.irq() == 0
+
+    # release 1.0 cases read only REPORT and UNSUPPORTED, release 1.1 cases all three bits
+    for directory, reads_overflow in ((make_cases.CASES_DIRECTORY, False), (make_cases.CASES_1_1_DIRECTORY, True)):
+        for name in sorted(os.listdir(directory)):
+            with open(os.path.join(directory, name)) as handle:
+                masks = [int(line[8:16], 16) for line in handle if line[0] in "27" and line[4:8] == "0004"]
+            assert masks and any(mask & 0x4 for mask in masks) == reads_overflow, f"{name}: IRQ masks {masks}"
+
+
 def test_symbols_14_and_15_never_sent():
     engine = model.Engine()
     engine.enable(True, 0, 4095)
@@ -349,10 +389,11 @@ def test_symbols_14_and_15_never_sent():
             pass
         else:
             raise AssertionError(f"tone_symbol {symbol}, tone_index {index} was taken")
-    for name in sorted(os.listdir(make_cases.CASES_DIRECTORY)):
-        with open(os.path.join(make_cases.CASES_DIRECTORY, name)) as handle:
-            symbols = {int(line[3], 16) for line in handle if line.startswith("3")}
-        assert symbols and max(symbols) <= 13, f"{name} sends symbols {sorted(symbols)}"
+    for directory in (make_cases.CASES_DIRECTORY, make_cases.CASES_1_1_DIRECTORY):
+        for name in sorted(os.listdir(directory)):
+            with open(os.path.join(directory, name)) as handle:
+                symbols = {int(line[3], 16) for line in handle if line.startswith("3")}
+            assert symbols and max(symbols) <= 13, f"{name} sends symbols {sorted(symbols)}"
 
 
 def test_average_update():
@@ -391,17 +432,18 @@ def test_entry_packing():
 
 
 def test_cases_regenerate_identically():
-    committed = make_cases.CASES_DIRECTORY
-    names = sorted(name for name in os.listdir(committed) if name.endswith(".hex"))
-    assert names, "no committed cases"
-    with tempfile.TemporaryDirectory() as directory:
-        for build in make_cases.CASES:
-            build().write(directory)
-        generated = sorted(name for name in os.listdir(directory) if name.endswith(".hex"))
-        assert generated == names, f"case list differs: {generated} against {names}"
-        for name in names:
-            assert filecmp.cmp(os.path.join(committed, name), os.path.join(directory, name), shallow=False), \
-                f"{name} differs from the generator's output"
+    for committed, builds in ((make_cases.CASES_DIRECTORY, make_cases.CASES),
+                              (make_cases.CASES_1_1_DIRECTORY, make_cases.CASES_1_1)):
+        names = sorted(name for name in os.listdir(committed) if name.endswith(".hex"))
+        assert names, f"no committed cases in {committed}"
+        with tempfile.TemporaryDirectory() as directory:
+            for build in builds:
+                build().write(directory)
+            generated = sorted(name for name in os.listdir(directory) if name.endswith(".hex"))
+            assert generated == names, f"case list differs: {generated} against {names}"
+            for name in names:
+                assert filecmp.cmp(os.path.join(committed, name), os.path.join(directory, name), shallow=False), \
+                    f"{name} differs from the generator's output"
 
 
 TESTS = [
@@ -416,6 +458,7 @@ TESTS = [
     test_tone_writer_zero_fill_and_close,
     test_slot_start_rules,
     test_status_copied,
+    test_overflow_interrupt,
     test_symbols_14_and_15_never_sent,
     test_average_update,
     test_firmware_tables,
