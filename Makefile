@@ -228,7 +228,7 @@ POWER_RUN ?= the last whole sign-off run
 .PHONY: power-tables
 power-tables:
 	$(foreach name,greenockite greenockite_b,$(PYTHON) scripts/power_table.py --level $(name) --run "$(POWER_RUN)" \
-	  $(BUILD)/signoff/$(name)/power/instances.tsv -o doc/power_$(name).rst || exit 1;)
+	  --report $(BUILD)/signoff/$(name)/report.json $(BUILD)/signoff/$(name)/power/instances.tsv -o doc/power_$(name).rst || exit 1;)
 
 # static drop map of the first revision from the sign-off's last whole run, both supply nets
 DROP_RUN ?= $(BUILD)/signoff/greenockite/ir

@@ -509,6 +509,11 @@ digit and the same item counts (scan shift 20, reset 21, insertion 12, SLVT
 2, utilization 5, clock slew 2, pins 13, timing model 54, constraints read
 back 44, drop 6).
 
+The closing run ``closing-3`` (commit bc7fb49, Release 1.0.1) built layouts
+equal to those of ``closing-2`` byte for byte and ran the project checks
+without the drop check, which the sign-off's ``ir`` check had taken over:
+``project checks: PASS`` with the figures and item counts of ``closing-2``.
+
 Faults seen
 -----------
 

@@ -1,6 +1,8 @@
 Closing run
 ===========
 
+Corrected cause: ``power`` and ``ir`` stopped on the locked limits' ``macro_mw`` of 0.0, which the sign-off takes only above zero, so these were not tool rows; the limits of Release 1.0.1 leave it unset (``runs/closing-3.rst``).
+
 The closing run was one ``make signoff SIGNOFF_FLAGS=--record`` in a fresh
 clone of commit c5a2d26, with ``build/`` linked to an empty folder. It
 rebuilt both revisions from synthesis to GDS and views, signed off both

@@ -1,6 +1,8 @@
 Closing run closing-2
 =====================
 
+Corrected cause: ``power`` and ``ir`` stopped on the locked limits' ``macro_mw`` of 0.0, which the sign-off takes only above zero, so these were not tool rows; the limits of Release 1.0.1 leave it unset (``runs/closing-3.rst``).
+
 The closing run ``closing-2`` was one ``make signoff SIGNOFF_FLAGS=--record``
 in a fresh clone of commit 8608e6c, with ``build/`` linked to an empty
 folder. Against ``closing-1`` (commit c5a2d26) the commit changes the

@@ -1,6 +1,8 @@
 Release 1.0
 ===========
 
+Corrected cause: ``power`` and ``ir`` stopped on the locked limits' ``macro_mw`` of 0.0, which the sign-off takes only above zero, so these were not tool rows; the limits of Release 1.0.1 leave it unset (``runs/closing-3.rst``).
+
 Release 1.0 is built from commit c5a2d26, the commit of the closing run
 ``closing-1`` (``runs/closing-1.rst``), whose clone and layouts it used.
 After that run, ``signoff run signoff/LEVEL.toml --release -j 8`` ran on

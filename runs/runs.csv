@@ -12,12 +12,14 @@ route-3,greenockite,77a5668,global route,25.4,0,,1,,,"rows cut in the pin channe
 route-3,greenockite_b,77a5668,global route,23.7,0,,0,,,"as the first revision"
 route-11,greenockite,77a5668,global route,20.3,0,,1,,,"the flow as committed in f8d584c: dense grid over the table macro only"
 route-11,greenockite_b,77a5668,global route,25.4,0,,0,,,"as the first revision"
-closing-1,greenockite,77a5668,make signoff --record,27.1,0,11.5,1,0,10535.0,"commit c5a2d26; SIGNOFF OPEN: power and ir open as tool rows"
-closing-1,greenockite_b,77a5668,make signoff --record,40.7,0,12.0,0,0,10539.1,"commit c5a2d26; SIGNOFF OPEN: power and ir open as tool rows"
-release-1,greenockite,77a5668,sign-off --release,27.1,0,11.5,1,0,10535.0,"commit c5a2d26; SIGNOFF FAIL: power and ir (tool rows fail under the release bars)"
-release-1,greenockite_b,77a5668,sign-off --release,40.7,0,12.0,0,0,10539.1,"commit c5a2d26; SIGNOFF FAIL: power and ir (tool rows fail under the release bars)"
+closing-1,greenockite,77a5668,make signoff --record,27.1,0,11.5,1,0,10535.0,"commit c5a2d26; SIGNOFF OPEN: power and ir open, stopped by the limits' macro powers of zero"
+closing-1,greenockite_b,77a5668,make signoff --record,40.7,0,12.0,0,0,10539.1,"commit c5a2d26; SIGNOFF OPEN: power and ir open, stopped by the limits' macro powers of zero"
+release-1,greenockite,77a5668,sign-off --release,27.1,0,11.5,1,0,10535.0,"commit c5a2d26; SIGNOFF FAIL: power and ir, stopped by the limits' macro powers of zero"
+release-1,greenockite_b,77a5668,sign-off --release,40.7,0,12.0,0,0,10539.1,"commit c5a2d26; SIGNOFF FAIL: power and ir, stopped by the limits' macro powers of zero"
 status-timing,greenockite,77a5668,"sign-off --only bench,coverage,mutants",,,,,,,"testbench of commit 8608e6c; mutants 28 of 30 and 19 of 20"
-closing-2,greenockite,77a5668,make signoff --record,27.1,0,11.5,1,0,10535.0,"commit 8608e6c; SIGNOFF OPEN: power and ir open as tool rows; mutants 28 of 30, 19 of 20"
-closing-2,greenockite_b,77a5668,make signoff --record,40.7,0,12.0,0,0,10539.1,"commit 8608e6c; SIGNOFF OPEN: power and ir open as tool rows; mutants 28 of 30, 19 of 20"
+closing-2,greenockite,77a5668,make signoff --record,27.1,0,11.5,1,0,10535.0,"commit 8608e6c; SIGNOFF OPEN: power and ir open, stopped by the limits' macro powers of zero; mutants 28 of 30, 19 of 20"
+closing-2,greenockite_b,77a5668,make signoff --record,40.7,0,12.0,0,0,10539.1,"commit 8608e6c; SIGNOFF OPEN: power and ir open, stopped by the limits' macro powers of zero; mutants 28 of 30, 19 of 20"
 route-12,greenockite,77a5668,global route,25.0,0,,1,,,"soft placement blockages over the channel mouths; not kept"
 route-12,greenockite_b,77a5668,global route,23.7,0,,2,,,"soft placement blockages over the channel mouths; not kept"
+closing-3,greenockite,77a5668,make signoff --record,27.1,0,11.5,1,0,10535.0,"commit bc7fb49; SIGNOFF PASS; power 100.04 mW, drop 1.45% VDD and 1.46% VSS"
+closing-3,greenockite_b,77a5668,make signoff --record,40.7,0,12.0,0,0,10539.1,"commit bc7fb49; SIGNOFF PASS; power 100.35 mW, drop 1.45% VDD and 1.42% VSS"

@@ -8,6 +8,7 @@ greenockite,exceptions,14
 greenockite,hold_slack_ns,0.011523
 greenockite,max_delays_ns,0.9
 greenockite,period_ns,0.9042
+greenockite,power_mw,100.036
 greenockite,setup_slack_ns,0.027112
 greenockite,synth_cells,51977
 greenockite,timed_endpoints,56910
@@ -21,6 +22,7 @@ greenockite_b,exceptions,14
 greenockite_b,hold_slack_ns,0.011976
 greenockite_b,max_delays_ns,0.9
 greenockite_b,period_ns,0.9042
+greenockite_b,power_mw,100.35
 greenockite_b,setup_slack_ns,0.040707
 greenockite_b,synth_cells,51977
 greenockite_b,timed_endpoints,56910
