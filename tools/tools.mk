@@ -73,31 +73,40 @@ define simulate
 $(POPPY) sim --top $(2) --threads $(SIMULATION_THREADS) -nospecify $(3) > $(1) 2>&1
 endef
 
-# the second revision's final netlist against the first's, register by register in functional mode; both
-# carry the same stitched chains, so only scan_en and test_mode are held
+# $(call prove_revisions,FIRST,SECOND,FOLDER): the second level's final netlist against the first's,
+# register by register in functional mode; both carry the same stitched chains, so only scan_en and
+# test_mode are held
+define prove_revisions
+@rm -rf $(3) && mkdir -p $(3)/in
+@cp $(1)/final.v $(3)/in/first.v
+@cp $(2)/final.v $(3)/in/second.v
+@cd $(3) && $(EQCHECK) in/first.v in/second.v --top $(DESIGN) \
+  $(addprefix --lib ,$(LIBERTY_FILES)) --paired --clock clk --clock hclk --const scan_en=0 --const test_mode=0 \
+  --threads $(TOOL_THREADS) --wall 900 --report report.json --log eqcheck.log > run.log 2>&1; \
+  status=$$?; grep -m1 -E "EQUIVALENT|NOT|NO ANSWER|refused|could not" run.log; exit $$status
+endef
+
 REVISION_EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/revision_equivalence
 .PHONY: revision-equivalence
 revision-equivalence: $(LEVEL_A)/final.v $(LEVEL_B)/final.v
-	@rm -rf $(REVISION_EQUIVALENCE_DIR) && mkdir -p $(REVISION_EQUIVALENCE_DIR)/in
-	@cp $(LEVEL_A)/final.v $(REVISION_EQUIVALENCE_DIR)/in/first.v
-	@cp $(LEVEL_B)/final.v $(REVISION_EQUIVALENCE_DIR)/in/second.v
-	@cd $(REVISION_EQUIVALENCE_DIR) && $(EQCHECK) in/first.v in/second.v --top $(DESIGN) \
-	  $(addprefix --lib ,$(LIBERTY_FILES)) --paired --clock clk --clock hclk --const scan_en=0 --const test_mode=0 \
-	  --threads $(TOOL_THREADS) --wall 900 --report report.json --log eqcheck.log > run.log 2>&1; \
-	  status=$$?; grep -m1 -E "EQUIVALENT|NOT|NO ANSWER|refused|could not" run.log; exit $$status
+	$(call prove_revisions,$(LEVEL_A),$(LEVEL_B),$(REVISION_EQUIVALENCE_DIR))
 
-# the testbench's runs in four states; the simulator exits 0 after BENCH FAIL, so each log's verdict is read
-BENCH_FILES = $(RTL_FILES) $(wildcard models/*.v) $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-  $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+# the testbench's runs in four states; the simulator exits 0 after BENCH FAIL, so each log's verdict is read.
+# BENCH_DESIGN names the design description (eco/design.json for release 1.1, after make eco-source)
+BENCH_DESIGN ?= design.json
+BENCH_FOLDER ?= $(BUILD)/bench_four_state
+bench_field = $(shell $(PYTHON) -c "import json; design = json.load(open('$(BENCH_DESIGN)')); print(' '.join($(1)))")
+BENCH_FILES = $(call bench_field,design['files']) $(wildcard models/*.v) \
+  $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(call bench_field,design['bench']['files'])
 .PHONY: bench-four-state
 bench-four-state:
-	@mkdir -p $(BUILD)/bench_four_state
-	@$(PYTHON) -c "import json; [print(run) for run in json.load(open('design.json'))['bench']['plusargs']]" \
-	  > $(BUILD)/bench_four_state/runs.txt
+	@mkdir -p $(BENCH_FOLDER)
+	@$(PYTHON) -c "import json; [print(run) for run in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']]" \
+	  > $(BENCH_FOLDER)/runs.txt
 	@failed=0; index=0; while read -r run; do index=$$((index + 1)); \
-	  log=$(BUILD)/bench_four_state/run$$index.log; \
-	  $(POPPY) sim --timescale 1ns/1ps -Itb --top greenockite_tb --threads $(SIMULATION_THREADS) \
-	    $(BENCH_FILES) $$run +period_ns=0.9042 > $$log 2>&1; \
+	  log=$(BENCH_FOLDER)/run$$index.log; \
+	  $(POPPY) sim --timescale 1ns/1ps $(addprefix -I,$(call bench_field,design['bench']['inc'])) --top greenockite_tb \
+	    --threads $(SIMULATION_THREADS) $(BENCH_FILES) $$run +period_ns=0.9042 > $$log 2>&1; \
 	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -n 1); \
 	  echo "$$run: $${verdict:-no verdict}"; [ "$$verdict" = "BENCH PASS" ] || failed=1; \
-	  done < $(BUILD)/bench_four_state/runs.txt; exit $$failed
+	  done < $(BENCH_FOLDER)/runs.txt; exit $$failed
