@@ -170,9 +170,10 @@ final: gds views
 ECO_SRC := $(BUILD)/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_TB_FILES := $(sort $(wildcard tb/*.sv tb/*.svh))
+ECO_BASE_RTL := $(sort $(wildcard rtl/*.sv))
 
 $(ECO_SRC)/source.stamp: FORCE | $(BUILD)/eco/src/
-	@$(STAMP) $@ $(RTL_FILES) $(ECO_TB_FILES) $(ECO_PATCHES)
+	@$(STAMP) $@ $(ECO_BASE_RTL) $(ECO_TB_FILES) $(ECO_PATCHES)
 
 $(ECO_SRC)/applied: $(ECO_SRC)/source.stamp
 	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && cp -r rtl tb $(ECO_SRC)/
@@ -240,12 +241,13 @@ drop-picture:
 	  -o $(DROP_PICTURE)
 
 # continuous integration: the model, the flow through global placement and the sign-off's early and
-# function checks
+# function checks, and the testbench of release 1.1 on its patched RTL
 model-test:
 	$(PYTHON) model/test_model.py
 
-ci: model-test ci-flow equivalence early check-floorplan
+ci: model-test ci-flow equivalence early check-floorplan eco-source
 	signoff run signoff/greenockite.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
+	signoff run signoff/greenockite_eco.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco
 
 clean:
 	rm -rf $(LEVEL_A) $(LEVEL_B) $(BUILD)/greenockite_lanes*
@@ -382,13 +384,19 @@ check-pins:
 pin-tables:
 	$(PYTHON) scripts/pin_table.py --level greenockite=$(LEVEL_A)/final.def --level greenockite_b=$(LEVEL_B)/final.def --folder doc
 
-# sign-off of every level from its final layout, one whole run at a time, then the project checks; every
-# step runs and the target fails at the end if any of them failed
+# sign-off of every level from its final layout, one whole run at a time: both revisions of release 1.0.1 and
+# their ECO levels of release 1.1; then both revision pairs are proved equal and the project checks run on
+# both releases' layouts. Every step runs and the target fails at the end if any of them failed
 SIGNOFF_FLAGS ?=
-signoff: final
+SIGNOFF_LEVELS := greenockite greenockite_b greenockite_eco greenockite_b_eco
+signoff: final eco-final
 	@failed=""; \
-	  signoff run signoff/greenockite.toml $(SIGNOFF_FLAGS) || failed="$$failed greenockite"; \
-	  signoff run signoff/greenockite_b.toml $(SIGNOFF_FLAGS) || failed="$$failed greenockite_b"; \
+	  for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; done; \
 	  $(MAKE) --no-print-directory revision-equivalence || failed="$$failed revision-equivalence"; \
+	  $(MAKE) --no-print-directory revision-equivalence-eco || failed="$$failed revision-equivalence-eco"; \
 	  $(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
+	  $(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
 	  if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; echo "make signoff: done"
+
+# release 1.1: the ECO levels, built on the stages and checks above
+include eco.mk
