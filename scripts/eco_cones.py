@@ -236,6 +236,83 @@ def structure(netlist):
     return found
 
 
+def support(netlist, net, limit):
+    """The leaves (ports, registers, constants) of a net's cone, or None past the limit."""
+    leaves = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if current in netlist.inputs or current not in netlist.driver:
+            leaves.add(current)
+        else:
+            name, _pin = netlist.driver[current]
+            if netlist.is_register(name):
+                leaves.add(current)
+            else:
+                stack.extend(netlist.pins[name][p] for p in netlist.input_pins(name))
+        if len(leaves) > limit:
+            return None
+    return leaves
+
+
+def leaf_name(netlist, net):
+    if net in netlist.inputs or net not in netlist.driver:
+        return ("net", net)
+    name, pin = netlist.driver[net]
+    return ("register", name.lstrip("\\"), pin)
+
+
+def truth_table(netlist, functions, net, variables):
+    """The net's function over every assignment of its leaves, as one integer of 2^n bits."""
+    count = len(variables)
+    everything = (1 << (1 << count)) - 1
+    values = {}
+    for net_name in variables:
+        index = variables[net_name]
+        block = (1 << (1 << index)) - 1
+        pattern = 0
+        for start in range(0, 1 << count, 1 << (index + 1)):
+            pattern |= block << (start + (1 << index))
+        values[net_name] = pattern
+
+    def value(current):
+        if current in values:
+            return values[current]
+        key = leaf_name(netlist, current)
+        if key in variables:
+            values[current] = values[key]
+            return values[current]
+        if current == "1'b1":
+            return everything
+        if current == "1'b0" or current not in netlist.driver:
+            return 0
+        name, pin = netlist.driver[current]
+        inputs = {p: value(netlist.pins[name][p]) for p in netlist.input_pins(name)}
+        values[current] = eval(functions[netlist.masters[name]][pin], {}, inputs) & everything
+        return values[current]
+
+    return value(net)
+
+
+def same_function(base, eco, functions, base_net, eco_net, limit=16):
+    """Exact comparison of two nets over the union of their leaves, where it has at most limit leaves."""
+    base_leaves = support(base, base_net, limit)
+    eco_leaves = support(eco, eco_net, limit)
+    if base_leaves is None or eco_leaves is None:
+        return False
+    keys = sorted({leaf_name(base, net) for net in base_leaves} | {leaf_name(eco, net) for net in eco_leaves})
+    if len(keys) > limit or any(key[0] == "net" and key[1] in ("1'b0", "1'b1") for key in keys):
+        keys = [key for key in keys if not (key[0] == "net" and key[1] in ("1'b0", "1'b1"))]
+        if len(keys) > limit:
+            return False
+    variables = {key: index for index, key in enumerate(keys)}
+    return truth_table(base, functions, base_net, variables) == truth_table(eco, functions, eco_net, variables)
+
+
 def endpoints(netlist):
     """Every register, macro and clock gate input that is not a clock, and every output port."""
     points = {}
@@ -291,12 +368,14 @@ def main():
     base_structure = structure(base)
     eco_structure = structure(eco)
     reusable = {}
+    candidates = {}
     for net, (name, pin) in base.driver.items():
         if base.is_register(name):
             continue
         function = function_of(base.masters[name])
         if all(name in layout.masters and function_of(layout.masters[name]) == function for layout in layouts):
             reusable.setdefault(base_structure[net], (name, pin))
+            candidates.setdefault(base_signature[net], []).append((net, name, pin))
 
     # an endpoint has changed where random patterns tell its function apart, or where it reads a new register
     new_registers = sorted(name for name in eco.masters if eco.is_register(name) and name not in base.masters)
@@ -348,11 +427,23 @@ def main():
             elif eco_structure[net] in reusable and net not in reads_new:
                 base_name, base_pin = reusable[eco_structure[net]]
                 found = ("pin", database_name(base_name), base_pin)
+            elif net not in reads_new and (match := exact_match(net)):
+                found = ("pin", database_name(match[0]), match[1])
             else:
                 found = ("new", database_name(f"eco_{net.lstrip(chr(92))}"))
                 visit(name)
         reference[net] = found
         return found
+
+    # a base gate of another structure is reused only where its function is proved equal over all its leaves
+    proved = []
+
+    def exact_match(net):
+        for base_net, base_name, base_pin in candidates.get(eco_signature[net], []):
+            if same_function(base, eco, functions, base_net, net):
+                proved.append((net, base_name))
+                return base_name, base_pin
+        return None
 
     def visit(name):
         if name in cells:
@@ -411,6 +502,7 @@ def main():
         out.write(f"base gates reused at the cone edges: "
                   f"{len({ref for ref in reference.values() if ref[0] == 'pin' and 'DFF' not in ref[1]})}\n")
         out.write(f"base endpoints rewired: {len(rewired)}\n")
+        out.write(f"base gates of another structure proved equal and reused: {len(proved)}\n")
     print(open(args.report).read(), end="")
 
 

@@ -148,16 +148,16 @@ keep = ["pins", "pin_order", "outline", "placement"]
 except = ["_089703_", "_089396_"]
 reason = "_089703_ and _089396_ (AO32) drove the D inputs of u_ahb.ahb_hrdata[2] and u_ahb.irq, whose next-state logic the change replaces; nothing else read them, so they were swept"
 
-# the patch adds the changed cones' 61 gates and 7 scan flops, and up to two hold buffers for each new flop
+# the patch adds the changed cones' 36 gates and 7 scan flops, and up to two hold buffers for each new flop
 # (data and scan input); fill cells are not counted
 [[goal]]
 figure = "cells_added"
-max = 82
+max = 57
 
-# the patch's own nets: 68 at the new cells' outputs, 62 at the cones' edges (42 base cell pins, 20 port
+# the patch's own nets: 43 at the new cells' outputs, 37 at the cones' edges (29 base cell pins, 8 port
 # buffers), the two rewired data inputs and the ten inputs of the two swept gates, three (clock leaf, scan
-# enable, scan input) for each new flop and one for each hold buffer allowed above, 177 in all; and one
+# enable, scan input) for each new flop and one for each hold buffer allowed above, 127 in all; and one
 # neighbouring net for each new cell, whose wires the router moves to reach the new pins on M1 and M2
 [[goal]]
 figure = "nets_rerouted"
-max = 245
+max = 170
