@@ -46,6 +46,21 @@ first revision's scan-inserted netlist, so its chains are compared with the
 first revision's ``scan_chains.txt`` and its utilization is taken from the
 same ``scan.v``.
 
+Release 1.1
+-----------
+
+``make eco-checks`` runs the same checks on the ECO levels of Release 1.1.
+A folder of links (``build/eco_checks``) stands in for the build folder, with
+each ECO level's final files under its revision's name, so every check reads
+them as it reads Release 1.0.1's. The outline is the revision's own, which
+the ECO keeps. The scan-inserted netlist for the utilization check is
+Release 1.0.1's with the cells that the ECO added and removed
+(``scripts/eco_scan_netlist.py``, from the list that the ECO stage writes),
+since the ECO changes the netlist after the scan stitch. The script stops on
+a removed cell that the netlist lacks and on a list without an added cell;
+both were seen to fail. The constraints read back are compared with the ECO
+levels' own whole sign-off runs.
+
 Scan shift
 ----------
 

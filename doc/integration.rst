@@ -7,8 +7,17 @@ first revision (level ``greenockite``) is the planned outline. The second
 the channel estimator and is built from the same scan-inserted netlist, so
 the two revisions are logically equal and differ only in outline, east pin
 positions, placement and the sizes and buffers that timing repair chose.
-The figures below come from the layouts of the closing run ``closing-1`` (commit c5a2d26, ``runs/closing-1.rst``) unless
-a row names another run.
+The figures below come from the layouts of the closing run ``closing-1``
+(commit c5a2d26, ``runs/closing-1.rst``), which the closing run ``closing-3``
+of Release 1.0.1 repeats, unless a row names another run.
+
+Release 1.1 adds the table-overflow interrupt (``IRQ`` bit 2) as a
+functional ECO on the routed layouts of Release 1.0.1, one level for each
+revision: ``greenockite_eco`` and ``greenockite_b_eco``. These are the
+levels to integrate. Their ports, pins, pin order and outline are those of
+Release 1.0.1, and every Release 1.0.1 cell keeps its place, so the sections
+below hold for them as written except where the section Release 1.1 says
+otherwise.
 
 Floorplan
 ---------
@@ -328,6 +337,35 @@ so it carries no glitches.
 .. include:: power_greenockite.rst
 
 .. include:: power_greenockite_b.rst
+
+Release 1.1
+-----------
+
+The ECO adds 43 cells to each revision (7 scan flip-flops and 36 gates) and
+removes 2, and places the new cells in the free sites of the logic band
+without moving any other cell (``runs/eco-1.rst``). The new flip-flops join
+the scan chains of their clocks:
+
+======= ====== ============== ==============
+Chain   Clock  Release 1.0.1  Release 1.1
+======= ====== ============== ==============
+0 to 3  clk    1,757          1,757
+4, 5    clk    1,757          1,758
+6       clk    1,757          1,757
+7       hclk   329            334
+======= ====== ============== ==============
+
+The ECO levels keep the timing of Release 1.0.1 within a few ps: in run
+``try4`` of the ECO record, setup at the slow corner was +29.0 ps (first)
+and +40.4 ps (second), hold at the fast corner +11.4 ps and +12.0 ps, and no
+new path was among the worst. The utilization of the second revision rises
+to 56.004% against its target of 56%, because its frozen outline leaves no
+room for the seven new flip-flops within the target.
+
+Each ECO level's views are built by ``make eco-final`` into
+``build/greenockite_eco/views`` and ``build/greenockite_b_eco/views``, with
+the file names and checks of the table below; the project checks run on
+them with ``make eco-checks``.
 
 Hand-off
 --------

@@ -13,68 +13,85 @@ east strip to the channel estimator.
 
 <img src="doc/images/greenockite_floorplan.png" alt="floorplan of the first revision" width="420">
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is built from commit c5a2d26, with the RTL frozen at commit
-77a5668. Its closing run `closing-1` (one `make signoff` from a fresh clone)
-and the release runs (`signoff run --release` on each level) are recorded in
-[runs/closing-1.rst](runs/closing-1.rst) and
-[runs/release-1.rst](runs/release-1.rst).
+Release 1.0.1 is built from commit bc7fb49, with the RTL frozen at commit
+77a5668. Against Release 1.0 it changes only the sign-off limits, which now
+leave the macros' added power unset, so that the sign-off judges the
+workload power and the static drop itself. Its closing run `closing-3` (one
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone, 13:43 to 14:39) is
+recorded in [runs/closing-3.rst](runs/closing-3.rst), the release runs and
+further DRC draws in [runs/release-2.rst](runs/release-2.rst).
 
-| Level | `make signoff` (closing-1) | `signoff run --release` |
+| Level | `make signoff` (closing-3) | `signoff run --release` |
 |---|---|---|
-| `greenockite` | SIGNOFF OPEN: 26 passed; open: power, ir | SIGNOFF FAIL: 27 passed; failed: power, ir |
-| `greenockite_b` | SIGNOFF OPEN: 27 passed; open: power, ir | SIGNOFF FAIL: 28 passed; failed: power, ir |
+| `greenockite` | SIGNOFF PASS: 28 passed | SIGNOFF PASS: 29 passed |
+| `greenockite_b` | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 30 passed |
 
-**The design is not signed off.** Every sign-off check but two passes on both
-levels, the two revisions are proved equal, and all project checks pass.
-
-Since Release 1.0, the testbench times `STATUS` and `PERF` reads against
-the handshake edge by edge (commit 8608e6c), which catches the last mutant
-survivor that was a test gap; the remaining three survivors are argued
-equivalent in full in the verification document. The closing run
-`closing-2` of that commit ([runs/closing-2.rst](runs/closing-2.rst)) gave
-the same verdicts, SIGNOFF OPEN on both levels with `power` and `ir` open,
-and the same layout figures. The two tool rows were tried again with
-sign-off version 1.6d and stopped with the same error.
+**Both levels of Release 1.0.1 are signed off**, in `closing-3` and under
+the release bars, the two revisions are proved equal (EQUIVALENT, strict),
+and all project checks pass. `signoff/pending` is empty. Two further DRC
+draws on each level (`--seed 2` and `--seed 3`) found no marker outside the
+stock rules.
 
 Closed: the specification and interface, the design review, the reference
 model and cases, the RTL of every unit, the testbench (12 runs, all
 passing), coverage and mutants above their bars, the constraints of both
-modes, the flow from synthesis to GDS and hand-off views for both revisions
-(floorplan with row-free pin channels, macros on the M4 tracks, a grid with a
-dense part over the resource table), timing in both modes at every corner,
-DRC, LVS, the second revision's frozen logic, and the project checks
+modes, the flow from synthesis to GDS and hand-off views for both revisions,
+timing in both modes at every corner, DRC, LVS, the workload power and the
+static drop, the second revision's frozen logic, and the project checks
 (scan shift, reset, insertion delay, SLVT share, utilization, pins and LEF
-abstracts, timing models, constraints read back, static drop).
+abstracts, timing models, constraints read back).
 
-Open, with figure and cause (`signoff/pending` holds the sign-off rows):
+Open, with figure and cause:
 
-- `power` and `ir`, both levels: the sign-off stops on the specification's
-  macro powers of zero with `power.macro_mw: fakeram_256x128 must be a macro
-  of the layout, with a power above zero`, so it neither reports the
-  workload power nor judges the drop. These are tool rows. The project's
-  stand-in check `make check-ir` gives 1.48% (VDD) and 1.43% (VSS) in the
-  first revision and 1.47% and 1.42% in the second, against 3%, at the bump
-  sites that the integration notes state as a requirement on the chip's
-  power plan.
 - Global routing of the first revision ends with one gcell edge a track over
   the router's reserve, at the north-west corner of tone bank 5's macro where
   its pin channel opens into the logic band; the second revision has none.
-  Detailed routing is clean on both. Four different attempts (placement
-  density, channel width, strap density in the band, soft blockages over the
-  channel mouths) moved edges rather than removing this one ([runs/route-1.rst](runs/route-1.rst),
+  Detailed routing is clean on both, and the sign-off does not judge global
+  routing. Four different attempts (placement density, channel width, strap
+  density in the band, soft blockages over the channel mouths) moved edges
+  rather than removing this one ([runs/route-1.rst](runs/route-1.rst),
   [runs/closing-2.rst](runs/closing-2.rst)).
+
+Release 1.0 (commit c5a2d26, [runs/closing-1.rst](runs/closing-1.rst),
+[runs/release-1.rst](runs/release-1.rst)) stood at SIGNOFF OPEN, because
+the earlier limits set the macros' added power to zero, which the sign-off
+takes only above zero, so `power` and `ir` stopped before they judged
+anything. Its records keep their text with a line that gives this cause.
+
+## Release 1.1
+
+Release 1.1 adds the table-overflow interrupt: `IRQ` bit 2 (OVERFLOW) is set
+for each slot whose copy finds more than 8 active table entries, enabled by
+`IRQ_EN` bit 2 ([doc/interface.rst](doc/interface.rst)). The layouts of
+Release 1.0.1 are taken as frozen, so the change is a functional ECO on each
+revision's routed database: the levels `greenockite_eco` and
+`greenockite_b_eco`, which are the ones to integrate. The RTL and testbench
+changes are patches in `eco/`, applied to a copy, so `make` still rebuilds
+Release 1.0.1 unchanged. The ECO adds 43 cells (7 scan flip-flops, 36 gates)
+and removes 2 in each revision, with no other cell moved
+([runs/eco-1.rst](runs/eco-1.rst)).
+
+Status at this commit: the ECO levels pass the sign-off's `equiv`, `rtl`,
+`frozen`, `crossings`, `slack` and `electrical` checks (run `try4` of
+[runs/eco-1.rst](runs/eco-1.rst)), and the function checks (`design`,
+`bench`, `coverage`, `mutants`, `gatesim`) passed on an earlier patch of the
+same RTL. Their whole sign-off, the release 1.1 closing run, is not yet
+recorded, so **Release 1.1 is not signed off**. The project checks on the
+ECO layouts pass except utilization in the second revision: 56.004%
+against 56%, because its frozen outline leaves 2.33 um2 below the target
+and the seven new scan flip-flops alone take 2.55 um2.
+
 
 ## Targets and results
 
-The figures come from the closing run `closing-2`: one `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of commit 8608e6c, which built both
-revisions from the RTL of commit 77a5668 (RTL freeze), signed them off and
-ran the project checks on the same layouts ([runs/closing-2.rst](runs/closing-2.rst),
-figures in `runs/signoff.csv`). Its layout figures equal those of
-`closing-1`, the closing run of Release 1.0; the testbench of commit 8608e6c
-catches one more mutant.
+The figures come from the closing run `closing-3` of Release 1.0.1: one
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit bc7fb49,
+which built both revisions from the RTL of commit 77a5668 (RTL freeze),
+signed them off and ran the project checks on the same layouts
+([runs/closing-3.rst](runs/closing-3.rst), figures in `runs/signoff.csv`).
+Its layouts equal those of `closing-2` byte for byte.
 
 | Target | Limit | First revision | Second revision | Source |
 |---|---|---|---|---|
@@ -89,34 +106,31 @@ catches one more mutant.
 | clk insertion delay, SS | at most 350 ps | 283.8 ps | 263.8 ps | project checks |
 | SLVT share | at most 25% of cells | 7.70% | 7.65% | project checks |
 | clock slew at registers, TT | at most 60 ps | 33.4 ps | 34.6 ps | sign-off |
-| static IR drop | at most 3% per rail | 1.48% (VDD), 1.43% (VSS) | 1.47%, 1.42% | project check `check-ir`, standing in: the sign-off's `ir` does not run (tool row) |
+| workload power | estimate | 100.04 mW (macros 78.86 mW) | 100.35 mW (macros 78.99 mW) | sign-off `power` |
+| static IR drop | at most 3% per rail | 1.45% (VDD), 1.46% (VSS) | 1.45%, 1.42% | sign-off `ir` |
 | DRC, router markers | none | 0, 0 | 0, 0 | sign-off |
 | LVS | pass | pass | pass | sign-off |
 | mutants | 85% of 30, 70% of 20 | 93.3%, 95% | same RTL | sign-off |
 | coverage, lines and branches | 90% | 98.7%, 97.8% | same RTL | sign-off |
 | second revision equal to the first | proved | | EQUIVALENT (strict); `frozen` passes | `make revision-equivalence`, sign-off |
 | hand-off views | checked | timing model, LEF, constraints: pass | pass | project checks |
-| sign-off | SIGNOFF PASS | OPEN: power, ir (tool) | OPEN: power, ir (tool) | sign-off |
-
-**The design is not signed off.** Both levels pass every sign-off check but
-`power` and `ir`, which stop on the specification's macro powers of zero
-(`power.macro_mw: fakeram_256x128 must be a macro of the layout, with a power
-above zero`) and stand in `signoff/pending` as tool rows.
+| sign-off | SIGNOFF PASS | PASS | PASS | sign-off |
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses, then `make ci` |
-| `make ci` | model self-tests, synthesis through global placement with the flow's own checks, equivalence of that netlist with the RTL, the early sign-off of both levels on their placed layouts, the floorplan check, and `signoff run --only lock,design,bench,coverage,mutants` |
+| `make ci` | model self-tests, synthesis through global placement with the flow's own checks, equivalence of that netlist with the RTL, the early sign-off of both levels on their placed layouts, the floorplan check, `signoff run --only lock,design,bench,coverage,mutants`, and the release 1.1 testbench on its patched RTL (`signoff run signoff/greenockite_eco.toml --only lock,design,bench`) |
 | `make synth LANES=n` | synthesis and cell count |
 | `make place` | both revisions through detailed placement |
 | `make final` | both revisions to GDS and hand-off views (`build/LEVEL/views`) |
-| `make signoff` | every level from the checkout to GDS and views, the sign-off of both levels, the equivalence of the two revisions and the project checks (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make project-checks` | the project's own checks on the final layouts ([doc/checks.rst](doc/checks.rst)) |
+| `make eco-source`, `make eco-final` | release 1.1: the patched RTL and testbench in `build/eco/src`, and both ECO levels from the release 1.0.1 layouts to GDS and views (`build/LEVEL_eco/views`) |
+| `make signoff` | every level from the checkout to GDS and views, the sign-off of all four levels (both revisions of release 1.0.1 and their ECO levels), the equivalence of both revision pairs and the project checks on both releases' layouts (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make project-checks`, `make eco-checks` | the project's own checks on the final layouts of release 1.0.1 and of the ECO levels ([doc/checks.rst](doc/checks.rst)) |
 | `make doc-pictures`, `make drop-picture` | the layout, floorplan and drop pictures in `doc/images` |
 | `make pin-tables`, `make power-tables` | the generated pin and power tables of the integration notes |
-| `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
+| `python3 model/make_cases.py` | regenerates `tests/cases` and `tests/cases_1_1` from the reference model |
 
 The project needs the installed `signoff` command (the sign-off), Verilator,
 OpenROAD, KLayout with its Python module, Python 3 with NumPy, and the ASAP7
