@@ -25,9 +25,9 @@ closing-3,greenockite,77a5668,make signoff --record,27.1,0,11.5,1,0,10535.0,"com
 closing-3,greenockite_b,77a5668,make signoff --record,40.7,0,12.0,0,0,10539.1,"commit bc7fb49; SIGNOFF PASS; power 100.35 mW, drop 1.45% VDD and 1.42% VSS"
 release-2,greenockite,77a5668,sign-off --release,27.1,0,11.5,1,0,10535.0,"commit bc7fb49; SIGNOFF PASS; further DRC draws --seed 2 and 3 clean"
 release-2,greenockite_b,77a5668,sign-off --release,40.7,0,12.0,0,0,10539.1,"commit bc7fb49; SIGNOFF PASS; further DRC draws --seed 2 and 3 clean"
-eco-a,greenockite_eco,77a5668 + eco/rtl.patch,"ECO, sign-off --only",28.9,0,11.3,,,"28 cells; equiv, rtl and crossings failed on u_ahb.ahb_hrdata[2] (a gate reused by random patterns)"
-eco-a,greenockite_b_eco,77a5668 + eco/rtl.patch,"ECO, sign-off --only",40.2,0,12.0,,,"as the first revision"
-eco-b,greenockite_eco,77a5668 + eco/rtl.patch,"ECO, sign-off --only",30.2,0,11.1,,,"68 cells, reuse by equal structure; checks run passed; utilization 51.002%"
-eco-b,greenockite_b_eco,77a5668 + eco/rtl.patch,"ECO, sign-off --only",40.4,0,12.0,,,"68 cells; checks run passed; utilization 56.008%"
-eco-c,greenockite_eco,77a5668 + eco/rtl.patch,"ECO, sign-off --only",29.0,0,11.4,,,"43 cells, reuse proved by truth table; checks run passed; utilization 50.999%"
-eco-c,greenockite_b_eco,77a5668 + eco/rtl.patch,"ECO, sign-off --only",40.4,0,12.0,,,"43 cells; checks run passed; utilization 56.004% (target 56%)"
+eco-a,greenockite_eco,77a5668 + eco/rtl.patch,"ECO, sign-off --only",28.9,0,11.3,,,,"28 cells; equiv, rtl and crossings failed on u_ahb.ahb_hrdata[2] (a gate reused by random patterns)"
+eco-a,greenockite_b_eco,77a5668 + eco/rtl.patch,"ECO, sign-off --only",40.2,0,12.0,,,,"as the first revision"
+eco-b,greenockite_eco,77a5668 + eco/rtl.patch,"ECO, sign-off --only",30.2,0,11.1,,,,"68 cells, reuse by equal structure; checks run passed; utilization 51.002%"
+eco-b,greenockite_b_eco,77a5668 + eco/rtl.patch,"ECO, sign-off --only",40.4,0,12.0,,,,"68 cells; checks run passed; utilization 56.008%"
+eco-c,greenockite_eco,77a5668 + eco/rtl.patch,"ECO, sign-off --only",29.0,0,11.4,,,,"43 cells, reuse proved by truth table; checks run passed; utilization 50.999%"
+eco-c,greenockite_b_eco,77a5668 + eco/rtl.patch,"ECO, sign-off --only",40.4,0,12.0,,,,"43 cells; checks run passed; utilization 56.004% (target 56%)"
