@@ -70,7 +70,8 @@ def signoff_figures(verdict, label, path, layout):
 
 
 def layout_name(layout):
-    parts = os.path.normpath(layout).split(os.sep)
+    # through the links that stand in for an ECO level's build folder, to the folder the sign-off read
+    parts = os.path.realpath(layout).split(os.sep)
     return os.path.join(*parts[-2:])
 
 
