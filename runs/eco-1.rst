@@ -175,7 +175,6 @@ What was not run or stays open
 - The second revision's utilization target is missed by 0.004 points, as
   above; the first revision's is met.
 - The function checks (``design``, ``bench``, ``coverage``, ``mutants``,
-  ``gatesim``) ran on the 68-cell patch of ``eco-b`` (run ``try3``, first
-  revision): all passed, mutants 93.3% of 30 and 95% of 20, coverage 98.74%
-  of lines and 97.98% of branches. They were not repeated on ``eco-c``
-  before the closing run.
+  ``gatesim``) ran first on the 68-cell patch of ``eco-b`` (run ``try3``,
+  first revision) and passed; the closing run ran them on this patch and
+  they passed again on both levels.

@@ -31,3 +31,9 @@ eco-b,greenockite_eco,77a5668 + eco/rtl.patch,"ECO, sign-off --only",30.2,0,11.1
 eco-b,greenockite_b_eco,77a5668 + eco/rtl.patch,"ECO, sign-off --only",40.4,0,12.0,,,,"68 cells; checks run passed; utilization 56.008%"
 eco-c,greenockite_eco,77a5668 + eco/rtl.patch,"ECO, sign-off --only",29.0,0,11.4,,,,"43 cells, reuse proved by truth table; checks run passed; utilization 50.999%"
 eco-c,greenockite_b_eco,77a5668 + eco/rtl.patch,"ECO, sign-off --only",40.4,0,12.0,,,,"43 cells; checks run passed; utilization 56.004% (target 56%)"
+closing-4,greenockite,77a5668,make signoff --record,27.1,0,11.5,1,0,10535.0,"commit b20ff4c; SIGNOFF PASS; layouts equal to closing-3"
+closing-4,greenockite_b,77a5668,make signoff --record,40.7,0,12.0,0,0,10539.1,"commit b20ff4c; SIGNOFF PASS; layouts equal to closing-3"
+closing-4,greenockite_eco,77a5668 + eco/rtl.patch,make signoff --record,29.0,0,11.4,,0,10540.4,"commit b20ff4c; SIGNOFF PASS; 43 cells added, 117 nets rerouted"
+closing-4,greenockite_b_eco,77a5668 + eco/rtl.patch,make signoff --record,40.4,0,12.0,,0,10544.4,"commit b20ff4c; SIGNOFF PASS; 43 cells added, 110 nets rerouted; utilization 56.004% (project check failed)"
+release-3,greenockite_eco,77a5668 + eco/rtl.patch,sign-off --release,29.0,0,11.4,,0,10540.4,"commit b20ff4c; SIGNOFF PASS"
+release-3,greenockite_b_eco,77a5668 + eco/rtl.patch,sign-off --release,40.4,0,12.0,,0,10544.4,"commit b20ff4c; SIGNOFF PASS"

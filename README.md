@@ -73,16 +73,36 @@ Release 1.0.1 unchanged. The ECO adds 43 cells (7 scan flip-flops, 36 gates)
 and removes 2 in each revision, with no other cell moved
 ([runs/eco-1.rst](runs/eco-1.rst)).
 
-Status at this commit: the ECO levels pass the sign-off's `equiv`, `rtl`,
-`frozen`, `crossings`, `slack` and `electrical` checks (run `try4` of
-[runs/eco-1.rst](runs/eco-1.rst)), and the function checks (`design`,
-`bench`, `coverage`, `mutants`, `gatesim`) passed on an earlier patch of the
-same RTL. Their whole sign-off, the release 1.1 closing run, is not yet
-recorded, so **Release 1.1 is not signed off**. The project checks on the
-ECO layouts pass except utilization in the second revision: 56.004%
-against 56%, because its frozen outline leaves 2.33 um2 below the target
-and the seven new scan flip-flops alone take 2.55 um2.
+Its closing run `closing-4` (one `make signoff SIGNOFF_FLAGS=--record`
+from a fresh clone of commit b20ff4c, 15:58 to 17:38) rebuilt all four
+levels and signed them off, proved both revision pairs equal and ran the
+project checks on both releases' layouts
+([runs/closing-4.rst](runs/closing-4.rst)); the release runs of the ECO
+levels are in [runs/release-3.rst](runs/release-3.rst).
 
+| Level | `make signoff` (closing-4) | `signoff run --release` |
+|---|---|---|
+| `greenockite` | SIGNOFF PASS: 28 passed | (Release 1.0.1) |
+| `greenockite_b` | SIGNOFF PASS: 29 passed | (Release 1.0.1) |
+| `greenockite_eco` | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 30 passed |
+| `greenockite_b_eco` | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 30 passed |
+
+Both ECO levels are signed off, in `closing-4` and under the release bars,
+and the two ECO netlists are proved equal (EQUIVALENT, strict). The ECO keeps every Release 1.0.1 cell
+in place (`frozen`), adds 43 cells and reroutes 117 and 110 nets, within the
+bounds of its goals, and keeps setup within 10 ps of Release 1.0.1 (+29.0
+and +40.4 ps), hold positive (+11.4 and +12.0 ps) and the drop at 1.46% at
+most.
+
+**Release 1.1 misses one project target.** The project checks on the ECO
+layouts pass except utilization in the second revision, 56.004% against
+56%: its frozen outline leaves 2.33 um2 below the target, and the seven new
+scan flip-flops alone take 2.55 um2, so no patch of this change fits
+([runs/eco-1.rst](runs/eco-1.rst)). In the closing run the constraint
+read-back also failed on the ECO layouts, from a fault of that check in
+finding the ECO level's sign-off report; after the fix (commit 7f2030b) it
+passed on the same layouts in a run of its own. The first revision's
+remaining global-routing edge of Release 1.0.1 stays as it was.
 
 ## Targets and results
 
@@ -91,7 +111,9 @@ The figures come from the closing run `closing-3` of Release 1.0.1: one
 which built both revisions from the RTL of commit 77a5668 (RTL freeze),
 signed them off and ran the project checks on the same layouts
 ([runs/closing-3.rst](runs/closing-3.rst), figures in `runs/signoff.csv`).
-Its layouts equal those of `closing-2` byte for byte.
+Its layouts equal those of `closing-2` byte for byte, and the closing run
+`closing-4` of Release 1.1 rebuilt them equal again and repeated these
+figures.
 
 | Target | Limit | First revision | Second revision | Source |
 |---|---|---|---|---|
@@ -114,6 +136,26 @@ Its layouts equal those of `closing-2` byte for byte.
 | coverage, lines and branches | 90% | 98.7%, 97.8% | same RTL | sign-off |
 | second revision equal to the first | proved | | EQUIVALENT (strict); `frozen` passes | `make revision-equivalence`, sign-off |
 | hand-off views | checked | timing model, LEF, constraints: pass | pass | project checks |
+| sign-off | SIGNOFF PASS | PASS | PASS | sign-off |
+
+Release 1.1, from the closing run `closing-4` and the project checks on the
+ECO layouts (same columns; every other row of the table above holds for the
+ECO levels with the figures of their revision):
+
+| Target | Limit | `greenockite_eco` | `greenockite_b_eco` | Source |
+|---|---|---|---|---|
+| setup, SS, func | no negative slack, at most 10 ps lost | +29.0 ps | +40.4 ps | sign-off |
+| hold, all corners and modes | no negative slack | +11.4 ps | +12.0 ps | sign-off |
+| setup, SS, shift | no negative slack | +288.0 ps | +173.9 ps | sign-off |
+| static IR drop | at most 3% per rail | 1.45% (VDD), 1.46% (VSS) | 1.45%, 1.42% | sign-off `ir` |
+| workload power | estimate | 100.05 mW | 100.36 mW | sign-off `power` |
+| clk insertion delay, SS | at most 350 ps | 283.8 ps | 263.8 ps | project checks |
+| SLVT share | at most 25% of cells | 7.70% | 7.64% | project checks |
+| utilization of the scan-inserted netlist | 51% / 56% | 50.999% | **56.004%, missed** | project checks |
+| cells added, nets rerouted | at most 57, 170 | 43, 117 | 43, 110 | sign-off goals |
+| start cells moved, removed | none moved; removed ones listed | 0, 2 (listed) | 0, 2 (listed) | sign-off `frozen` |
+| mutants, coverage | 85%, 70%; 90% | 93.3%, 95%; 98.7%, 98.0% | same RTL | sign-off |
+| ECO netlists equal | proved | | EQUIVALENT (strict) | `make revision-equivalence-eco` |
 | sign-off | SIGNOFF PASS | PASS | PASS | sign-off |
 
 ## Use
