@@ -148,8 +148,11 @@ What was not run or stays open
 
 - The utilization target of the second revision, as above.
 - The constraint read-back on the ECO layouts passed only after the fix of
-  commit 7f2030b, in a run of that check alone; the closing run itself
-  failed it.
+  commit 7f2030b; the closing run itself failed it. ``make eco-checks`` was
+  then run whole in the closing run's clone with the fixed check (18:12 to
+  18:25), on the same layouts and sign-off reports: every check passed but
+  utilization (``ECO project checks: FAIL: check-utilization``, the second
+  revision's 56.004%). No new closing run was made from that commit.
 - The release runs of the ECO levels are recorded in ``runs/release-3.rst``.
 - The first revision's remaining global-routing edge of Release 1.0.1 is
   kept by the ECO, whose incremental routing added no congestion marker.

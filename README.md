@@ -100,8 +100,9 @@ layouts pass except utilization in the second revision, 56.004% against
 scan flip-flops alone take 2.55 um2, so no patch of this change fits
 ([runs/eco-1.rst](runs/eco-1.rst)). In the closing run the constraint
 read-back also failed on the ECO layouts, from a fault of that check in
-finding the ECO level's sign-off report; after the fix (commit 7f2030b) it
-passed on the same layouts in a run of its own. The first revision's
+finding the ECO level's sign-off report; after the fix (commit 7f2030b) the
+ECO project checks, run whole again on the same layouts, failed only on the
+utilization above. The first revision's
 remaining global-routing edge of Release 1.0.1 stays as it was.
 
 ## Targets and results
