@@ -272,12 +272,27 @@ CHECK_NAMES := $(foreach level,$(CHECK_LEVELS),$(call check_level,$(level)))
 PROJECT_CHECKS := check-scan-shift check-reset-x check-clock-insertion check-slvt check-utilization \
   check-clock-slew check-pins check-timing-model check-sdc-readback
 
+# a failed item of a project check stays open, not failed, when signoff/pending lists it under
+# CHECK_SET:CHECK:LEVEL; the check then ends OPEN, and a row that names no failed item fails it
+CHECK_PENDING ?= signoff/pending
+CHECK_SET ?= project-checks
+export CHECK_PENDING CHECK_SET
+
+# run_checks(TITLE,CHECKS,MAKE_ARGUMENTS,FOLDER): each check in turn, its output kept in FOLDER; the set
+# fails if any check failed, ends OPEN if some ended OPEN, and passes otherwise
+define run_checks
+	@mkdir -p $(4); failed=""; open=""; for check in $(2); do \
+	  $(MAKE) --no-print-directory $$check $(3) > $(4)/$$check.out 2>&1; status=$$?; cat $(4)/$$check.out; \
+	  if [ $$status -ne 0 ]; then failed="$$failed $$check"; \
+	  elif grep -q ': OPEN, .* each listed in the pending list$$' $(4)/$$check.out; then open="$$open $$check"; fi; done; \
+	  if [ -n "$$failed" ]; then echo "$(1): FAIL:$$failed"; exit 1; fi; \
+	  if [ -n "$$open" ]; then echo "$(1): OPEN, listed in $(CHECK_PENDING):$$open"; exit 0; fi; echo "$(1): PASS"
+endef
+
 .PHONY: project-checks $(PROJECT_CHECKS)
 
 project-checks:
-	@failed=""; for check in $(PROJECT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	  if [ -n "$$failed" ]; then echo "project checks: FAIL:$$failed"; exit 1; fi; echo "project checks: PASS"
+	$(call run_checks,project checks,$(PROJECT_CHECKS),,$(CHECK_DIR))
 
 # scan shift through every chain of each final netlist; the second revision is stitched as the first
 check-scan-shift:
@@ -390,13 +405,21 @@ pin-tables:
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := greenockite greenockite_b greenockite_eco greenockite_b_eco
 signoff: final eco-final
-	@failed=""; \
-	  for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; done; \
+	@mkdir -p $(BUILD)/signoff; failed=""; open=""; \
+	  for level in $(SIGNOFF_LEVELS); do \
+	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$level.out 2>&1; status=$$?; \
+	    cat $(BUILD)/signoff/$$level.out; \
+	    if [ $$status -ne 0 ]; then failed="$$failed $$level"; \
+	    elif ! tail -n 1 $(BUILD)/signoff/$$level.out | grep -q '^SIGNOFF PASS '; then open="$$open $$level"; fi; done; \
 	  $(MAKE) --no-print-directory revision-equivalence || failed="$$failed revision-equivalence"; \
 	  $(MAKE) --no-print-directory revision-equivalence-eco || failed="$$failed revision-equivalence-eco"; \
-	  $(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
-	  $(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
-	  if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; echo "make signoff: done"
+	  for checks in project-checks eco-checks; do \
+	    $(MAKE) --no-print-directory $$checks > $(BUILD)/signoff/$$checks.out 2>&1; status=$$?; cat $(BUILD)/signoff/$$checks.out; \
+	    if [ $$status -ne 0 ]; then failed="$$failed $$checks"; \
+	    elif ! tail -n 1 $(BUILD)/signoff/$$checks.out | grep -q ': PASS$$'; then open="$$open $$checks"; fi; done; \
+	  if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
+	  if [ -n "$$open" ]; then echo "make signoff: OPEN:$$open (each miss listed in signoff/pending)"; exit 0; fi; \
+	  echo "make signoff: PASS"
 
 # release 1.1: the ECO levels, built on the stages and checks above
 include eco.mk

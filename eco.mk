@@ -86,7 +86,5 @@ eco-check-links: eco-final $(ECO_A)/scan_chains.txt $(ECO_B)/scan_chains.txt $(E
 # CHECKS picks some of the project checks (default: all)
 CHECKS ?= $(PROJECT_CHECKS)
 eco-checks: eco-check-links
-	@failed=""; for check in $(CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_BUILD=$(ECO_CHECK_BUILD) CHECK_DIR=$(BUILD)/h_checks_eco \
-	  CHECK_SIGNOFF=$(ECO_CHECK_BUILD)/signoff CHECK_RTL="$(ECO_RTL_FILES)" || failed="$$failed $$check"; done; \
-	  if [ -n "$$failed" ]; then echo "ECO project checks: FAIL:$$failed"; exit 1; fi; echo "ECO project checks: PASS"
+	$(call run_checks,ECO project checks,$(CHECKS),CHECK_BUILD=$(ECO_CHECK_BUILD) CHECK_DIR=$(BUILD)/h_checks_eco \
+	  CHECK_SIGNOFF=$(ECO_CHECK_BUILD)/signoff CHECK_RTL="$(ECO_RTL_FILES)" CHECK_SET=eco-checks,$(BUILD)/h_checks_eco)

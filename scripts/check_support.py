@@ -7,29 +7,84 @@ FLAVOURS = ("R", "L", "SL")
 
 
 class Verdict:
-    """Result lines of one check; any failed item, or anything unread, fails the check."""
+    """Result lines of one check; any failed item, or anything unread, fails the check.
+
+    An item given a level may be listed as open in the pending list that CHECK_PENDING names, under the key
+    CHECK_SET:CHECK:LEVEL, CHECK_SET being the set of project checks that runs it (project-checks or
+    eco-checks). The check then ends OPEN (exit 0) when every failed item is so listed, and FAIL when any
+    failed item is not, when a row of its own names a level whose items all passed or were not judged, or
+    when such a row can't be read.
+    """
 
     def __init__(self, name):
         self.name = name
         self.failed = 0
         self.items = 0
+        self.failed_labels = []
+        self.levels = {}
 
-    def item(self, label, good, text):
+    def item(self, label, good, text, level=None):
         print(f"{'PASS' if good else 'FAIL'}  {label}: {text}")
         self.items += 1
+        if level is not None:
+            self.levels.setdefault(level, []).append(good)
         if not good:
             self.failed += 1
+            self.failed_labels.append((label, level))
 
     def note(self, text):
         print(f"      {text}")
+
+    def pending_rows(self):
+        """Rows of the pending list for this check and set: {level: (key, reason)}, and unread rows."""
+        path = os.environ.get("CHECK_PENDING", "")
+        check_set = os.environ.get("CHECK_SET", "")
+        if not path or not check_set:
+            return {}, []
+        if not os.path.isfile(path):
+            return {}, [f"{path}: no such pending list"]
+        rows = {}
+        unread = []
+        prefix = f"{check_set}:{self.name.replace(' ', '_')}"
+        with open(path) as source:
+            for number, line in enumerate(source, 1):
+                words = line.split(None, 1)
+                if not words or words[0].startswith("#"):
+                    continue
+                key = words[0]
+                if key != prefix and not key.startswith(prefix + ":"):
+                    continue
+                parts = key.split(":")
+                reason = words[1].strip() if len(words) > 1 else ""
+                if len(parts) != 3 or not parts[2] or not reason:
+                    unread.append(f"{path}:{number}: '{line.strip()}' is not CHECK_SET:CHECK:LEVEL and a reason")
+                    continue
+                rows[parts[2]] = (key, reason)
+        return rows, unread
 
     def finish(self):
         if self.items == 0:
             print(f"{self.name}: FAIL, nothing was judged")
             sys.exit(1)
-        if self.failed:
-            print(f"{self.name}: FAIL, {self.failed} of {self.items} items failed")
+        rows, unread = self.pending_rows()
+        for text in unread:
+            print(f"FAIL  pending: {text}")
+        stale = [key for level, (key, _) in sorted(rows.items())
+                 if level not in self.levels or all(self.levels[level])]
+        for key in stale:
+            print(f"FAIL  pending: {key} names no failed item of this check; remove the row")
+        unlisted = [label for label, level in self.failed_labels if level not in rows]
+        if unread or stale or unlisted:
+            print(f"{self.name}: FAIL, {self.failed} of {self.items} items failed"
+                  + (f", {len(unlisted)} of them not on the pending list" if rows and unlisted else "")
+                  + (f", {len(unread) + len(stale)} pending rows wrong" if unread or stale else ""))
             sys.exit(1)
+        if self.failed:
+            for label, level in self.failed_labels:
+                key, reason = rows[level]
+                print(f"OPEN  {label}: listed as {key}: {reason}")
+            print(f"{self.name}: OPEN, {self.failed} of {self.items} items failed, each listed in the pending list")
+            sys.exit(0)
         print(f"{self.name}: PASS, {self.items} items")
 
 

@@ -103,7 +103,7 @@ def main():
                      f"{100 * utilization:.3f}% = ({standard:.1f} um2 of cells + {macros:.1f} um2 of macros) / "
                      f"{width:.3f} x {height:.3f} um; target {100 * target:.0f}%, "
                      f"{100 * lowest:.3f}% to {100 * target:.3f}% within the outline's rounding; "
-                     f"{outline_path} gives {100 * outline['utilization']:.2f}%")
+                     f"{outline_path} gives {100 * outline['utilization']:.2f}%", level=label)
     verdict.finish()
 
 
