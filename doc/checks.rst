@@ -10,8 +10,8 @@ checks rebuild nothing. A file that is missing or can't be read fails its
 check, so the flow must have written the final files first.
 
 Each check prints one line per item, starting with PASS or FAIL, and ends
-with a line that names the check and gives PASS or FAIL. It exits non-zero
-on FAIL. Scratch files and logs go to ``build/h_checks``.
+with a line that names the check and gives PASS, OPEN (every failed item
+listed as open, see below) or FAIL. It exits non-zero on FAIL. Scratch files and logs go to ``build/h_checks``.
 
 ========================= ======================= ==================================== ==========================================
 Target                    Check                   Limit                                Reads
@@ -60,6 +60,54 @@ since the ECO changes the netlist after the scan stitch. The script stops on
 a removed cell that the netlist lacks and on a list without an added cell;
 both were seen to fail. The constraints read back are compared with the ECO
 levels' own whole sign-off runs.
+
+Open items
+----------
+
+A failed item of a project check stays open, not failed, when
+``signoff/pending`` lists it in a row of the project's own: the key
+``SET:CHECK:LEVEL`` and a reason, where ``SET`` is ``project-checks`` or
+``eco-checks``, ``CHECK`` the check's name as its last line gives it
+(``utilization``), and ``LEVEL`` the revision's name that the item's label
+begins with. The sign-off reads the same file and leaves rows whose name is
+none of its configurations to the project. Only the utilization items carry a
+level so far, so an item of any other check can't be listed and fails.
+
+A check whose failed items are all listed ends ``OPEN`` and exits 0, with an
+``OPEN`` line for each such item that gives the row's reason. It fails when
+a failed item is not listed, when a row of its set and check names a level
+whose items all passed or were not judged, when a row of its set and check
+has no level or no reason, or when the pending list is missing.
+``make project-checks`` and ``make eco-checks`` end ``OPEN`` when no check
+failed and some ended ``OPEN``, and ``make signoff`` ends ``OPEN`` (exit 0)
+when nothing failed and a sign-off level or a check set ended open; it ends
+``PASS`` only when every level gave ``SIGNOFF PASS`` and both check sets
+passed. A row that names a check that does not exist is found by no check.
+
+Each failing case was run with ``check-utilization`` on the ECO layouts of
+closing-4 (``make check-utilization CHECK_BUILD=build/eco_checks
+CHECK_SET=eco-checks CHECK_PENDING=FILE``), with pending lists kept outside
+the repository:
+
+======================================================= ==================================================
+Pending list                                            Result
+======================================================= ==================================================
+empty                                                   FAIL, 1 of 5 items failed
+``eco-checks:utilization:greenockite_b`` and a reason   OPEN, exit 0
+that row and one for ``greenockite``, which passes      FAIL: the second row names no failed item
+``eco-checks:utilization`` and a reason                 FAIL: the row is not ``SET:CHECK:LEVEL``
+``eco-checks:utilization:greenockite_b`` without reason FAIL: the row has no reason
+a row for ``greenockite_x``, which is not judged        FAIL: the row names no failed item
+a file that does not exist                              FAIL: no such pending list
+the first revision's release 1.0.1 checks with the row  PASS: the row is of the other set
+======================================================= ==================================================
+
+``make project-checks`` with the utilization and SLVT share checks on the
+same layouts ended ``project checks: OPEN`` with the row in place, and
+``project checks: FAIL: check-utilization`` with an empty list.
+
+The one row is the second revision's ECO utilization (56.004% against 56%,
+see Release 1.1 above and the README).
 
 Scan shift
 ----------
