@@ -356,13 +356,14 @@ Chain   Clock  Release 1.0.1  Release 1.1
 ======= ====== ============== ==============
 
 The ECO levels keep the timing of Release 1.0.1 within a few ps. In the
-closing run ``closing-4`` setup at the slow corner was +29.0 ps (first) and
+closing runs ``closing-4`` and ``closing-5`` (equal layouts) setup at the slow corner was +29.0 ps (first) and
 +40.4 ps (second), hold at the fast corner +11.4 ps and +12.0 ps, and no new
 path was among the worst. Their workload power is 100.05 mW and 100.36 mW,
 and the static drop and its worst points are those of the section Static
 drop to the printed digit. The utilization of the second revision rises to
 56.004% against its target of 56%, because its frozen outline leaves no
-room for the seven new flip-flops within the target.
+room for the seven new flip-flops within the target. This miss is open and
+not signed off; a larger outline for the second revision would close it.
 
 Each ECO level's views are built by ``make eco-final`` into
 ``build/greenockite_eco/views`` and ``build/greenockite_b_eco/views``, with

@@ -37,3 +37,9 @@ closing-4,greenockite_eco,77a5668 + eco/rtl.patch,make signoff --record,29.0,0,1
 closing-4,greenockite_b_eco,77a5668 + eco/rtl.patch,make signoff --record,40.4,0,12.0,,0,10544.4,"commit b20ff4c; SIGNOFF PASS; 43 cells added, 110 nets rerouted; utilization 56.004% (project check failed)"
 release-3,greenockite_eco,77a5668 + eco/rtl.patch,sign-off --release,29.0,0,11.4,,0,10540.4,"commit b20ff4c; SIGNOFF PASS"
 release-3,greenockite_b_eco,77a5668 + eco/rtl.patch,sign-off --release,40.4,0,12.0,,0,10544.4,"commit b20ff4c; SIGNOFF PASS"
+closing-5,greenockite,77a5668,make signoff --record,27.1,0,11.5,1,0,10535.0,"commit 8975666; SIGNOFF PASS; layouts equal to closing-4"
+closing-5,greenockite_b,77a5668,make signoff --record,40.7,0,12.0,0,0,10539.1,"commit 8975666; SIGNOFF PASS; layouts equal to closing-4"
+closing-5,greenockite_eco,77a5668 + eco/rtl.patch,make signoff --record,29.0,0,11.4,,0,10540.4,"commit 8975666; SIGNOFF PASS; layouts equal to closing-4"
+closing-5,greenockite_b_eco,77a5668 + eco/rtl.patch,make signoff --record,40.4,0,12.0,,0,10544.4,"commit 8975666; SIGNOFF PASS; layouts equal to closing-4; utilization 56.004% open in signoff/pending"
+release-4,greenockite_eco,77a5668 + eco/rtl.patch,sign-off --release,29.0,0,11.4,,0,10540.4,"commit 8975666 (closing-5 clone); SIGNOFF PASS"
+release-4,greenockite_b_eco,77a5668 + eco/rtl.patch,sign-off --release,40.4,0,12.0,,0,10544.4,"commit 8975666 (closing-5 clone); SIGNOFF PASS"

@@ -30,7 +30,8 @@ further DRC draws in [runs/release-2.rst](runs/release-2.rst).
 
 **Both levels of Release 1.0.1 are signed off**, in `closing-3` and under
 the release bars, the two revisions are proved equal (EQUIVALENT, strict),
-and all project checks pass. `signoff/pending` is empty. Two further DRC
+and all project checks pass. `signoff/pending` holds no row of Release
+1.0.1 (its one row is of Release 1.1, below). Two further DRC
 draws on each level (`--seed 2` and `--seed 3`) found no marker outside the
 stock rules.
 
@@ -73,37 +74,44 @@ Release 1.0.1 unchanged. The ECO adds 43 cells (7 scan flip-flops, 36 gates)
 and removes 2 in each revision, with no other cell moved
 ([runs/eco-1.rst](runs/eco-1.rst)).
 
-Its closing run `closing-4` (one `make signoff SIGNOFF_FLAGS=--record`
-from a fresh clone of commit b20ff4c, 15:58 to 17:38) rebuilt all four
+Its closing run `closing-5` (one `make signoff SIGNOFF_FLAGS=--record`
+from a fresh clone of commit 8975666, 19:10 to 20:48) rebuilt all four
 levels and signed them off, proved both revision pairs equal and ran the
 project checks on both releases' layouts
-([runs/closing-4.rst](runs/closing-4.rst)); the release runs of the ECO
-levels are in [runs/release-3.rst](runs/release-3.rst).
+([runs/closing-5.rst](runs/closing-5.rst)). It ended `make signoff: OPEN:
+eco-checks`, with the one missed item below listed in `signoff/pending`. Its
+layouts equal those of the earlier closing run `closing-4` (commit b20ff4c,
+[runs/closing-4.rst](runs/closing-4.rst)) byte for byte. The release runs of
+the ECO levels are in [runs/release-4.rst](runs/release-4.rst) (from
+`closing-5`) and [runs/release-3.rst](runs/release-3.rst) (from
+`closing-4`).
 
-| Level | `make signoff` (closing-4) | `signoff run --release` |
+| Level | `make signoff` (closing-5) | `signoff run --release` (release-4) |
 |---|---|---|
 | `greenockite` | SIGNOFF PASS: 28 passed | (Release 1.0.1) |
 | `greenockite_b` | SIGNOFF PASS: 29 passed | (Release 1.0.1) |
 | `greenockite_eco` | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 30 passed |
 | `greenockite_b_eco` | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 30 passed |
 
-Both ECO levels are signed off, in `closing-4` and under the release bars,
-and the two ECO netlists are proved equal (EQUIVALENT, strict). The ECO keeps every Release 1.0.1 cell
-in place (`frozen`), adds 43 cells and reroutes 117 and 110 nets, within the
-bounds of its goals, and keeps setup within 10 ps of Release 1.0.1 (+29.0
-and +40.4 ps), hold positive (+11.4 and +12.0 ps) and the drop at 1.46% at
-most.
+Both ECO levels are signed off, in `closing-5` and under the release bars,
+and the two ECO netlists are proved equal (EQUIVALENT, strict). The ECO
+keeps every Release 1.0.1 cell in place (`frozen`), adds 43 cells and
+reroutes 117 and 110 nets, within the bounds of its goals, and keeps setup
+within 10 ps of Release 1.0.1 (+29.0 and +40.4 ps), hold positive (+11.4
+and +12.0 ps) and the drop at 1.46% at most.
 
-**Release 1.1 misses one project target.** The project checks on the ECO
-layouts pass except utilization in the second revision, 56.004% against
-56%: its frozen outline leaves 2.33 um2 below the target, and the seven new
-scan flip-flops alone take 2.55 um2, so no patch of this change fits
-([runs/eco-1.rst](runs/eco-1.rst)). In the closing run the constraint
-read-back also failed on the ECO layouts, from a fault of that check in
-finding the ECO level's sign-off report; after the fix (commit 7f2030b) the
-ECO project checks, run whole again on the same layouts, failed only on the
-utilization above. The first revision's
-remaining global-routing edge of Release 1.0.1 stays as it was.
+**Release 1.1 misses one project target, which is not signed off.** The
+project checks on the ECO layouts pass except utilization in the second
+revision, 56.004% against the specification's 56%: the frozen outline leaves
+2.33 um2 below the target, and the seven new scan flip-flops alone take
+2.55 um2, so no patch of this change fits
+([runs/eco-1.rst](runs/eco-1.rst), three patches). The miss is listed in
+`signoff/pending` as `eco-checks:utilization:greenockite_b` with its figure
+and cause, so the ECO project checks end OPEN on it
+([doc/checks.rst](doc/checks.rst), "Open items"). Meeting it needs a larger
+outline for the second revision, which the frozen layout does not allow. The
+first revision's remaining global-routing edge of Release 1.0.1 stays as it
+was.
 
 ## Targets and results
 
@@ -112,9 +120,9 @@ The figures come from the closing run `closing-3` of Release 1.0.1: one
 which built both revisions from the RTL of commit 77a5668 (RTL freeze),
 signed them off and ran the project checks on the same layouts
 ([runs/closing-3.rst](runs/closing-3.rst), figures in `runs/signoff.csv`).
-Its layouts equal those of `closing-2` byte for byte, and the closing run
-`closing-4` of Release 1.1 rebuilt them equal again and repeated these
-figures.
+Its layouts equal those of `closing-2` byte for byte, and the closing runs
+`closing-4` and `closing-5` of Release 1.1 rebuilt them equal again and
+repeated these figures.
 
 | Target | Limit | First revision | Second revision | Source |
 |---|---|---|---|---|
@@ -139,8 +147,8 @@ figures.
 | hand-off views | checked | timing model, LEF, constraints: pass | pass | project checks |
 | sign-off | SIGNOFF PASS | PASS | PASS | sign-off |
 
-Release 1.1, from the closing run `closing-4` and the project checks on the
-ECO layouts (same columns; every other row of the table above holds for the
+Release 1.1, from the closing run `closing-5` (the same figures as
+`closing-4`) and the project checks on the ECO layouts (same columns; every other row of the table above holds for the
 ECO levels with the figures of their revision):
 
 | Target | Limit | `greenockite_eco` | `greenockite_b_eco` | Source |
@@ -152,7 +160,7 @@ ECO levels with the figures of their revision):
 | workload power | estimate | 100.05 mW | 100.36 mW | sign-off `power` |
 | clk insertion delay, SS | at most 350 ps | 283.8 ps | 263.8 ps | project checks |
 | SLVT share | at most 25% of cells | 7.70% | 7.64% | project checks |
-| utilization of the scan-inserted netlist | 51% / 56% | 50.999% | **56.004%, missed** | project checks |
+| utilization of the scan-inserted netlist | 51% / 56% | 50.999% | **56.004%, missed** (open in `signoff/pending`) | project checks |
 | cells added, nets rerouted | at most 57, 170 | 43, 117 | 43, 110 | sign-off goals |
 | start cells moved, removed | none moved; removed ones listed | 0, 2 (listed) | 0, 2 (listed) | sign-off `frozen` |
 | mutants, coverage | 85%, 70%; 90% | 93.3%, 95%; 98.7%, 98.0% | same RTL | sign-off |
@@ -169,7 +177,7 @@ ECO levels with the figures of their revision):
 | `make place` | both revisions through detailed placement |
 | `make final` | both revisions to GDS and hand-off views (`build/LEVEL/views`) |
 | `make eco-source`, `make eco-final` | release 1.1: the patched RTL and testbench in `build/eco/src`, and both ECO levels from the release 1.0.1 layouts to GDS and views (`build/LEVEL_eco/views`) |
-| `make signoff` | every level from the checkout to GDS and views, the sign-off of all four levels (both revisions of release 1.0.1 and their ECO levels), the equivalence of both revision pairs and the project checks on both releases' layouts (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | every level from the checkout to GDS and views, the sign-off of all four levels (both revisions of release 1.0.1 and their ECO levels), the equivalence of both revision pairs and the project checks on both releases' layouts (`SIGNOFF_FLAGS=--record` records the figures); it ends PASS, OPEN (each miss listed in `signoff/pending`, exit 0) or FAIL |
 | `make project-checks`, `make eco-checks` | the project's own checks on the final layouts of release 1.0.1 and of the ECO levels ([doc/checks.rst](doc/checks.rst)) |
 | `make doc-pictures`, `make drop-picture` | the layout, floorplan and drop pictures in `doc/images` |
 | `make pin-tables`, `make power-tables` | the generated pin and power tables of the integration notes |
