@@ -92,7 +92,7 @@ revision-equivalence: $(LEVEL_A)/final.v $(LEVEL_B)/final.v
 	$(call prove_revisions,$(LEVEL_A),$(LEVEL_B),$(REVISION_EQUIVALENCE_DIR))
 
 # the testbench's runs in four states; the simulator exits 0 after BENCH FAIL, so each log's verdict is read.
-# BENCH_DESIGN names the design description (eco/design.json for release 1.1, after make eco-source)
+# BENCH_DESIGN names the design description
 BENCH_DESIGN ?= design.json
 BENCH_FOLDER ?= $(BUILD)/bench_four_state
 bench_field = $(shell $(PYTHON) -c "import json; design = json.load(open('$(BENCH_DESIGN)')); print(' '.join($(1)))")
