@@ -83,7 +83,8 @@ $(eval $(call stage,$(LEVEL_A),2_scan_swap,flow/scan_swap.tcl,$(LEVEL_A)/2_floor
 $(eval $(call stage,$(LEVEL_A),3_1_global_place,flow/global_place.tcl,$(LEVEL_A)/2_scan_swap.odb,a,PLACE_PASS=first))
 $(eval $(call stage,$(LEVEL_A),3_2_scan_stitch,flow/scan_stitch.tcl,$(LEVEL_A)/3_1_global_place.odb,a))
 $(eval $(call stage,$(LEVEL_A),3_3_global_place,flow/global_place.tcl,$(LEVEL_A)/3_2_scan_stitch.odb,a,PLACE_PASS=timing))
-$(eval $(call stage,$(LEVEL_A),3_place,flow/detail_place.tcl,$(LEVEL_A)/3_3_global_place.odb,a))
+$(eval $(call stage,$(LEVEL_A),3_4_spares,flow/spares.tcl,$(LEVEL_A)/3_3_global_place.odb,a))
+$(eval $(call stage,$(LEVEL_A),3_place,flow/detail_place.tcl,$(LEVEL_A)/3_4_spares.odb,a))
 
 $(LEVEL_A)/scan.v: $(LEVEL_A)/3_2_scan_stitch.odb ;
 
@@ -99,7 +100,8 @@ $(LEVEL_B)/outline.json: $(LEVEL_B)/outline.tcl ;
 
 $(eval $(call stage,$(LEVEL_B),2_floorplan,flow/floorplan.tcl,$(LEVEL_A)/scan.v,b,NETLIST=$(abspath $(LEVEL_A)/scan.v) OUTLINE=outline.tcl,$(LEVEL_B)/outline.tcl))
 $(eval $(call stage,$(LEVEL_B),3_3_global_place,flow/global_place.tcl,$(LEVEL_B)/2_floorplan.odb,b,PLACE_PASS=timing))
-$(eval $(call stage,$(LEVEL_B),3_place,flow/detail_place.tcl,$(LEVEL_B)/3_3_global_place.odb,b))
+$(eval $(call stage,$(LEVEL_B),3_4_spares,flow/spares.tcl,$(LEVEL_B)/3_3_global_place.odb,b))
+$(eval $(call stage,$(LEVEL_B),3_place,flow/detail_place.tcl,$(LEVEL_B)/3_4_spares.odb,b))
 
 floorplan: $(LEVEL_A)/2_floorplan.odb $(LEVEL_B)/2_floorplan.odb
 
@@ -165,24 +167,6 @@ views: $(LEVEL_A)/views $(LEVEL_B)/views
 
 final: gds views
 
-# release 1.1: a copy of the RTL and testbench with the patches of eco/ applied in name order; the
-# release 1.0.1 sources stay as they are
-ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_TB_FILES := $(sort $(wildcard tb/*.sv tb/*.svh))
-ECO_BASE_RTL := $(sort $(wildcard rtl/*.sv))
-
-$(ECO_SRC)/source.stamp: FORCE | $(BUILD)/eco/src/
-	@$(STAMP) $@ $(ECO_BASE_RTL) $(ECO_TB_FILES) $(ECO_PATCHES)
-
-$(ECO_SRC)/applied: $(ECO_SRC)/source.stamp
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && cp -r rtl tb $(ECO_SRC)/
-	@for patch_file in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch_file || exit 1; done
-	@touch $@
-
-.PHONY: eco-source
-eco-source: $(ECO_SRC)/applied
-
 # continuous integration: synthesis through global placement of the first revision, which fails on
 # an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply
 ci-flow: $(LEVEL_A)/3_3_global_place.odb
@@ -241,13 +225,12 @@ drop-picture:
 	  -o $(DROP_PICTURE)
 
 # continuous integration: the model, the flow through global placement and the sign-off's early and
-# function checks, and the testbench of release 1.1 on its patched RTL
+# function checks
 model-test:
 	$(PYTHON) model/test_model.py
 
-ci: model-test ci-flow equivalence early check-floorplan eco-source
+ci: model-test ci-flow equivalence early check-floorplan
 	signoff run signoff/greenockite.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
-	signoff run signoff/greenockite_eco.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco
 
 clean:
 	rm -rf $(LEVEL_A) $(LEVEL_B) $(BUILD)/greenockite_lanes*
@@ -269,7 +252,7 @@ check_level = $(word 1,$(subst :, ,$(1)))
 check_revision = $(word 2,$(subst :, ,$(1)))
 check_files = $(CHECK_BUILD)/$(call check_level,$(1))/outline.json:$(CHECK_BUILD)/$(call check_level,$(1))/final.def
 CHECK_NAMES := $(foreach level,$(CHECK_LEVELS),$(call check_level,$(level)))
-PROJECT_CHECKS := check-scan-shift check-reset-x check-clock-insertion check-slvt check-utilization \
+PROJECT_CHECKS := check-scan-shift check-reset-x check-clock-insertion check-macro-clock check-slvt check-utilization \
   check-clock-slew check-pins check-timing-model check-sdc-readback
 
 # a failed item of a project check stays open, not failed, when signoff/pending lists it under
@@ -336,6 +319,11 @@ check-clock-insertion:
 	@$(PYTHON) scripts/check_clock_insertion.py $(foreach name,$(CHECK_NAMES),$(foreach corner,$(CHECK_CORNERS),\
 	  --report $(name):$(corner)=$(CHECK_DIR)/$(name)/clock_func_$(corner).txt))
 
+# every macro clock pin on a clock gate of its own in each final netlist
+check-macro-clock:
+	@$(PYTHON) scripts/check_macro_clock.py $(foreach name,$(CHECK_NAMES),--netlist $(name)=$(CHECK_BUILD)/$(name)/final.v) \
+	  $(CHECK_LEFS)
+
 # share of SLVT cells in each final netlist
 check-slvt:
 	@$(PYTHON) scripts/check_slvt_share.py $(foreach name,$(CHECK_NAMES),--netlist $(name)=$(CHECK_BUILD)/$(name)/final.v)
@@ -399,12 +387,12 @@ check-pins:
 pin-tables:
 	$(PYTHON) scripts/pin_table.py --level greenockite=$(LEVEL_A)/final.def --level greenockite_b=$(LEVEL_B)/final.def --folder doc
 
-# sign-off of every level from its final layout, one whole run at a time: both revisions of release 1.0.1 and
-# their ECO levels of release 1.1; then both revision pairs are proved equal and the project checks run on
-# both releases' layouts. Every step runs and the target fails at the end if any of them failed
+# sign-off of both revisions from their final layouts, one whole run at a time; then the revisions are proved
+# equal and the project checks run on both layouts. Every step runs and the target fails at the end if any
+# of them failed
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := greenockite greenockite_b greenockite_eco greenockite_b_eco
-signoff: final eco-final
+SIGNOFF_LEVELS := greenockite greenockite_b
+signoff: final
 	@mkdir -p $(BUILD)/signoff; failed=""; open=""; \
 	  for level in $(SIGNOFF_LEVELS); do \
 	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$level.out 2>&1; status=$$?; \
@@ -412,14 +400,10 @@ signoff: final eco-final
 	    if [ $$status -ne 0 ]; then failed="$$failed $$level"; \
 	    elif ! tail -n 1 $(BUILD)/signoff/$$level.out | grep -q '^SIGNOFF PASS '; then open="$$open $$level"; fi; done; \
 	  $(MAKE) --no-print-directory revision-equivalence || failed="$$failed revision-equivalence"; \
-	  $(MAKE) --no-print-directory revision-equivalence-eco || failed="$$failed revision-equivalence-eco"; \
-	  for checks in project-checks eco-checks; do \
-	    $(MAKE) --no-print-directory $$checks > $(BUILD)/signoff/$$checks.out 2>&1; status=$$?; cat $(BUILD)/signoff/$$checks.out; \
-	    if [ $$status -ne 0 ]; then failed="$$failed $$checks"; \
-	    elif ! tail -n 1 $(BUILD)/signoff/$$checks.out | grep -q ': PASS$$'; then open="$$open $$checks"; fi; done; \
+	  $(MAKE) --no-print-directory project-checks > $(BUILD)/signoff/project-checks.out 2>&1; status=$$?; \
+	  cat $(BUILD)/signoff/project-checks.out; \
+	  if [ $$status -ne 0 ]; then failed="$$failed project-checks"; \
+	  elif ! tail -n 1 $(BUILD)/signoff/project-checks.out | grep -q ': PASS$$'; then open="$$open project-checks"; fi; \
 	  if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	  if [ -n "$$open" ]; then echo "make signoff: OPEN:$$open (each miss listed in signoff/pending)"; exit 0; fi; \
 	  echo "make signoff: PASS"
-
-# release 1.1: the ECO levels, built on the stages and checks above
-include eco.mk

@@ -11,6 +11,7 @@
   "rtl/ifft_r4.sv",
   "rtl/ifft_transpose.sv",
   "rtl/ifft_twiddle_multiplier.sv",
+  "rtl/macro_clock_gate.sv",
   "rtl/report_tx.sv",
   "rtl/reset_sync.sv",
   "rtl/search.sv",
@@ -65,7 +66,8 @@
    "tb"
   ],
   "data": [
-   "tests/cases"
+   "tests/cases",
+   "tests/cases_1_1"
   ],
   "seconds": 40,
   "plusargs": [
@@ -79,7 +81,7 @@
    "+test=edges +case=tests/cases/edges.hex",
    "+test=edges +case=tests/cases/edges.hex +seed=5 +tone_gap=30 +report_stall=50",
    "+test=overdrive +case=tests/cases/overdrive.hex +seed=6 +tone_gap=15 +report_stall=40",
-   "+test=ahb",
+   "+test=ahb +case=tests/cases_1_1/overflow.hex",
    "+test=resets"
   ]
  },

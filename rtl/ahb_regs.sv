@@ -17,6 +17,7 @@ module ahb_regs (
   input  logic        clk_in_reset,
   input  logic        report_event,
   input  logic        unsupported_event,
+  input  logic        overflow_event,
 
   output logic        ctrl_enable,
   output logic        ctrl_branches,
@@ -54,8 +55,8 @@ module ahb_regs (
   write_kind_t pending_write;
   logic        error_first;
   logic        started;
-  logic [1:0]  irq_status;
-  logic [1:0]  irq_enable;
+  logic [2:0]  irq_status;
+  logic [2:0]  irq_enable;
   logic [31:0] table_stage;
   logic [31:0] twiddle_stage0;
   logic [31:0] twiddle_stage1;
@@ -64,8 +65,8 @@ module ahb_regs (
   logic        ctrl_branches_next;
   logic [2:0]  ctrl_avg_shift_next;
   logic [11:0] ctrl_last_tone_next;
-  logic [1:0]  irq_status_next;
-  logic [1:0]  irq_enable_next;
+  logic [2:0]  irq_status_next;
+  logic [2:0]  irq_enable_next;
 
   logic        transfer;
   logic        size_ok;
@@ -103,12 +104,12 @@ module ahb_regs (
   always_comb begin
     irq_status_next = irq_status;
     if (pending_write == WRITE_IRQ) begin
-      irq_status_next = irq_status & ~ahb_hwdata[1:0];
+      irq_status_next = irq_status & ~ahb_hwdata[2:0];
     end
-    irq_status_next = irq_status_next | {unsupported_event, report_event};
+    irq_status_next = irq_status_next | {overflow_event, unsupported_event, report_event};
   end
 
-  assign irq_enable_next = (pending_write == WRITE_IRQ_ENABLE) ? ahb_hwdata[1:0] : irq_enable;
+  assign irq_enable_next = (pending_write == WRITE_IRQ_ENABLE) ? ahb_hwdata[2:0] : irq_enable;
 
   // address phase decode
   assign transfer = ahb_hsel && (ahb_htrans == 2'b10 || ahb_htrans == 2'b11) && ahb_hready;
@@ -161,8 +162,8 @@ module ahb_regs (
     if (in_registers) begin
       case (register_index)
         3'd0: read_value = {4'd0, ctrl_last_tone_next, 9'd0, ctrl_avg_shift_next, 2'd0, ctrl_branches_next, ctrl_enable_next};
-        3'd1: read_value = {30'd0, irq_status_next};
-        3'd2: read_value = {30'd0, irq_enable_next};
+        3'd1: read_value = {29'd0, irq_status_next};
+        3'd2: read_value = {29'd0, irq_enable_next};
         3'd3: read_value = {31'd0, clk_in_reset};
         default: read_value = 32'd0;
       endcase
@@ -176,8 +177,8 @@ module ahb_regs (
       ctrl_branches <= 1'b1;
       ctrl_avg_shift <= 3'd0;
       ctrl_last_tone <= 12'hfff;
-      irq_status <= 2'b00;
-      irq_enable <= 2'b00;
+      irq_status <= 3'b000;
+      irq_enable <= 3'b000;
       irq <= 1'b0;
     end else begin
       ctrl_enable <= ctrl_enable_next;

@@ -285,6 +285,7 @@ module descrambler #(
     // the sine macro is read every cycle of a group at the current phase
     sram_256x32 u_sine (
       .clk        (clk),
+      .test_enable (scan_en),
       .enable     (active || configuring),
       .write      (configuring && cfg_write),
       .address    (configuring ? cfg_addr : point[lane][7:0]),

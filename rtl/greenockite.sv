@@ -78,6 +78,7 @@ module greenockite #(
   logic [11:0] ctrl_last_tone;
   logic        report_event;
   logic        unsupported_event;
+  logic        overflow_event;
   logic        host_start;
   logic        host_write;
   logic [1:0]  host_target;
@@ -106,6 +107,7 @@ module greenockite #(
     .clk_in_reset      (clk_in_reset),
     .report_event      (report_event),
     .unsupported_event (unsupported_event),
+    .overflow_event    (overflow_event),
     .ctrl_enable       (ctrl_enable),
     .ctrl_branches     (ctrl_branches),
     .ctrl_avg_shift    (ctrl_avg_shift),
@@ -222,14 +224,20 @@ module greenockite #(
   logic unsupported_toggle_sync;
   logic report_toggle_seen;
   logic unsupported_toggle_seen;
+  logic overflow_found;
+  logic overflow_toggle;
+  logic overflow_toggle_sync;
+  logic overflow_toggle_seen;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       report_toggle <= 1'b0;
       unsupported_toggle <= 1'b0;
+      overflow_toggle <= 1'b0;
     end else begin
       report_toggle <= report_toggle ^ report_done;
       unsupported_toggle <= unsupported_toggle ^ unsupported_found;
+      overflow_toggle <= overflow_toggle ^ overflow_found;
     end
   end
 
@@ -247,13 +255,22 @@ module greenockite #(
     .data_out (unsupported_toggle_sync)
   );
 
+  sync_cell u_overflow_sync (
+    .clk      (hclk),
+    .reset    (1'b0),
+    .data_in  (overflow_toggle),
+    .data_out (overflow_toggle_sync)
+  );
+
   always_ff @(posedge hclk) begin
     report_toggle_seen <= report_toggle_sync;
     unsupported_toggle_seen <= unsupported_toggle_sync;
+    overflow_toggle_seen <= overflow_toggle_sync;
   end
 
   assign report_event = (report_toggle_sync != report_toggle_seen) && !clk_in_reset;
   assign unsupported_event = (unsupported_toggle_sync != unsupported_toggle_seen) && !clk_in_reset;
+  assign overflow_event = (overflow_toggle_sync != overflow_toggle_seen) && !clk_in_reset;
 
   // tone input
   logic [7:0]    wr_en;
@@ -348,6 +365,7 @@ module greenockite #(
   group_sequencer u_sequencer (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .engine_active     (engine_active),
     .enable_rise       (enable_rise),
     .branches          (branches),
@@ -401,7 +419,8 @@ module greenockite #(
     .eos_noise_taps    (eos_noise_taps),
     .eos_header        (eos_header),
     .eos_done          (eos_done),
-    .unsupported_found (unsupported_found)
+    .unsupported_found (unsupported_found),
+    .overflow_found    (overflow_found)
   );
 
   // descrambler

@@ -1,6 +1,7 @@
 module group_sequencer (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        engine_active,
   input  logic        enable_rise,
   input  logic        branches,
@@ -61,7 +62,8 @@ module group_sequencer (
   output logic [15:0] eos_header,
   input  logic        eos_done,
 
-  output logic        unsupported_found
+  output logic        unsupported_found,
+  output logic        overflow_found
 );
 
   typedef enum logic [3:0] {
@@ -269,11 +271,13 @@ module group_sequencer (
       slot_begin <= 1'b0;
       eos_start <= 1'b0;
       unsupported_found <= 1'b0;
+      overflow_found <= 1'b0;
     end else begin
       half_release <= 1'b0;
       slot_begin <= 1'b0;
       eos_start <= search_launch;
       unsupported_found <= 1'b0;
+      overflow_found <= 1'b0;
       if (search_launch) begin
         copied <= 1'b0;
       end
@@ -323,6 +327,7 @@ module group_sequencer (
           if (scan_done) begin
             copied <= 1'b1;
             unsupported_found <= found_unsupported;
+            overflow_found <= overflow;
             state <= SYMBOL;
           end
         end
@@ -405,6 +410,7 @@ module group_sequencer (
   // table macro
   sram_32x46 u_table (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (table_enable),
     .write      (table_write),
     .address    (table_address),

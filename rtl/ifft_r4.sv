@@ -163,6 +163,7 @@ module ifft_r4 (
 
   sram_256x128 u_work0 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (work_enable[0] || search_select[0]),
     .write      (work_write[0]),
     .address    (search_select[0] ? sr_addr : work_address[0]),
@@ -172,6 +173,7 @@ module ifft_r4 (
 
   sram_256x128 u_work1 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (work_enable[1] || search_select[1]),
     .write      (work_write[1]),
     .address    (search_select[1] ? sr_addr : work_address[1]),
@@ -247,6 +249,7 @@ module ifft_r4 (
 
   sram_256x128 u_twiddle (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (twiddle_enable),
     .write      (twiddle_write),
     .address    (twiddle_word_address),

@@ -528,6 +528,7 @@ module search (
 
   sram_256x128 u_profile0 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (profile_enable0),
     .write      (profile_write),
     .address    (profile_address),
@@ -537,6 +538,7 @@ module search (
 
   sram_256x128 u_profile1 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (profile_enable1),
     .write      (profile_write),
     .address    (profile_address),

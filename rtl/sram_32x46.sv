@@ -1,5 +1,8 @@
+// one fakeram_32x46 macro; its clock runs only in the cycles that enable it, and the chip enable stays
+// connected, so the macro sees the same enable either way
 module sram_32x46 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [4:0]   address,
@@ -7,8 +10,17 @@ module sram_32x46 (
   output logic [45:0] read_data
 );
 
+  logic macro_clk;
+
+  macro_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_32x46 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

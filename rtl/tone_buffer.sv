@@ -38,6 +38,7 @@ module tone_buffer (
 
     sram_256x128 u_ram (
       .clk        (clk),
+      .test_enable (scan_en),
       .enable     (filling ? wr_en[MACRO] : selected),
       .write      (filling),
       .address    (filling ? wr_addr : rd_addr),

@@ -9,9 +9,13 @@ ir_drop_pct = 3.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# [power] macro_mw is left unset: the sign-off then counts each macro with its own Liberty power at the
-# workload, which lies above the specification's basis of 2.5 mW per 256x128 macro and 1.0 mW per
-# smaller macro. macro_mw would be added on top of that power, and must be above zero where set.
+# the specification's drop basis: 2.5 mW for each 256x128 macro and 1.0 mW for each smaller one. The
+# sign-off adds macro_mw to each macro's own Liberty power at the workload, so the drop is judged at no
+# less than the basis once the macros' clocks are gated and their Liberty power falls below it.
+[power]
+macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeram7_256x32 = 1.0
+macro_mw.fakeram_32x46 = 1.0
 
 [timing]
 max_delay_ns = 0.9

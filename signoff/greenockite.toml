@@ -113,8 +113,8 @@ reason = "a single-transfer AHB-Lite slave needs neither the burst type nor the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.ctrl_enable", "u_cdc.request", "u_cdc.acknowledge", "u_cdc.busy", "report_toggle", "unsupported_toggle"]
-reason = "the engine enable, the handshake's request, acknowledge and busy levels and the two interrupt event toggles each pass a two-stage synchronizer"
+from = ["u_ahb.ctrl_enable", "u_cdc.request", "u_cdc.acknowledge", "u_cdc.busy", "report_toggle", "unsupported_toggle", "overflow_toggle"]
+reason = "the engine enable, the handshake's request, acknowledge and busy levels and the three interrupt event toggles each pass a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -145,3 +145,10 @@ scheme = "qualified"
 from = ["u_ahb.ctrl_last_tone", "u_ahb.ctrl_branches", "u_ahb.ctrl_avg_shift"]
 reason = "the configuration fields change only while the engine is disabled, and clk captures them on the rise of the synchronized enable"
 
+
+# the workload's own power, without the specification's drop basis that the sign-off adds to each macro
+# (21 x 2.5 mW + 3 x 1.0 mW = 55.5 mW); release 2.0 bounds it at 50 mW once the macro clocks are gated
+[[goal]]
+figure = "workload_power_mw"
+value = "power_mw - 55.5"
+max = 50

@@ -26,8 +26,8 @@
   task automatic check_reset_values();
     poll(HSTATUS_ADDRESS, 32'h1, 32'h0, 10000);
     read_check(CTRL_ADDRESS, '1, CTRL_RESET);
-    read_check(IRQ_ADDRESS, 32'h3, 32'h0);
-    read_check(IRQ_ENABLE_ADDRESS, 32'h3, 32'h0);
+    read_check(IRQ_ADDRESS, '1, 32'h0);
+    read_check(IRQ_ENABLE_ADDRESS, '1, 32'h0);
     read_check(HSTATUS_ADDRESS, 32'h1, 32'h0);
     read_check(STATUS_ADDRESS, 32'h7_FFFF, 32'h0);
     read_check(PERF_ADDRESS, '1, 32'h0);
@@ -48,12 +48,12 @@
 
     // interrupt enable, and write-one-to-clear on bits that are already clear
     write_word(IRQ_ENABLE_ADDRESS, 32'hFFFF_FFFF);
-    read_check(IRQ_ENABLE_ADDRESS, 32'h3, 32'h3);
+    read_check(IRQ_ENABLE_ADDRESS, '1, 32'h7);
     check_irq(1'b0, "with IRQ clear and IRQ_EN set");
     write_word(IRQ_ADDRESS, 32'hFFFF_FFFF);
-    read_check(IRQ_ADDRESS, 32'h3, 32'h0);
+    read_check(IRQ_ADDRESS, '1, 32'h0);
     write_word(IRQ_ENABLE_ADDRESS, 32'h0);
-    read_check(IRQ_ENABLE_ADDRESS, 32'h3, 32'h0);
+    read_check(IRQ_ENABLE_ADDRESS, '1, 32'h0);
 
     // read-only registers ignore writes
     write_word(HSTATUS_ADDRESS, 32'hFFFF_FFFF);
@@ -72,7 +72,11 @@
     first = new(IRQ_ENABLE_ADDRESS, 1'b1, 32'h2, 3'd2);
     second = new(IRQ_ENABLE_ADDRESS, 1'b0, '0, 3'd2);
     run_pair(first, second);
-    if (second.read_data[1:0] != 2'h2) complain($sformatf("mismatch: IRQ_EN read right after its write: %h", second.read_data));
+    if (second.read_data != 32'h2) complain($sformatf("mismatch: IRQ_EN read right after its write: %h", second.read_data));
+    first = new(IRQ_ENABLE_ADDRESS, 1'b1, 32'hFFFF_FFFC, 3'd2);
+    second = new(IRQ_ENABLE_ADDRESS, 1'b0, '0, 3'd2);
+    run_pair(first, second);
+    if (second.read_data != 32'h4) complain($sformatf("mismatch: IRQ_EN read right after its write: %h", second.read_data));
     write_word(IRQ_ENABLE_ADDRESS, 32'h0);
     write_word(CTRL_ADDRESS, CTRL_RESET);
   endtask
@@ -95,7 +99,7 @@
       end
     end
     read_check(CTRL_ADDRESS, '1, CTRL_RESET);
-    read_check(IRQ_ENABLE_ADDRESS, 32'h3, 32'h0);
+    read_check(IRQ_ENABLE_ADDRESS, '1, 32'h0);
 
     // addresses not listed
     foreach (unmapped[i]) begin
@@ -240,24 +244,24 @@
     if (words.size() != 5 || words[0][31:0] != 32'h0000_0200 || words[1][8:0] != 9'h000 ||
         (words[3][31:0] & RECORD_KNOWN) != 32'h0000_0104 || words[4] != {1'b1, 32'h0})
       complain($sformatf("mismatch: slot 0 report with entries 0 and 4 (unsupported):%s", show_report(words)));
-    poll(IRQ_ADDRESS, 32'h3, 32'h3, 20000);
+    poll(IRQ_ADDRESS, 32'h7, 32'h3, 20000);
     check_irq(1'b1, "with both IRQ bits set");
     read_word(STATUS_ADDRESS, data);
     if (data[15:8] != 8'd1 || data[16] != 1'b1) complain($sformatf("mismatch: STATUS %h after one unsupported resource", data));
 
     // each bit clears alone
     write_word(IRQ_ADDRESS, 32'h1);
-    read_check(IRQ_ADDRESS, 32'h3, 32'h2);
+    read_check(IRQ_ADDRESS, '1, 32'h2);
     check_irq(1'b1, "with UNSUPPORTED set");
     write_word(IRQ_ADDRESS, 32'h2);
-    read_check(IRQ_ADDRESS, 32'h3, 32'h0);
+    read_check(IRQ_ADDRESS, '1, 32'h0);
     check_irq(1'b0, "after both bits were cleared");
 
     // slot 1: REPORT alone, and the enable masks it
     write_word(IRQ_ENABLE_ADDRESS, 32'h2);
     push_slot(6000.0, 12);
     take_report(words);
-    poll(IRQ_ADDRESS, 32'h3, 32'h1, 20000);
+    poll(IRQ_ADDRESS, 32'h7, 32'h1, 20000);
     check_irq(1'b0, "with REPORT set and only UNSUPPORTED enabled");
     write_word(IRQ_ENABLE_ADDRESS, 32'h1);
     check_irq(1'b1, "with REPORT set and enabled");
@@ -270,7 +274,7 @@
     take_report(words);
     if (words.size() != 5 || (words[3][31:0] & RECORD_KNOWN) != 32'h0000_0109)
       complain($sformatf("mismatch: slot 2 report:%s", show_report(words)));
-    poll(IRQ_ADDRESS, 32'h3, 32'h3, 20000);
+    poll(IRQ_ADDRESS, 32'h7, 32'h3, 20000);
     check_irq(1'b1, "with UNSUPPORTED set and enabled");
     write_word(IRQ_ADDRESS, 32'h3);
     check_irq(1'b0, "after both bits were cleared");
@@ -362,9 +366,9 @@
     end
     read_word(STATUS_ADDRESS, data);
     if (data[15:8] != 8'd255) complain($sformatf("mismatch: STATUS.UNSUPPORTED %0d after 264 or more, expected 255", data[15:8]));
-    read_check(IRQ_ADDRESS, 32'h3, 32'h3);
+    read_check(IRQ_ADDRESS, '1, 32'h7);
     read_check(PERF_ADDRESS, '1, 32'h0);
-    write_word(IRQ_ADDRESS, 32'h3);
+    write_word(IRQ_ADDRESS, 32'h7);
     disable_engine(mini_ctrl(1'b0));
     read_check(SINE_ADDRESS + 16'h000C, '1, sine_word(3));
     for (int part = 0; part < 3; part++) read_check(TWIDDLE_ADDRESS + 16'(16 * 9 + 4 * part), '1, twiddle_part((part + 1) * 9));
@@ -415,4 +419,5 @@
     check_clk_domain_in_reset();
     check_copy_sweep();
     check_status_timing();
+    run_overflow_test();
   endtask

@@ -314,15 +314,19 @@ module greenockite_tb;
     bit loaded;
     int pc;
     bit [127:0] command;
+    longint base;
     load_case(path, loaded);
     if (!loaded) return;
     u_report.exact = 1'b1;
+
+    // report words are counted from the case's start, after a directed test too
+    base = u_report.words;
     pc = 0;
     forever begin
       command = script[pc];
       case (command[127:124])
         4'd0: begin
-          wait_words(u_report.expected_total, 400000);
+          wait_words(base + u_report.expected_total, 400000);
           clk_cycles(2000);
           if (u_report.valid_seen) complain("mismatch: a report word is offered after the last expected one");
           $display("case done: %0d reports of %0d words, %0d tones, %0d AHB transfers", u_report.reports, u_report.words,
@@ -343,7 +347,7 @@ module greenockite_tb;
           pc = pc - 1;
         end
         4'd4: clk_cycles(int'(command[31:0]));
-        4'd5: wait_words(longint'(command[31:0]), 400000);
+        4'd5: wait_words(base + longint'(command[31:0]), 400000);
         4'd6: ;
         4'd7: poll(command[111:96], command[95:64], command[63:32]);
         default: begin
@@ -565,6 +569,7 @@ module greenockite_tb;
   `include "ahb_test.svh"
   `include "copy_test.svh"
   `include "status_timing_test.svh"
+  `include "overflow_test.svh"
   `include "reset_test.svh"
 
   initial begin
@@ -599,7 +604,10 @@ module greenockite_tb;
     wait_released();
     @(posedge hclk);
 
-    if (test_name == "ahb") run_ahb_test();
+    if (test_name == "ahb") begin
+      run_ahb_test();
+      if (case_path != "") run_case(case_path);
+    end
     else if (test_name == "resets") run_reset_test();
     else begin
       run_case(case_path);

@@ -163,7 +163,8 @@
       complain($sformatf("the transfers around the end of reset were not back to back: hclk cycles %0d and %0d",
                          ignored.address_cycle, first.address_cycle));
     read_check(CTRL_ADDRESS, '1, CTRL_RESET);
-    read_check(IRQ_ENABLE_ADDRESS, 32'h3, 32'h2);
+    read_check(IRQ_ENABLE_ADDRESS, '1, 32'h2);
+    read_check(IRQ_ADDRESS, '1, 32'h0);
     write_word(IRQ_ENABLE_ADDRESS, 32'h0);
 
     wait_tones();
@@ -222,8 +223,8 @@
     wait (rst_n === 1'b1 && hrst_n === 1'b1);
     wait_engine_back(1'b0);
     read_check(CTRL_ADDRESS, '1, CTRL_RESET);
-    read_check(IRQ_ADDRESS, 32'h3, 32'h0);
-    read_check(IRQ_ENABLE_ADDRESS, 32'h3, 32'h0);
+    read_check(IRQ_ADDRESS, '1, 32'h0);
+    read_check(IRQ_ENABLE_ADDRESS, '1, 32'h0);
     read_check(STATUS_ADDRESS, 32'h7_FFFF, 32'h0);
     for (int e = 0; e < 4; e++) check_entry(e, mini_entry(2'(e)));
     for (int k = 0; k < 256; k += 51) read_check(SINE_ADDRESS + 16'(4 * k), '1, sine_word(k));
@@ -373,4 +374,6 @@
     reset_during_table_write(1'b0);
     reset_during_table_write(1'b1);
     reset_view_edges();
+    reset_clk_domain_in_overflow();
+    reset_hclk_domain_in_overflow();
   endtask

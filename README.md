@@ -13,6 +13,17 @@ east strip to the channel estimator.
 
 <img src="doc/images/greenockite_floorplan.png" alt="floorplan of the first revision" width="420">
 
+## Release 2.0
+
+Release 2.0 is a full-layer revision. It takes Release 1.1's overflow
+interrupt into the RTL, gates each memory macro's clock with a gate of its
+own, and adds spare cells for later metal-only changes. The RTL of Release
+2.0 is frozen at the commit that brings these changes in: synthesis gives
+52,025 standard cells at LANES = 2 (12,641 flip-flops, 135 clock gates) and
+24 macros, and the testbench (16 of 16 items), coverage and mutants pass at
+their bars on it (`signoff run signoff/greenockite.toml --only
+lock,design,bench` and `--only coverage,mutants`, the runs `rtl-2.0`).
+
 ## Release 1.0.1
 
 Release 1.0.1 is built from commit bc7fb49, with the RTL frozen at commit
