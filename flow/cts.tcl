@@ -4,24 +4,6 @@ set block [ord::get_db_block]
 set stage $::env(STAGE_OUT)
 set core [$block getCoreArea]
 
-# the platform estimates clock wires with the resistance of the lowest layers
-set_wire_rc -clock -layer $clock_wire_layer
-
-# the tree builder would give the macros a tree of their own, clocked well apart from the registers;
-# their clock pins leave the net here and join the register tree once it stands
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm $macro_clock_pin]
-    lappend macro_clocks [list $iterm [$iterm getNet]]
-    $iterm disconnect
-  }
-}
-
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
-report_cts -out_file $results/$stage.cts.txt
-
 proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -38,6 +20,30 @@ proc driver_of {net} {
   }
   return ""
 }
+
+# the platform estimates clock wires with the resistance of the lowest layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# the tree builder would give the macros' clock gates a tree of their own, clocked well apart from the
+# registers; the gates' clock pins leave the net here and join the register tree once it stands, and
+# each gate keeps its own net to its macro
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_pin [$inst findITerm $macro_clock_pin]
+    set gate [driver_of [$macro_pin getNet]]
+    if {$gate eq "" || ![string match $macro_gate_master [[$gate getMaster] getName]]} {
+      error "$stage: the clock pin of [$inst getName] is not driven by a $macro_gate_master gate"
+    }
+    set iterm [$gate findITerm CLK]
+    lappend macro_clocks [list $iterm [$iterm getNet] [$inst getName]/[[$macro_pin getMTerm] getName]]
+    $iterm disconnect
+  }
+}
+
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+report_cts -out_file $results/$stage.cts.txt
 
 # the clock root moves to the south edge of the band, straight above the clock pin; the wire from the
 # pin crosses the south macro row on the upper layers
@@ -88,34 +94,35 @@ if {![llength $leaves]} {
   error "$stage: the clk tree has no ungated leaf"
 }
 
-# macro clock pins that face one channel share a buffer at the pins, which a second buffer in the band
-# drives over the long wire out of it; the pair is fed from the net that feeds the nearest leaf, and then
-# from nets higher up the tree until the macros arrive no later than the registers' mean, with the second
-# buffer beside the driver of its feed so that the tree's upper nets take no long wire
+# macro clock gates that stand together share a buffer at the gates, which a second buffer in the band
+# drives; the pair is fed from the net that feeds the nearest leaf, and then from nets higher up the tree
+# until the macros, behind their gates, arrive no later than the registers' mean, with the second buffer
+# beside the driver of its feed so that the tree's upper nets take no long wire
 set groups {}
 foreach item $macro_clocks {
-  lassign $item iterm net
+  lassign $item iterm net macro_pin
   lassign [center [$iterm getBBox]] x y
   set joined 0
   for {set i 0} {$i < [llength $groups]} {incr i} {
-    lassign [lindex $groups $i] group_x group_y members
+    lassign [lindex $groups $i] group_x group_y members macro_pins
     if {abs($group_x - $x) + abs($group_y - $y) <= $macro_clock_reach * [$block getDbUnitsPerMicron]} {
       lappend members $iterm
+      lappend macro_pins $macro_pin
       set count [llength $members]
-      lset groups $i [list [expr {($group_x * ($count - 1) + $x) / $count}] [expr {($group_y * ($count - 1) + $y) / $count}] $members]
+      lset groups $i [list [expr {($group_x * ($count - 1) + $x) / $count}] [expr {($group_y * ($count - 1) + $y) / $count}] $members $macro_pins]
       set joined 1
       break
     }
   }
   if {!$joined} {
-    lappend groups [list $x $y [list $iterm]]
+    lappend groups [list $x $y [list $iterm] [list $macro_pin]]
   }
 }
 
 set macro_buffers {}
 set index 0
 foreach group $groups {
-  lassign $group x y members
+  lassign $group x y members macro_pins
   set nearest ""
   set distance Inf
   foreach leaf $leaves {
@@ -135,7 +142,7 @@ foreach group $groups {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_clock_$index -net_name macro_clock_$index]
   insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins -of_objects $at_pins -filter "direction == input"] \
     -location [list [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y]] -buffer_name macro_feed_$index -net_name macro_feed_$index]
-  lappend macro_buffers [list [[lindex $members 0] getNet] $pins]
+  lappend macro_buffers [list [[lindex $members 0] getNet] [lmap pin $macro_pins { get_pins $pin }]]
   incr index
 }
 
@@ -231,6 +238,17 @@ repair_timing -setup -setup_margin $setup_margin -skip_remap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+
+# each macro keeps its own gate, which drives nothing else
+foreach item $macro_clocks {
+  lassign $item iterm net macro_pin
+  set loads [lmap load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+    if {[$load isOutputSignal]} { continue } else { string cat [[$load getInst] getName]/[[$load getMTerm] getName] }
+  }]
+  if {$loads ne [list $macro_pin]} {
+    error "$stage: the clock gate [[$iterm getInst] getName] drives {$loads}, not $macro_pin alone"
+  }
+}
 
 estimate_parasitics -placement
 report_clock_tree $stage

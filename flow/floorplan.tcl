@@ -165,6 +165,205 @@ place_row south $south_units
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x [expr {$pin_channel / 2}] -halo_width_y $macro_halo
 
+# macro clock gates: each stands at its macro's clock pin, on a free site of the rows nearby or else in a
+# short row of its own at the pin's end of the channel. That row holds a tap at each end, the gate at the
+# pin and decaps in the rest, so that no other cell is placed into the channel.
+proc overlaps {box taken} {
+  lassign $box left bottom right top
+  if {![dict exists $taken $bottom]} {
+    return 0
+  }
+  foreach other [dict get $taken $bottom] {
+    if {$left < [lindex $other 1] && [lindex $other 0] < $right} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc take {inst} {
+  global taken
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc add_cell {master name x y orientation status} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orientation
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  take $inst
+  return $inst
+}
+
+# the free site nearest a point, as {distance x y orientation}, searched over the rows nearest first
+proc nearest_site {width point_x point_y} {
+  global block taken
+  set best [list Inf]
+  set rows [lsort -integer -index 0 [lmap row [$block getRows] {
+    set row_box [$row getBBox]
+    list [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $point_y)}] $row
+  }]]
+  foreach item $rows {
+    lassign $item distance_y row
+    if {$distance_y >= [lindex $best 0]} {
+      break
+    }
+    set row_box [$row getBBox]
+    set step [[$row getSite] getWidth]
+    if {[$row_box xMax] - [$row_box xMin] < $width} {
+      continue
+    }
+    set first [expr {[$row_box xMin] + max(0, ($point_x - $width / 2 - [$row_box xMin]) / $step) * $step}]
+    set first [expr {min($first, [$row_box xMin] + ([$row_box xMax] - [$row_box xMin] - $width) / $step * $step)}]
+    for {set shift 0} {$shift < 64} {incr shift} {
+      foreach x [list [expr {$first - $shift * $step}] [expr {$first + $shift * $step}]] {
+        set box [list $x [$row_box yMin] [expr {$x + $width}] [$row_box yMax]]
+        if {$x < [$row_box xMin] || $x + $width > [$row_box xMax] || [overlaps $box $taken]} {
+          continue
+        }
+        set distance [expr {$distance_y + abs($x + $width / 2 - $point_x)}]
+        if {$distance < [lindex $best 0]} {
+          set best [list $distance $x [$row_box yMin] [$row getOrient]]
+        }
+      }
+    }
+  }
+  return $best
+}
+
+set taken {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock] && [$inst isPlaced]} {
+    take $inst
+  }
+}
+
+set site [[lindex [$block getRows] 0] getSite]
+set site_step [$site getWidth]
+set row_step [$site getHeight]
+set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+set row_orientation {}
+foreach row [$block getRows] {
+  dict set row_orientation [[$row getBBox] yMin] [$row getOrient]
+}
+set first_row [lindex [lsort -integer -index 0 [lmap row [$block getRows] { list [[$row getBBox] yMin] [$row getOrient] }]] 0]
+set tap_width [[[ord::get_db] findMaster $tap_master] getWidth]
+set fill_masters [lsort -integer -decreasing -index 0 [lmap name $filler_cells {
+  if {[string match *_R $name]} { list [[[ord::get_db] findMaster $name] getWidth] $name } else { continue }
+}]]
+
+set macros [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} \
+  [lmap inst [$block getInsts] { if {[$inst isBlock]} { set inst } else { continue } }]]
+set gate_rows 0
+foreach inst $macros {
+  set pin [$inst findITerm $macro_clock_pin]
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match $macro_gate_master [[$gate getMaster] getName]]} {
+    error "floorplan: the clock pin of [$inst getName] is not driven by a $macro_gate_master gate"
+  }
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set width [[$gate getMaster] getWidth]
+
+  set site_found [nearest_site $width $pin_x $pin_y]
+  if {[lindex $site_found 0] <= $macro_gate_reach * $dbu} {
+    lassign $site_found distance x y orientation
+    $gate setOrient $orientation
+    $gate setLocation $x $y
+    $gate setPlacementStatus FIRM
+    take $gate
+    puts "floorplan: [$gate getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um in the rows,\
+      [format %.1f [ord::dbu_to_microns $distance]] um from the clock pin of [$inst getName]"
+    continue
+  }
+
+  # a short row across the channel on the pin's side, on the row nearest the pin that is still free
+  set box [$inst getBBox]
+  set margin [expr {round($macro_gate_row_margin * $dbu)}]
+  if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+    set left [expr {[$box xMax] + $margin}]
+    set right [expr {[$box xMax] + round($pin_channel * $dbu) - $margin}]
+  } else {
+    set left [expr {[$box xMin] - round($pin_channel * $dbu) + $margin}]
+    set right [expr {[$box xMin] - $margin}]
+  }
+  set left [expr {[$core_box xMin] + int(ceil(double($left - [$core_box xMin]) / $site_step)) * $site_step}]
+  set right [expr {[$core_box xMin] + ($right - [$core_box xMin]) / $site_step * $site_step}]
+  set row_y ""
+  set candidates {}
+  for {set y [expr {[$core_box yMin] + ([$box yMin] - [$core_box yMin] + $row_step - 1) / $row_step * $row_step}]} \
+      {$y + $row_step <= [$box yMax]} {incr y $row_step} {
+    lappend candidates [list [expr {abs($y + $row_step / 2 - $pin_y)}] $y]
+  }
+  foreach item [lsort -integer -index 0 $candidates] {
+    set y [lindex $item 1]
+    set free 1
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] == $y && $left < [$row_box xMax] && [$row_box xMin] < $right} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      set row_y $y
+      break
+    }
+  }
+  if {$row_y eq "" || $right - $left < $width + 2 * $tap_width} {
+    error "floorplan: no room for a clock gate row beside the clock pin of [$inst getName]"
+  }
+  if {[dict exists $row_orientation $row_y]} {
+    set orientation [dict get $row_orientation $row_y]
+  } elseif {(($row_y - [lindex $first_row 0]) / $row_step) % 2 == 0} {
+    set orientation [lindex $first_row 1]
+  } else {
+    set orientation [expr {[lindex $first_row 1] eq "R0" ? "MX" : "R0"}]
+  }
+  set name macro_gate_row_$gate_rows
+  odb::dbRow_create $block $name $site $left $row_y $orientation HORIZONTAL [expr {($right - $left) / $site_step}] $site_step
+  add_cell $tap_master ${name}_tap_west $left $row_y $orientation LOCKED
+  add_cell $tap_master ${name}_tap_east [expr {$right - $tap_width}] $row_y $orientation LOCKED
+  if {$pin_x < $left} {
+    set gate_x [expr {$left + $tap_width}]
+    set gap_left [expr {$gate_x + $width}]
+    set gap_right [expr {$right - $tap_width}]
+  } else {
+    set gate_x [expr {$right - $tap_width - $width}]
+    set gap_left [expr {$left + $tap_width}]
+    set gap_right $gate_x
+  }
+  $gate setOrient $orientation
+  $gate setLocation $gate_x $row_y
+  $gate setPlacementStatus FIRM
+  take $gate
+  set x $gap_left
+  set count 0
+  foreach decap $fill_masters {
+    lassign $decap decap_width decap_name
+    while {$x + $decap_width <= $gap_right} {
+      add_cell $decap_name ${name}_decap_$count $x $row_y $orientation LOCKED
+      incr x $decap_width
+      incr count
+    }
+  }
+  if {$x != $gap_right} {
+    error "floorplan: $name leaves [ord::dbu_to_microns [expr {$gap_right - $x}]] um unfilled"
+  }
+  incr gate_rows
+  puts "floorplan: [$gate getName] at [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $row_y] um in $name,\
+    [format %.1f [ord::dbu_to_microns [expr {abs($gate_x + $width / 2 - $pin_x) + abs($row_y + $row_step / 2 - $pin_y)}]]] um from the clock pin of [$inst getName]"
+}
+puts "floorplan: [llength $macros] macro clock gates placed, $gate_rows of them in rows of their own"
+
 # pins
 proc port_order {pattern} {
   set ports {}

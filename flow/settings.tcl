@@ -47,6 +47,11 @@ set macro_halo 2.0
 set pin_channel 10.0
 set macro_gap [expr {2 * $macro_halo}]
 set tap_distance 25
+# each memory macro's clock gate, fixed on a free site within reach of its macro's clock pin, or else in a
+# short row of its own across the channel, which keeps a margin to both macros
+set macro_gate_master ICGx8DC_ASAP7_75t_*
+set macro_gate_reach 10.0
+set macro_gate_row_margin $macro_halo
 
 # pins, all coordinates in um on the die; the band between the macro rows holds the west and east pins
 set pin_length 0.5
@@ -86,6 +91,22 @@ set m8_m9_cut_pitch 0.114
 set place_density 0.62
 set place_seed 1
 set place_repair_timing 1
+
+# spare cells
+# columns by rows of clusters over the band and over each row region beside the macro rows; a channel
+# narrower than the split takes one column. Both revisions must come to the same count
+set spare_prefix spare_
+set spare_gates {INVx1 3 NAND2x1 2 NOR2x1 2 AO21x1 1 OA21x2 1 AO22x1 1 XOR2x1 1 BUFx2 1}
+set spare_flops {SDFHx1 3}
+set spare_tie TIELOx1
+set spare_clock clk
+set spare_flavour R
+set spare_band_grid {11 2}
+set spare_channel_grid {2 3}
+set spare_channel_width 3.0
+set spare_channel_split 20.0
+set spare_clusters 37
+set spare_cluster_rows 4
 
 # scan: chains 0 to 6 on clk and chain 7 on hclk
 set scan_clock_chains {clk {0 1 2 3 4 5 6} hclk {7}}
@@ -153,8 +174,8 @@ proc save_stage {name} {
 }
 
 proc save_netlist {name} {
-  global results tap_master
-  write_verilog -remove_cells [list $tap_master] $results/$name.v
+  global results tap_master filler_cells
+  write_verilog -remove_cells [concat $tap_master $filler_cells] $results/$name.v
 }
 
 # every pattern of a query in the constraints must find something
@@ -368,3 +389,4 @@ proc check_stage_rules {stage} {
   set ::clock_tree_built 1
   read_stage_constraints
 }
+
