@@ -110,13 +110,21 @@ foreach clock {clk hclk} {
   puts $out [format "slew %s max %.2f %s" $clock {*}$sharpest]
 }
 
-# every edge-triggered register and macro takes one of the two clocks
+# every edge-triggered register and macro takes one of the two clocks; spare flip-flops are left out,
+# since only a later change gives them a function
 set unclocked {}
+set spares 0
 foreach pin $registers {
-  if {![dict exists $found [get_full_name $pin]] && ![is_tree_cell [get_cells -of_objects $pin]]} {
+  if {[dict exists $found [get_full_name $pin]] || [is_tree_cell [get_cells -of_objects $pin]]} {
+    continue
+  }
+  if {[string match $spare_prefix* [get_full_name [get_cells -of_objects $pin]]]} {
+    incr spares
+  } else {
     lappend unclocked [get_full_name $pin]
   }
 }
 puts $out "unclocked [llength $unclocked] [lrange $unclocked 0 4]"
+puts $out "spares $spares"
 puts $out "end"
 close $out

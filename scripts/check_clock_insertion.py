@@ -38,6 +38,8 @@ def read_report(path):
         elif words[0] == "unclocked":
             report["unclocked"] = int(words[1])
             report["unclocked_names"] = words[2:]
+        elif words[0] == "spares":
+            report["spares"] = int(words[1])
     return report
 
 
@@ -57,7 +59,7 @@ def main():
         insertion = report["insertion"].get(CLOCK, {})
         sinks = report["sinks"].get(CLOCK, {})
         if report.get("corner") != corner or not all(side in insertion for side in ("max", "min", "mean")) \
-                or sinks.get("count", 0) == 0 or "unclocked" not in report:
+                or sinks.get("count", 0) == 0 or "unclocked" not in report or "spares" not in report:
             verdict.item(f"{label} {corner}", False, f"{path} holds no {CLOCK} figures for the {corner} corner")
             continue
         latest, worst = insertion["max"]
@@ -70,7 +72,7 @@ def main():
         missing = report["no_arrival"] + report["unclocked_names"]
         verdict.item(f"{label} {corner} sinks", not report["no_arrival"] and report["unclocked"] == 0,
                      f"{len(report['no_arrival'])} sinks without an arrival, {report['unclocked']} registers on "
-                     f"neither clock {missing[:3]}")
+                     f"neither clock {missing[:3]}, {report['spares']} spare registers left out")
     verdict.finish()
 
 

@@ -5,6 +5,7 @@ import re
 import sys
 
 import flow_settings
+from check_support import SPARE_PREFIX, is_spare
 from outline import netlist_masters
 
 # targets of the specification
@@ -478,7 +479,8 @@ def check_outlines(verdict, first, second, core_first, core_second):
 
 def check_chains(verdict, label, layout, cells):
     netlist = Netlist(layout, cells)
-    flops = {name for name, c in layout["components"].items() if c["master"].startswith("SDF")}
+    flops = {name for name, c in layout["components"].items() if c["master"].startswith("SDF") and not is_spare(name)}
+    spares = sum(1 for name, c in layout["components"].items() if c["master"].startswith("SDF") and is_spare(name))
     chained = set()
     faults = []
     report = []
@@ -519,7 +521,8 @@ def check_chains(verdict, label, layout, cells):
     if missing:
         faults.append(f"{len(missing)} scan flip-flops in no chain, such as {sorted(missing)[:2]}")
     verdict.item(f"{label} scan chains", not faults and len(report) == len(SCAN_CHAINS),
-                 f"{len(report)} chains ({' '.join(report)}), {len(chained)} of {len(flops)} scan flip-flops; " + ("; ".join(faults[:4]) or "each on one clock, from scan_in to scan_out of its number"))
+                 f"{len(report)} chains ({' '.join(report)}), {len(chained)} of {len(flops)} scan flip-flops, {spares} spare "
+                 f"flip-flops left out; " + ("; ".join(faults[:4]) or "each on one clock, from scan_in to scan_out of its number"))
 
 
 def check_layers(verdict, settings, first):
@@ -562,6 +565,8 @@ def main():
     check_chains(verdict, "first", first, cells)
     check_chains(verdict, "second", second, cells)
     check_layers(verdict, settings, first)
+    verdict.item("spare prefix", settings.get("spare_prefix") == SPARE_PREFIX,
+                 f"the flow names its spare cells {settings.get('spare_prefix')!r}, the checks leave out {SPARE_PREFIX!r}")
 
     if verdict.failed:
         print(f"floorplan check: {verdict.failed} failed")

@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-from check_support import Netlist, Verdict, need_file, read_lef, unreadable, write_flavour_models
+from check_support import Netlist, Verdict, is_spare, need_file, read_lef, unreadable, write_flavour_models
 
 CHECK = "scan shift"
 CHAIN_CLOCKS = {index: "clk" for index in range(7)} | {7: "hclk"}
@@ -126,7 +126,8 @@ def trace(netlist, cells):
             chain["faults"].append(f"runs on {chain['clocks']}, not {clock}")
         chains.append(chain)
     flops = {name for name, (master, _pins) in netlist.instances.items() if SCAN_FLOP.match(master)}
-    return chains, sorted(flops - taken)
+    spares = {name for name in flops if is_spare(name)}
+    return chains, sorted(flops - taken - spares), len(spares)
 
 
 def read_listed(path):
@@ -154,13 +155,13 @@ def prepare(args):
     except (OSError, ValueError) as error:
         unreadable(CHECK, str(error))
     missing = write_flavour_models(netlist.masters(), os.path.join(args.folder, "cell_flavours.v"))
-    chains, loose = trace(netlist, cells)
+    chains, loose, spares = trace(netlist, cells)
     with open(os.path.join(args.folder, "scan_shift.f"), "w") as plusargs:
         for chain in chains:
             plusargs.write(f"+length{chain['index']}={chain['length']} +invert{chain['index']}={chain['inversions'] % 2}\n")
     with open(os.path.join(args.folder, "scan_shift.json"), "w") as out:
         json.dump({"netlist": args.netlist, "chains": chains, "listed": listed, "loose": loose,
-                   "unmodelled": missing}, out, indent=1)
+                   "spares": spares, "unmodelled": missing}, out, indent=1)
     print(f"{args.netlist}: {len(chains)} chains traced, {sum(chain['length'] for chain in chains)} scan flip-flops")
 
 
@@ -185,8 +186,9 @@ def judge(args):
         verdict.item(f"{label} simulation", finished and not traced["unmodelled"],
                      f"{traced['netlist']}, {'ran to its end' if finished else 'did not finish'}; "
                      f"cells without a model: {traced['unmodelled'] or 'none'}")
-        verdict.item(f"{label} chained flip-flops", not traced["loose"],
-                     f"{len(traced['loose'])} scan flip-flops in no chain {traced['loose'][:3]}")
+        verdict.item(f"{label} chained flip-flops", not traced["loose"] and "spares" in traced,
+                     f"{len(traced['loose'])} scan flip-flops in no chain {traced['loose'][:3]}, "
+                     f"{traced.get('spares', '?')} spare flip-flops left out")
         for chain in traced["chains"]:
             index = chain["index"]
             listed = traced["listed"].get(str(index))

@@ -4,6 +4,13 @@ import re
 import sys
 
 FLAVOURS = ("R", "L", "SL")
+# spare cells of the flow's spare stage (spare_prefix in the flow settings) have their inputs tied and their
+# outputs open until a later change uses them, so their flip-flops stand in no chain; only they are left out
+SPARE_PREFIX = "spare_"
+
+
+def is_spare(name):
+    return name.startswith(SPARE_PREFIX)
 
 
 class Verdict:
