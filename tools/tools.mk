@@ -110,3 +110,19 @@ bench-four-state:
 	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -n 1); \
 	  echo "$$run: $${verdict:-no verdict}"; [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	  done < $(BENCH_FOLDER)/runs.txt; exit $$failed
+
+# access duty of each memory macro in the workload run and the tone buffer's premise, and the macro power
+# that the duty gives with gated macro clocks; RELEASE_POWER names a sign-off folder of an earlier release,
+# whose power reports give the rest of the block
+ACCESS_DUTY_FOLDER ?= $(BUILD)/access_duty
+.PHONY: access-duty
+access-duty:
+	@test -n "$(RELEASE_POWER)" || { echo "access-duty: RELEASE_POWER=FOLDER of an earlier sign-off run is needed"; exit 1; }
+	@mkdir -p $(ACCESS_DUTY_FOLDER)
+	$(POPPY) sim --timescale 1ns/1ps $(addprefix -I,$(call bench_field,design['bench']['inc'])) --top greenockite_tb \
+	  --threads $(SIMULATION_THREADS) $(BENCH_FILES) tests/access_duty/access_duty.sv \
+	  +test=workload +case=tests/cases/workload.hex +period_ns=0.9042 > $(ACCESS_DUTY_FOLDER)/workload.log 2>&1
+	@grep -E "^TONE_PREMISE" $(ACCESS_DUTY_FOLDER)/workload.log
+	$(PYTHON) scripts/macro_power.py $(ACCESS_DUTY_FOLDER)/workload.log $(RELEASE_POWER) \
+	  > $(ACCESS_DUTY_FOLDER)/macro_power.txt
+	@cat $(ACCESS_DUTY_FOLDER)/macro_power.txt
