@@ -23,6 +23,9 @@ Target                    Check                   Limit                         
                           reset                   at their minimum length
 ``check-clock-insertion`` clk insertion delay     at most 350 ps to every sink, each   ``final.def``, ``final_CORNER.spef``,
                                                   corner                               ``constraints/func.sdc``, Liberty
+``check-macro-clock``     macro clock gates       every macro clock pin on an ICGx8DC  ``final.v``, cell and macro LEFs
+                                                  gate of its own, 24 macros on 24
+                                                  gates
 ``check-slvt``            SLVT share              at most 25% of the standard cells    ``final.v``
 ``check-utilization``     utilization             51% (first), 56% (second), within    ``scan.v`` of the first revision,
                                                   the outline's rounding               ``outline.json``, ``final.def``
@@ -46,48 +49,44 @@ first revision's scan-inserted netlist, so its chains are compared with the
 first revision's ``scan_chains.txt`` and its utilization is taken from the
 same ``scan.v``.
 
-Release 1.1
------------
+ECO levels of release 1.1
+-------------------------
 
-``make eco-checks`` runs the same checks on the ECO levels of Release 1.1.
-A folder of links (``build/eco_checks``) stands in for the build folder, with
-each ECO level's final files under its revision's name, so every check reads
-them as it reads Release 1.0.1's. The outline is the revision's own, which
-the ECO keeps. The scan-inserted netlist for the utilization check is
-Release 1.0.1's with the cells that the ECO added and removed
-(``scripts/eco_scan_netlist.py``, from the list that the ECO stage writes),
-since the ECO changes the netlist after the scan stitch. The script stops on
-a removed cell that the netlist lacks and on a list without an added cell;
-both were seen to fail. The constraints read back are compared with the ECO
-levels' own whole sign-off runs.
+Release 1.1 ran the same checks on its ECO levels with ``make eco-checks``,
+as the check set ``eco-checks``, through a folder of links
+(``build/eco_checks``) that stood in for the build folder. These ECO project
+checks no longer exist, because the design has no ECO levels. They remain in
+the commit of release 1.1 (b0ed70e).
 
 Open items
 ----------
 
 A failed item of a project check stays open, not failed, when
 ``signoff/pending`` lists it in a row of the project's own: the key
-``SET:CHECK:LEVEL`` and a reason, where ``SET`` is ``project-checks`` or
-``eco-checks``, ``CHECK`` the check's name as its last line gives it
+``SET:CHECK:LEVEL`` and a reason, where ``SET`` is ``project-checks`` (the
+only set), ``CHECK`` the check's name as its last line gives it
 (``utilization``), and ``LEVEL`` the revision's name that the item's label
 begins with. The sign-off reads the same file and leaves rows whose name is
-none of its configurations to the project. Only the utilization items carry a
-level so far, so an item of any other check can't be listed and fails.
+none of its configurations to the project. Only the utilization and macro
+clock items carry a level so far, so an item of any other check can't be
+listed and fails.
 
 A check whose failed items are all listed ends ``OPEN`` and exits 0, with an
 ``OPEN`` line for each such item that gives the row's reason. It fails when
 a failed item is not listed, when a row of its set and check names a level
 whose items all passed or were not judged, when a row of its set and check
 has no level or no reason, or when the pending list is missing.
-``make project-checks`` and ``make eco-checks`` end ``OPEN`` when no check
-failed and some ended ``OPEN``, and ``make signoff`` ends ``OPEN`` (exit 0)
-when nothing failed and a sign-off level or a check set ended open; it ends
-``PASS`` only when every level gave ``SIGNOFF PASS`` and both check sets
-passed. A row that names a check that does not exist is found by no check.
+``make project-checks`` ends ``OPEN`` when no check failed and some ended
+``OPEN``, and ``make signoff`` ends ``OPEN`` (exit 0) when nothing failed and
+a sign-off level or the project checks ended open. It ends ``PASS`` only
+when every level gave ``SIGNOFF PASS`` and the project checks passed. A row
+that names a check that does not exist is found by no check.
 
-Each failing case was run with ``check-utilization`` on the ECO layouts of
-closing-4 (``make check-utilization CHECK_BUILD=build/eco_checks
-CHECK_SET=eco-checks CHECK_PENDING=FILE``), with pending lists kept outside
-the repository:
+The pending lists below were tried in release 1.1, with
+``check-utilization`` on the ECO layouts of closing-4 (commit b20ff4c,
+``make check-utilization CHECK_BUILD=build/eco_checks CHECK_SET=eco-checks
+CHECK_PENDING=FILE``) and the lists kept outside the repository. Every bad
+list failed:
 
 ======================================================= ==================================================
 Pending list                                            Result
@@ -106,8 +105,8 @@ the first revision's release 1.0.1 checks with the row  PASS: the row is of the 
 same layouts ended ``project checks: OPEN`` with the row in place, and
 ``project checks: FAIL: check-utilization`` with an empty list.
 
-The one row is the second revision's ECO utilization (56.004% against 56%,
-see Release 1.1 above and the README).
+Release 1.1 listed one row, the second revision's ECO utilization (56.004%
+against 56%) under ``eco-checks``. It left with the ECO levels.
 
 Scan shift
 ----------
@@ -119,6 +118,12 @@ inverts, because the kit's scan flip-flop has only ``QN``), finds the clock
 port of each flip-flop, and compares length, clock and end registers with
 ``scan_chains.txt``. A fork, a second visit, a chain that ends elsewhere, a
 register of the other clock and a scan flip-flop in no chain fail.
+
+Spare cells, whose instance names begin with ``spare_``, are left out of
+the chains and of the flip-flops in no chain, because their inputs are tied
+and their outputs open until a later change uses them. The check prints how
+many it left out. The floorplan check (``make check-floorplan``) leaves them
+out of its chain check in the same way.
 
 ``tb/scan_shift_tb.sv`` then shifts the final netlist in the simulator, in
 four states and zero delay, with ``scan_en`` and ``test_mode`` at 1 and the
@@ -161,10 +166,25 @@ earliest arrival of the rising edge. The report gives the largest late
 arrival with its sink, the smallest early arrival, and the mean late
 arrival. ``scripts/check_clock_insertion.py`` fails a corner whose largest
 arrival is over 350 ps, and any register that neither clock reaches. The
-three corners run side by side, one session each.
+three corners run side by side, one session each. Spare flip-flops
+(``spare_``) are counted apart and not as registers that no clock reaches,
+for the reason given under the scan shift.
 
 The flow extracts every corner with the kit's one set of rules, so the three
 parasitics files are equal and the corners differ only in their Liberty.
+
+Macro clock gates
+-----------------
+
+``scripts/check_macro_clock.py`` reads each final netlist with the cell and
+macro LEFs. Every macro clock pin must be driven from ``GCLK`` of an
+ICGx8DC gate (any threshold flavour) whose ``GCLK`` drives that pin alone.
+The gate's ``ENA`` must meet the macro's ``ce_in`` through buffers or
+inverter pairs, its ``SE`` must come from ``scan_en`` and its ``CLK`` from
+the ``clk`` port through the tree, each with an even number of inversions.
+The netlist must hold exactly 24 macros on 24 distinct gates. A statement
+that the netlist reader passes over, and a cell without a LEF, fail the
+check.
 
 SLVT share
 ----------
@@ -603,3 +623,23 @@ pins                      one north pin moved by 0.144 um and two east pins swap
 
 A missing final netlist, layout or scan-inserted netlist failed every check
 that reads it.
+
+The check of the macro clock gates and the spare-cell exclusions were seen
+to fail on these inputs:
+
+========================= ===================================================================
+Check                     Damaged input
+========================= ===================================================================
+macro clock gates         the routed netlists of release 1.0.1, whose macros hang on clock
+                          buffers; hand-made copies of a netlist with one macro ungated, two
+                          on one gate, a buffer between gate and macro, ``ENA`` on
+                          ``we_in``, ``ENA`` inverted, a weak ICGx2 gate, ``SE`` on
+                          ``test_mode``, ``CLK`` from ``hclk``, and ``CLK`` through one
+                          inverter
+scan shift                a copy with one extra flip-flop, named outside the ``spare_``
+                          prefix, in no chain
+clk insertion delay       a copy with one extra flip-flop, named outside the prefix, that
+                          no clock reaches
+floorplan check           a copy with one extra flip-flop, named outside the prefix, in no
+                          chain
+========================= ===================================================================

@@ -156,7 +156,7 @@ Bits    Field      Meaning
 A write while ``ENABLE`` is 1 changes only ``ENABLE``. The clk domain takes
 the other fields when it sees ``ENABLE`` rise.
 
-IRQ and IRQ_EN have one bit per event. Release 1.1 adds bit 2 OVERFLOW.
+IRQ and IRQ_EN have one bit per event. Bits 31:3 are reserved and read 0.
 
 ======= ============ ===========================================================
 Bit     Name         Set in IRQ when
@@ -164,14 +164,12 @@ Bit     Name         Set in IRQ when
 0       REPORT       the last word of a report is accepted
 1       UNSUPPORTED  a slot copy finds an unsupported resource
 2       OVERFLOW     a slot copy finds more than 8 active entries, which is
-                     each slot whose report header carries overflow (release
-                     1.1)
+                     each slot whose report header carries overflow
 ======= ============ ===========================================================
 
 Writing 1 to a bit of IRQ clears it. ``irq`` is 1 while any bit of ``IRQ &
 IRQ_EN`` is 1. Every bit of both registers resets to 0, and a set and a clear
-of an IRQ bit in the same cycle leave it set. Reads of IRQ and IRQ_EN return
-bits 2:0 in release 1.1 and bits 1:0 in release 1.0, with the bits above at 0.
+of an IRQ bit in the same cycle leave it set. Bit 2 was added in release 1.1.
 
 UNSUPPORTED and OVERFLOW are found at the end of the slot copy, in the same
 clk cycle, and cross into hclk in the same way. The bit is set, and ``irq``

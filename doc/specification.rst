@@ -24,9 +24,9 @@ the resource's Zadoff-Chu sequence, the repeated periods are branches, repeated
 symbols and occasions, and the noise that remains is measured on taps that
 carry no signal and subtracted.
 
-The RTL was frozen at commit 77a5668. The die areas as built from it are
-78,114 um2 (330.3 x 236.5 um) for the first revision and 71,179 um2 (300.9 x
-236.5 um) for the second.
+The die areas of release 1.0.1, built from the RTL frozen at commit 77a5668,
+are 78,114 um2 (330.3 x 236.5 um) for the first revision and 71,179 um2
+(300.9 x 236.5 um) for the second.
 
 Terms
 -----
@@ -95,12 +95,12 @@ counter is 0 for the first slot after enable and counts every slot.
 At the start of each slot, and only after the previous slot's last group and
 its end-of-slot search have finished, the sequencer copies the active entries
 into the shadow, in ascending entry index, at most 8. Further active entries
-are left out and counted in the header's overflow flag, and in release 1.1
-such a copy also sets ``IRQ.OVERFLOW``. Groups of the slot
-use only the shadow, so firmware may rewrite any entry once ``STATUS.COPIED``
-is set for the slot. Each copy reads one entry in one macro access, and a
-table write from AHB lands in one access, so the shadow holds either the old
-or the new value of an entry.
+are left out and counted in the header's overflow flag, and such a copy
+also sets ``IRQ.OVERFLOW``. Groups of the slot use only the shadow, so
+firmware may rewrite any entry once ``STATUS.COPIED`` is set for the slot.
+Each copy reads one entry in one macro access, and a table write from AHB
+lands in one access, so the shadow holds either the old or the new value of
+an entry.
 
 For each resource the sequencer derives:
 
@@ -302,47 +302,55 @@ Structure
 Units
 ~~~~~
 
-=================== ================ ====== ==================================
-Unit                Module           Clock  Contents
-=================== ================ ====== ==================================
-tone writer         ``tone_writer``  clk    input skid buffer, staging words,
-                                            symbol close and half swap
-tone buffer         ``tone_buffer``  clk    16 macros, 16-way read select
-sequencer           ``group_sequencer`` clk table macro, shadow, sets, prime
-                                            search and divider, group order,
-                                            interlocks, status
-phase generator     ``zc_phase``     clk    one per lane
-descrambler         ``descrambler``  clk    tone feeder, lanes, sine macros
-transform           ``ifft_r4``      clk    working buffers, twiddle macro,
-                                            butterfly, 3 multipliers
-search              ``search``       clk    tap power, profile macros, noise,
-                                            span search, divider, averages
-report              ``report_tx``    clk    report stream
-register file       ``ahb_regs``     hclk   AHB-Lite slave, registers, IRQ
-crossings           ``cdc_handshake``, both request and acknowledge, enable
-                    ``sync_cell``,          and status synchronizers, reset
-                    ``reset_sync``          synchronizers
-wrappers            ``sram_256x128``,       one per macro type, and the
-                    ``sram_256x32``,        integrated clock gate
+=================== ===================== ====== =============================
+Unit                Module                Clock  Contents
+=================== ===================== ====== =============================
+tone writer         ``tone_writer``       clk    input skid buffer, staging
+                                                 words, symbol close and half
+                                                 swap
+tone buffer         ``tone_buffer``       clk    16 macros, 16-way read select
+sequencer           ``group_sequencer``   clk    table macro, shadow, sets,
+                                                 prime search and divider,
+                                                 group order, interlocks,
+                                                 status
+phase generator     ``zc_phase``          clk    one per lane
+descrambler         ``descrambler``       clk    tone feeder, lanes, sine
+                                                 macros
+transform           ``ifft_r4``           clk    working buffers, twiddle
+                                                 macro, butterfly, 3
+                                                 multipliers
+search              ``search``            clk    tap power, profile macros,
+                                                 noise, span search, divider,
+                                                 averages
+report              ``report_tx``         clk    report stream
+register file       ``ahb_regs``          hclk   AHB-Lite slave, registers,
+                                                 IRQ
+crossings           ``cdc_handshake``,           request and acknowledge,
+                    ``sync_cell``,               enable and status
+                    ``reset_sync``               synchronizers, reset
+                                                 synchronizers
+wrappers            ``sram_256x128``,            one per macro type, each
+                    ``sram_256x32``,             with its macro's clock gate
                     ``sram_32x46``,
-                    ``clock_gate``
-=================== ================ ====== ==================================
+                    ``macro_clock_gate``
+register clock gate ``clock_gate``        clk    integrated clock gate
+=================== ===================== ====== =============================
 
 Instances in the top: ``u_reset_clk``, ``u_reset_hclk``, ``u_ahb``,
 ``u_cdc``, ``u_tone_writer``, ``u_tone_buffer``, ``u_sequencer``,
 ``u_descrambler``, ``u_ifft``, ``u_search``, ``u_report``. Every macro sits in
 its wrapper as ``u_macro``:
 
-=============================================== ============= =========
-Wrapper instance                                Macro         Count
-=============================================== ============= =========
-``u_tone_buffer.g_bank[i].u_ram`` (i = 0 to 15) 256x128       16
-``u_ifft.u_work0``, ``u_ifft.u_work1``          256x128       2
-``u_ifft.u_twiddle``                            256x128       1
+================================================ ============ =========
+Wrapper instance                                 Macro        Count
+================================================ ============ =========
+``u_tone_buffer.g_bank[i].u_ram`` (i = 0 to 15)  256x128      16
+``u_ifft.u_work0``, ``u_ifft.u_work1``           256x128      2
+``u_ifft.u_twiddle``                             256x128      1
 ``u_search.u_profile0``, ``u_search.u_profile1`` 256x128      2
-``u_descrambler.g_lane[l].u_sine``              256x32        LANES
-``u_sequencer.u_table``                         32x46         1
-=============================================== ============= =========
+``u_descrambler.g_lane[l].u_sine``               256x32       LANES
+``u_sequencer.u_table``                          32x46        1
+================================================ ============ =========
 
 Tone buffer bank ``i`` belongs to half ``i div 8`` and holds macro ``m = i
 mod 8`` of that half.
@@ -354,6 +362,12 @@ Every macro has one port. Read data is valid in the cycle after the read,
 and is registered there; a cycle with chip enable low, or a write, leaves the
 output undefined. The macros have no write mask, so every write is a whole
 word. Each macro is driven from registers.
+
+Each wrapper gates its macro's clock through a ``macro_clock_gate``, an
+ICGx8DC cell whose enable is the signal that drives the macro's ``ce_in`` and
+whose test enable is ``scan_en``. Outside scan shift the macro is clocked only
+in the cycles that access it. ``ce_in`` stays connected, so the macro sees the
+same chip enable as without the gate.
 
 Unit interfaces
 ~~~~~~~~~~~~~~~
@@ -531,9 +545,8 @@ Interrupt events cross from clk to hclk as toggles. The clk domain flips one
 toggle flip-flop per kind of event: when the report unit has the last word of
 a report accepted (REPORT), and when the sequencer ends a slot copy with an
 unsupported resource (UNSUPPORTED) or with active entries left out
-(OVERFLOW, release 1.1). UNSUPPORTED and OVERFLOW are decided in the same
-clk cycle at the end of the copy, and their toggles flip at the next clk
-edge. In hclk each toggle passes a two-stage ``sync_cell`` without reset and
+(OVERFLOW). UNSUPPORTED and OVERFLOW are decided in the same clk cycle at
+the end of the copy, and their toggles flip at the next clk edge. In hclk each toggle passes a two-stage ``sync_cell`` without reset and
 one more flip-flop, which holds the last synchronized value. The event is
 seen in the hclk cycle in which the two differ, and ``ahb_regs`` sets the
 ``IRQ`` bit at the edge that ends that cycle, the third hclk edge after the
@@ -551,8 +564,9 @@ sees a false event when it leaves reset, and an event that arrives while it
 is in reset is lost.
 
 Scan has 8 chains, chains 0 to 6 on clk and chain 7 on hclk, with
-``scan_en`` and ``test_mode`` at 1 in shift mode. Clock gates are the kit's
-ICG cell behind ``clock_gate``, with ``scan_en`` as test enable.
+``scan_en`` and ``test_mode`` at 1 in shift mode. Register clock gates are
+the kit's ICGx1 cell behind ``clock_gate`` and macro clock gates its ICGx8DC
+cell behind ``macro_clock_gate``, both with ``scan_en`` as test enable.
 
 Floorplan and clocking
 ----------------------

@@ -5,8 +5,9 @@ The testbench ``greenockite_tb`` checks ``greenockite`` at its ports. It holds
 one instance of the design, ``dut``, with default parameters, and reaches
 nothing inside it. The checks follow the specification and the interface
 specification. Report words are compared with the bit-exact reference model
-through the cases in ``tests/cases``. A run either executes one case or a
-directed test written in the testbench.
+through the cases in ``tests/cases`` and ``tests/cases_1_1``. A run either
+executes one case or a directed test written in the testbench, and the
+``ahb`` run executes a case after its directed test.
 
 Testbench
 ---------
@@ -28,6 +29,9 @@ File                 Content
 ``test.svh``         from the logged edges of both clocks, with the engine
                      disabled and through the slot-start copy, part of the
                      ``ahb`` run
+``overflow_``        ``IRQ.OVERFLOW`` against the slot's active entries, against
+``test.svh``         ``IRQ.UNSUPPORTED``, a clear, a disable and each reset
+                     alone, part of the ``ahb`` and ``resets`` runs
 ``reset_test.svh``   directed test of the resets
 ==================== =========================================================
 
@@ -135,7 +139,8 @@ Runs
 The runs below stand in the bench entry of ``design.json``, in this order.
 Each gets ``+period_ns`` from the first clock. Every case runs once as it
 stands and once with back-pressure on both streams (``overdrive`` only with
-it). The workload runs without back-pressure, since it measures throughput.
+it, ``overflow`` only without, after the ``ahb`` test). The workload runs
+without back-pressure, since it measures throughput.
 
 .. list-table::
    :header-rows: 1
@@ -163,8 +168,8 @@ it). The workload runs without back-pressure, since it measures throughput.
      - case ``edges`` with back-pressure
    * - ``+test=overdrive +case=tests/cases/overdrive.hex +seed=6 +tone_gap=15 +report_stall=40``
      - case ``overdrive`` with back-pressure
-   * - ``+test=ahb``
-     - register file, windows, errors and interrupts
+   * - ``+test=ahb +case=tests/cases_1_1/overflow.hex``
+     - register file, windows, errors and interrupts, then case ``overflow``
    * - ``+test=resets``
      - resets of each domain alone and of both
 
@@ -175,12 +180,26 @@ points) in symbol 0, with ``LAST_TONE`` closing every symbol, so that a slot
 takes about 1,000 clk cycles. Equal tones give equal records on a first
 occasion, which lets a directed test compare reports without the model.
 
+The overflow checks add a second set on the same band (root 7 beside the
+six shifts of root 5), so that one tag can hold 8, 9 or more active entries.
+Where a check needs OVERFLOW and UNSUPPORTED together, the third entry is the
+unsupported 24-tone entry and a ninth entry follows. While such a slot runs,
+the bench reads ``IRQ`` in every hclk cycle and logs each edge of ``irq``, so
+every set is placed at its hclk edge. Every one of these reads must be OKAY
+with bits 31:3 at 0, no bit may fall without a clear, and where both events
+occur UNSUPPORTED and OVERFLOW must be equal in every read. ``IRQ`` and
+``IRQ_EN`` are read with all 32 bits throughout the ``ahb`` and ``resets``
+runs.
+
 The ``ahb`` run covers:
 
 - reset values of ``CTRL``, ``IRQ``, ``IRQ_EN``, ``HSTATUS``, ``STATUS`` and
   ``PERF``
 - every field of ``CTRL``, and a write while enabled that changes only
   ``ENABLE``
+- ``IRQ_EN`` and ``IRQ`` after writes of all ones (``IRQ_EN`` reads 7,
+  ``IRQ`` 0), and ``IRQ_EN`` read back to back with a write that sets bit 2
+  alone
 - read-only registers that ignore writes, and ``IRQ`` bits that stay clear
   when written with 1
 - a read in the data phase of a write to the same register, and a transfer
@@ -210,6 +229,24 @@ The ``ahb`` run covers:
 - a table write or read swept across the slot-start copy, described below
 - the wait states of ``STATUS`` and ``PERF`` reads, predicted edge by edge
   with the engine disabled and through the slot-start copy, described below
+- 8 slots over tags of exactly 8 supported entries, 9 entries, 9 with the
+  unsupported one, and none, each twice: OVERFLOW set once in each slot of 9
+  and never in the others, in the same read as UNSUPPORTED, and at the edge
+  at which ``irq`` rises with ``IRQ_EN`` at 4; ``IRQ`` exactly as expected
+  after the report; the other bits cleared alone; ``irq`` falling at the edge
+  of a write of 3 to ``IRQ_EN`` and rising at the edge of a write of 4; a
+  write of all ones but bit 2 leaving it, a write of 4 clearing it with
+  ``irq`` falling at that write's edge
+- a clear of OVERFLOW written to end at each hclk edge from 3 before to 3
+  after the edge at which a reference slot set it, twice over: where the
+  clear ends at or before the set's edge the bit stays set and ``irq`` does
+  not fall, otherwise the bit is clear and ``irq`` falls at the clear's edge;
+  the sweep must see a clear before, in and after the set's cycle
+- ``CTRL.ENABLE`` written 0 at 12 hclk edges around the end of the copy:
+  UNSUPPORTED and OVERFLOW equal in every read, no bit falling, and both
+  outcomes (set and not set) seen
+- the case ``overflow`` after the directed part, with report words counted
+  from the case's start and ``IRQ`` after each slot as the model gives it
 
 The ``resets`` run covers, with every reset at the minimum length of 40 ns:
 
@@ -239,6 +276,22 @@ The ``resets`` run covers, with every reset at the minimum length of 40 ns:
   two flip-flops, as for each domain, so a read must return 1 when its
   address phase is taken from the third hclk edge after ``rst_n`` falls up
   to and including the fourth after it rises, and 0 otherwise.
+- ``rst_n`` alone at 11 hclk edges around the set of OVERFLOW, with ``IRQ``
+  read through the reset: UNSUPPORTED and OVERFLOW equal in every read, and
+  both outcomes seen
+- ``rst_n`` alone after an event, with the toggles at 1 and ``IRQ`` cleared:
+  no bit set through the reset and after it, ``IRQ_EN`` kept
+- ``hrst_n`` alone at 9 hclk edges around the set of OVERFLOW: ``irq`` 0 in
+  reset, a write of ``IRQ_EN`` in the last cycle of reset ignored, a read of
+  ``IRQ`` in the first cycle after it returning 0, no bit set in the next 400
+  hclk cycles, ``IRQ_EN`` and ``CTRL`` at their reset values; the sweep must
+  reset both before and after the set
+
+``IRQ`` is read in the hclk cycles that the bench names, and the set is placed
+by the read and by ``irq``. The edge at which the toggle flips is inside the
+design, so the third-edge latency of the interface specification is not
+measured, only its equality with UNSUPPORTED. That equality holds in
+simulation, where a synchronizer stage never goes metastable.
 
 Table accesses against the copy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,9 +460,17 @@ next state
 With these tests, a run of ``signoff run signoff/greenockite.toml --only
 bench,coverage,mutants`` (run ``status-timing``, same draw, on the RTL of
 commit 77a5668) caught 28 of 30 and 19 of 20, with one more mutant of the
-control draw proved equivalent and one set aside by the sign-off's rule. The
-three survivors below remain; each changes no output, as argued in full
-after the table.
+control draw proved equivalent and one set aside by the sign-off's rule. On
+the release 2.0 RTL (working tree of 2026-12-25), the run ``rtl-2.0`` of
+``signoff run signoff/greenockite.toml --only coverage,mutants`` passed
+coverage (3 of 3 items) and mutants (2 of 2 items). It caught 28 of 30 and
+19 of 20, with one more control mutant proved equivalent and one mutant of
+each draw set aside. Before that, 17 drawn mutants of all modules and 105 of
+the control logic were set aside by the sign-off's rule and redrawn. The
+bench of the same tree (``--only lock,design,bench``) passed 16 of 16 items
+with ``bench_group_cycles`` 1,892.
+The three survivors below remain in both mutant runs. Each changes no
+output, as argued in full after the table.
 
 ============================================ ===================================
 Survivor                                     Status
@@ -535,74 +596,15 @@ Until then neither reader uses the value, and ``tf_buffer`` is not a port,
 so every output is equal.
 
 
-Release 1.1
------------
+Overflow interrupt on release 1.1
+---------------------------------
 
-Release 1.1 adds ``IRQ`` bit 2 (OVERFLOW). The release 1.0.1 testbench and
-cases stay as they are and still run on the release 1.0.1 RTL. The release
-1.1 testbench is a patch of it, applied with the RTL change to a copy of
-both, and the model writes the release 1.1 case into ``tests/cases_1_1``.
-The sign-off takes at most twelve runs, so the release 1.1 level keeps the
-twelve runs above. The new checks are part of the ``ahb`` and ``resets``
-runs, and the ``ahb`` run is given ``+case=tests/cases_1_1/overflow.hex``,
-which it runs after its directed part, counting report words from the
-case's start. The release 1.0 cases read ``IRQ`` under bits 1:0 only.
-
-The patch adds ``overflow_test.svh``, which the ``ahb`` and ``resets`` runs
-call after their release 1.0 checks, and widens the ``IRQ`` and ``IRQ_EN``
-reads of ``ahb_test.svh`` and ``reset_test.svh`` to all 32 bits. The
-directed checks use the mini traffic with entries of two sets on the
-same band (root 5 on the six shifts of comb 8, root 7 on more), so that one
-tag can hold 8, 9 or more active entries. Where a check needs OVERFLOW and
-UNSUPPORTED together, the third entry is the unsupported 24-tone entry and a
-ninth entry follows. While a slot runs, the bench reads ``IRQ`` in every hclk
-cycle and logs each edge of ``irq``, so every set is placed at its hclk edge.
-
-The ``ahb`` run adds:
-
-- ``IRQ`` and ``IRQ_EN`` read with all 32 bits at reset, after writes of all
-  ones (``IRQ_EN`` reads 7, ``IRQ`` 0) and back to back with a write of bit 2
-  alone; the ``IRQ`` reads of the release 1.0 checks read bit 2 as 0
-- 8 slots over tags of exactly 8 supported entries, 9 entries, 9 with the
-  unsupported one, and none, each twice: OVERFLOW set once in each slot of 9
-  and never in the others, in the same read as UNSUPPORTED, and at the edge
-  at which ``irq`` rises with ``IRQ_EN`` at 4; ``IRQ`` exactly as expected
-  after the report; the other bits cleared alone; ``irq`` falling at the edge
-  of a write of 3 to ``IRQ_EN`` and rising at the edge of a write of 4; a
-  write of all ones but bit 2 leaving it, a write of 4 clearing it with
-  ``irq`` falling at that write's edge
-- a clear of OVERFLOW written to end at each hclk edge from 3 before to 3
-  after the edge at which a reference slot set it, twice over: where the
-  clear ends at or before the set's edge the bit stays set and ``irq`` does
-  not fall, otherwise the bit is clear and ``irq`` falls at the clear's edge;
-  the sweep must see a clear before, in and after the set's cycle
-- ``CTRL.ENABLE`` written 0 at 12 hclk edges around the end of the copy:
-  UNSUPPORTED and OVERFLOW equal in every read, no bit falling, and both
-  outcomes (set and not set) seen
-- the case ``overflow``, whose ``IRQ`` after each slot the model gives
-
-The ``resets`` run adds:
-
-- ``rst_n`` alone at 11 hclk edges around the set, with ``IRQ`` read through
-  the reset: UNSUPPORTED and OVERFLOW equal in every read, and both outcomes
-  seen
-- ``rst_n`` alone after an event, with the toggles at 1 and ``IRQ`` cleared:
-  no bit set through the reset and after it, ``IRQ_EN`` kept
-- ``hrst_n`` alone at 9 hclk edges around the set: ``irq`` 0 in reset, a write
-  of ``IRQ_EN`` in the last cycle of reset ignored, a read of ``IRQ`` in the
-  first cycle after it returning 0, no bit set in the next 400 hclk cycles,
-  ``IRQ_EN`` and ``CTRL`` at their reset values; the sweep must reset both
-  before and after the set
-
-``IRQ`` is read in the hclk cycles that the bench names, and the set is placed
-by the read and by ``irq``; the edge at which the toggle flips is inside the
-design, so the third-edge latency of the interface specification is not
-measured, only its equality with UNSUPPORTED. That equality holds in
-simulation, where a synchronizer stage never goes metastable.
-
-The runs below used the RTL and testbench patches of release 1.1, in a local
-build of the ``eco-source`` target. The figures of the sweeps are those of the
-Verilator runs and were the same in four states.
+``IRQ`` bit 2 was added in release 1.1, where the RTL and testbench changes
+were patches applied to a copy of the release 1.0.1 sources. The testbench of
+release 2.0 is that patched testbench unchanged, and its RTL differs from the
+patched RTL only in the macro clock gates. The runs below were made on
+release 1.1, in a local build of its patched sources. The figures of the
+sweeps are those of the Verilator runs and were the same in four states.
 
 =============================================== =============== ===============
 Run                                             Verilator       four states
@@ -614,8 +616,8 @@ the twelve runs of release 1.0.1, unpatched     12 BENCH PASS   not run
 =============================================== =============== ===============
 
 The model's self-tests passed (17 of 17), including the test of the
-OVERFLOW bit and the check that the release 1.0 cases regenerate byte for
-byte.
+OVERFLOW bit and the check that the cases in ``tests/cases`` regenerate byte
+for byte.
 
 In the ``ahb`` run OVERFLOW was set 161 or 162 hclk cycles after the 16th
 tone of symbol 0, in the same read as UNSUPPORTED. The clear sweep ended
@@ -624,12 +626,12 @@ disable left the event 5 times and dropped it 7 times. In the ``resets`` run
 ``rst_n`` left it 5 times and dropped it 6, and ``hrst_n`` fell after the set
 3 times and before it 6 times.
 
-Mutants of the new logic
-~~~~~~~~~~~~~~~~~~~~~~~~
+Mutants of the interrupt logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each mutant below was written into a copy of the patched RTL by hand, and the
-twelve runs of the release 1.1 level were run on it in Verilator. A mutant is
-caught when a run ends with ``BENCH FAIL``.
+Each mutant below was written by hand into a copy of the patched RTL of
+release 1.1, and the twelve runs of that level were run on it in Verilator.
+A mutant is caught when a run ends with ``BENCH FAIL``.
 
 =============================================== ==================================
 Mutant                                          Caught by

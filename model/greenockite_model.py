@@ -463,7 +463,7 @@ class Engine:
         slot = max(self.slot_count, 0) & 0xFF
         return slot | (self.unsupported_count << 8) | (int(self.enabled) << 16) | (int(self.copied) << 17)
 
-    # IRQ bits REPORT, UNSUPPORTED and OVERFLOW (release 1.1) set since enable or the last clear
+    # IRQ bits REPORT, UNSUPPORTED and OVERFLOW set since enable or the last clear
     def irq(self):
         return int(self.irq_report) | (int(self.irq_unsupported) << 1) | (int(self.irq_overflow) << 2)
 
