@@ -197,7 +197,7 @@ picture: $(LEVEL_A)/3_place.def
 	  || { tail -n 20 $(LEVEL_A)/picture.log; exit 1; }
 	@echo "$(LEVEL_A)/3_place.png"
 
-# the small pictures of both final layouts that the documents show
+# the small pictures of both final layouts that the documents show, and the map of the spare clusters
 doc-pictures: $(LEVEL_A)/final.def $(LEVEL_B)/final.def
 	@mkdir -p doc/images
 	$(foreach level,greenockite greenockite_b,QT_QPA_PLATFORM=offscreen RESULTS=. REV=a SDC=$(FUNC_SDC) \
@@ -207,6 +207,8 @@ doc-pictures: $(LEVEL_A)/final.def $(LEVEL_B)/final.def
 	$(foreach level,greenockite greenockite_b,$(PYTHON) scripts/floorplan_picture.py --def $(BUILD)/$(level)/final.def \
 	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --title "$(level) final layout, $(BUILD)/$(level)/final.def" \
 	  -o doc/images/$(level)_floorplan.png || exit 1;)
+	$(PYTHON) scripts/floorplan_picture.py --def $(LEVEL_A)/final.def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	  --title "greenockite spare cells, $(LEVEL_A)/final.def" --spares spare_ -o doc/images/greenockite_spares.png
 
 # power tables of the documents, from the power reports of the sign-off's last whole runs
 POWER_RUN ?= the last whole sign-off run
