@@ -210,12 +210,17 @@ doc-pictures: $(LEVEL_A)/final.def $(LEVEL_B)/final.def
 	$(PYTHON) scripts/floorplan_picture.py --def $(LEVEL_A)/final.def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
 	  --title "greenockite spare cells, $(LEVEL_A)/final.def" --spares spare_ -o doc/images/greenockite_spares.png
 
-# power tables of the documents, from the power reports of the sign-off's last whole runs
+# power tables of the documents, from the power reports of the sign-off's last whole runs; BEFORE_SIGNOFF
+# names the sign-off folder of an earlier release's run (BEFORE_RUN) for a column of its figures
 POWER_RUN ?= the last whole sign-off run
+BEFORE_RUN ?= an earlier release
+BEFORE_SIGNOFF ?=
 .PHONY: power-tables
 power-tables:
 	$(foreach name,greenockite greenockite_b,$(PYTHON) scripts/power_table.py --level $(name) --run "$(POWER_RUN)" \
-	  --report $(BUILD)/signoff/$(name)/report.json $(BUILD)/signoff/$(name)/power/instances.tsv -o doc/power_$(name).rst || exit 1;)
+	  --report $(BUILD)/signoff/$(name)/report.json $(BUILD)/signoff/$(name)/power/instances.tsv \
+	  $(if $(BEFORE_SIGNOFF),--before-run "$(BEFORE_RUN)" --before-report $(BEFORE_SIGNOFF)/$(name)/report.json \
+	  --before-instances $(BEFORE_SIGNOFF)/$(name)/power/instances.tsv) -o doc/power_$(name).rst || exit 1;)
 
 # static drop map of the first revision from the sign-off's last whole run, both supply nets
 DROP_RUN ?= $(BUILD)/signoff/greenockite/ir
