@@ -375,7 +375,7 @@ check-sdc-readback:
 	  RESULTS=$(CHECK_DIR)/$(call check_level,$(level)) REV=$(call check_revision,$(level)) SDC=$(CHECK_SDC_DIR)/func.sdc \
 	  CHECK_CORNER=$(corner) CHECK_NETLIST=$(CHECK_BUILD)/$(call check_level,$(level))/views/$(DESIGN).v \
 	  CHECK_SPEF=$(CHECK_BUILD)/$(call check_level,$(level))/views/$(DESIGN)_$(corner).spef \
-	  CHECK_MODE_SDC=$(call readback_sdc,$(call check_level,$(level)),$(mode)) \
+	  CHECK_MODE=$(mode) CHECK_MODE_SDC=$(call readback_sdc,$(call check_level,$(level)),$(mode)) \
 	  CHECK_REPORT=$(CHECK_DIR)/$(call check_level,$(level))/sdc_$(mode)_$(corner).txt \
 	  openroad -no_splash -threads 1 -exit flow/check_sdc_readback.tcl \
 	  > $(CHECK_DIR)/$(call check_level,$(level))/sdc_$(mode)_$(corner).log 2>&1 & } && ) wait && ) ) true

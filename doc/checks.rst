@@ -432,6 +432,19 @@ reference pins chosen at that corner. Shift mode has no constraints in the
 views and is read from ``constraints/shift.sdc``, which chooses its reference
 pins in the session.
 
+In shift mode ``scan_en`` is held at 1, and the timer passes no clock edge
+through a clock gate whose test enable is held at 1, so every register behind
+a gate would go untimed in the session while the sign-off times it. After the
+constraints are read, the session therefore moves the case value of
+``scan_en`` from the port to the scan enables of the scan flip-flops and
+leaves the gates' test enables free. Before this, the closing run
+``closing-6`` of release 2.0 failed the check on one item: in the first
+revision the sign-off's worst shift hold at the slow corner (29.8 ps) was a
+scan path behind the descrambler's lane gate, which the session did not
+time, and the session's worst lay 3.5 ps above it. With the case value moved,
+the session finds the sign-off's endpoint and reads 30.1 ps on the same
+layout.
+
 The sign-off's worst slack is taken from ``build/signoff/LEVEL/report.json``
 of its last whole run, the figures ``setup_slack_MODE_CORNER_ns`` and
 ``hold_slack_MODE_CORNER_ns``. That run must not be partial, and the

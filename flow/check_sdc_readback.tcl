@@ -27,6 +27,26 @@ if {$failed} {
 }
 set_propagated_clock [all_clocks]
 
+# the timer passes no clock edge through a clock gate whose test enable is held at 1, which leaves every
+# register behind a gate untimed in shift mode; there the scan enable is held at the flip-flops' scan
+# enables instead, and the gates' test enables are left free, so that those registers are timed
+if {$::env(CHECK_MODE) eq "shift"} {
+  set scan_pins {}
+  foreach cell [get_cells -filter "ref_name =~ SDF*"] {
+    lappend scan_pins [get_pins [get_full_name $cell]/SE]
+  }
+  set gate_pins {}
+  foreach cell [get_cells -filter "ref_name =~ ICG*"] {
+    lappend gate_pins [get_pins [get_full_name $cell]/SE]
+  }
+  if {![llength $scan_pins] || ![llength $gate_pins]} {
+    error "shift mode: [llength $scan_pins] scan flip-flops and [llength $gate_pins] clock gates found"
+  }
+  unset_case_analysis [get_ports $scan_enable_port]
+  set_case_analysis 1 $scan_pins
+  puts "shift mode: scan_en held at [llength $scan_pins] scan enables, [llength $gate_pins] clock gates left free"
+}
+
 # a load set after the parasitics is timed only once they are read again
 read_spef $::env(CHECK_SPEF)
 sta::find_timing_cmd 1
@@ -50,6 +70,7 @@ puts $out "corner $corner"
 puts $out "constraints $sdc_file"
 puts $out "netlist $::env(CHECK_NETLIST)"
 puts $out "parasitics $::env(CHECK_SPEF)"
+puts $out "mode $::env(CHECK_MODE)"
 puts $out "unmatched [llength $unmatched_constraints] [lrange $unmatched_constraints 0 4]"
 foreach line [split $messages \n] {
   if {[string trim $line] ne ""} {

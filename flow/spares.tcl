@@ -126,11 +126,12 @@ proc spare_cell {master name x y orient} {
   return $inst
 }
 
-# each cluster stands on a few rows around its grid point, the cells of each row side by side; the
-# detailed placement legalizes them against the placed logic
 # the flip-flops' clock pins join the clock, so that the tree builder balances them and the timer sees
 # no unclocked register; their data and scan pins are tied low like the gates' inputs
 set clock_net [[$block findBTerm $spare_clock] getNet]
+
+# each cluster stands on a few rows around its grid point, the cells of each row side by side; the
+# detailed placement legalizes them against the placed logic
 set kept {}
 set cell_count 0
 set area 0

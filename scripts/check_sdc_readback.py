@@ -34,7 +34,7 @@ def read_report(path):
     report = {"clocks": {}, "messages": []}
     for line in lines[:-1]:
         words = line.split()
-        if words[0] in ("corner", "constraints", "netlist", "parasitics"):
+        if words[0] in ("corner", "constraints", "netlist", "parasitics", "mode"):
             report[words[0]] = words[1]
         elif words[0] == "unmatched":
             report["unmatched"] = (int(words[1]), " ".join(words[2:]))
@@ -99,8 +99,8 @@ def main():
                 except ValueError as error:
                     verdict.item(name, False, f"{stem}.txt: {error}")
                     continue
-                if report is None or report.get("corner") != corner:
-                    verdict.item(name, False, f"{stem}.txt is missing or did not reach its end")
+                if report is None or report.get("corner") != corner or report.get("mode") != mode:
+                    verdict.item(name, False, f"{stem}.txt is missing, did not reach its end or is of another mode")
                     continue
                 messages = report["messages"]
 
