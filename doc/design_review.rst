@@ -170,3 +170,69 @@ Later cases
        synchronous. Run ``resets`` checks that outputs change only after
        clock edges; the crossings check of the sign-off holds the raw reset
        to synchronizer chains.
+
+Release 2.0
+-----------
+
+Release 2.0 gates the memory macros' clocks and adds spare cells. Its plan
+was reviewed before the change, with these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 15 45
+
+   * - Id
+     - Case
+     - Outcome
+     - Fix and test
+   * - G1
+     - The register clock gate (ICGx1) cannot drive a macro's 25 fF clock
+       pin: about 190 ps of delay and a 371 ps slew at the slow corner, so
+       the macros would arrive at 386 to 440 ps, over the 350 ps insertion
+       limit.
+     - fixed in the plan
+     - Each SRAM wrapper has its own ICGx8DC gate (``macro_clock_gate``),
+       fixed at its macro's clock pin, and the tree aims each gate's output
+       at the registers' mean arrival. Sign-off ``clocks`` (clock slew at
+       typical) and the project's ``check-clock-insertion`` at every corner,
+       macros measured behind their gates. Run ``gates-1`` shows the slew
+       that a gate left at the channel's mouth gives.
+   * - G2
+     - A gate's clock pin sees the clock about one gate delay before the
+       macro does, so its enable must arrive about 60 ps earlier than
+       ``ce_in`` needed.
+     - fixed in the plan
+     - The enable is budgeted at the gate, whose Liberty clock-gating check
+       the timer applies. Sign-off ``slack`` (setup at the slow corner,
+       gating checks included).
+   * - G3
+     - The clock tree stage's macro step reconnects each macro clock pin to a
+       leaf buffer. Left as it was, it would bypass the gates and the macros
+       would run free again.
+     - fixed in the plan
+     - The step works on the gates' clock pins and keeps every gate-to-macro
+       net; the stage stops if a gate drives anything but its macro. The
+       project's ``check-macro-clock`` holds every macro clock pin of both
+       final netlists to a gate of its own, and was seen to fail on release
+       1.0.1's netlists, whose macros hang on clock buffers.
+   * - G4
+     - Spare flip-flops stand in no scan chain, so the project's scan-chain,
+       scan-shift and floorplan checks would fail on them; tied off, their
+       clocks would leave them unclocked for the insertion check and the
+       timer.
+     - fixed in the plan
+     - The three checks leave out exactly the ``spare_`` cells, with the
+       reason beside the exclusion, and each was seen to fail on a copy with
+       one unchained or unclocked flip-flop outside the prefix
+       (``doc/checks.rst``). The spare flip-flops' clock pins are on
+       ``clk`` (run ``spares-1``).
+   * - G5
+     - The power plan rests on the tone buffer's access pattern: of its 16
+       macros only one is read in a cycle, and each is written at most once
+       in 16 stream beats.
+     - premise measured
+     - ``make access-duty`` counts every macro's accesses in the workload
+       (run ``power-1``): at most one tone macro is read in any cycle; each
+       tone macro is written about once in 16 beats over the run, once in 8
+       while its half fills, at 0.9% of cycles. The measured duties give the
+       derived power, which the closing run's power report is compared with.
