@@ -224,7 +224,7 @@ was reviewed before the change, with these cases.
      - The three checks leave out exactly the ``spare_`` cells, with the
        reason beside the exclusion, and each was seen to fail on a copy with
        one unchained or unclocked flip-flop outside the prefix
-       (``doc/checks.rst``). The spare flip-flops' clock pins are on
+       (project checks, section Faults seen). The spare flip-flops' clock pins are on
        ``clk`` (run ``spares-1``).
    * - G5
      - The power plan rests on the tone buffer's access pattern: of its 16

@@ -7,17 +7,13 @@ first revision (level ``greenockite``) is the planned outline. The second
 the channel estimator and is built from the same scan-inserted netlist, so
 the two revisions are logically equal and differ only in outline, east pin
 positions, placement and the sizes and buffers that timing repair chose.
-The figures below come from the layouts of the closing run ``closing-1``
-(commit c5a2d26, ``runs/closing-1.rst``), which the closing run ``closing-3``
-of Release 1.0.1 repeats, unless a row names another run.
-
-Release 1.1 adds the table-overflow interrupt (``IRQ`` bit 2) as a
-functional ECO on the routed layouts of Release 1.0.1, one level for each
-revision: ``greenockite_eco`` and ``greenockite_b_eco``. These are the
-levels to integrate. Their ports, pins, pin order and outline are those of
-Release 1.0.1, and every Release 1.0.1 cell keeps its place, so the sections
-below hold for them as written except where the section Release 1.1 says
-otherwise.
+The levels to integrate are those of Release 2.0, ``greenockite`` and
+``greenockite_b``. Release 2.0 is a full-layer revision: it holds the
+table-overflow interrupt (``IRQ`` bit 2) in its RTL, gates each memory
+macro's clock and carries spare cells for later metal-only changes. The
+figures below come from the layouts of its closing run ``closing-7``
+(run record ``closing-7``), unless a row names another run. The section
+Changes against Release 1.1 lists what changed at the boundary.
 
 Floorplan
 ---------
@@ -34,13 +30,13 @@ Quantity            First revision               Second revision
 =================== ============================ ============================
 rule                51%, core 1.4:1              56%, the first revision's
                                                  core height
-standard-cell area  8,945.9 um2 (51,977 cells)     the same netlist
+standard-cell area  8,962.9 um2 (52,025 cells)     the same netlist
 macro area          30,264 um2 (21 x 1,404.5,    the same
                     2 x 351.1, 1 x 68.1)
-core                328.104 x 234.360 um         298.782 x 234.360 um
-die                 330.264 x 236.520 um         300.942 x 236.520 um
-die area            78,114 um2                   71,179 um2
-east strip          none                         29.322 um
+core                328.158 x 234.630 um         298.566 x 234.630 um
+die                 330.318 x 236.790 um         300.726 x 236.790 um
+die area            78,216 um2                   71,209 um2
+east strip          none                         29.592 um
 =================== ============================ ============================
 
 Macros
@@ -67,7 +63,16 @@ south            tone half 0 (banks 0 to 7), the stacked sine pair, the   257
 ================ ======================================================== ====
 
 Both rows are anchored to the west edge and end before the second
-revision's east edge (299.9 um), so only the east logic zone narrows. The
+revision's east edge (299.6 um), so only the east logic zone narrows.
+
+Each macro's clock gate (``macro_clock_gate``, an ICGx8DC cell) stands at
+the macro's clock pin, which lies at the outer end of the pin edge next to
+the core edge. Where no row is within 10 um of the pin, the floorplan cuts a
+short row across the channel on the row nearest the pin, 2 um from both
+macros, and fills it with a tap at each end, the gate and decap cells, all
+fixed (``macro_gate_row_N``). 22 gates stand in such rows, 2.5 to 2.7 um from
+their pins, and the two sine macros' gates in the rows of the sine channel,
+6.6 um away. The
 macros are found by master and instance name in ``flow/floorplan.tcl``.
 The floorplan pictures (``make doc-pictures``) show the macros by unit and
 the cells coloured by unit:
@@ -89,6 +94,42 @@ transform under its three north-row macros, the search between the profile
 macros and the east edge, and the register file under the resource table at
 the north edge. The placer is free within the band.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 37 clusters of spare cells as the reserve for metal-only
+changes, the same cells by name in both revisions (``spare_c00_...`` to
+``spare_c36_...``). Their size follows Release 1.1's change, 36 gates and 7
+scan flip-flops near the register file: 13 inverters, 5 AND2, 4 OR2, 2 NOR2,
+2 AND3, an OR5 and 9 AND-OR gates. In metal only, an AND or OR becomes a NAND
+or NOR with an inverter, or an AO21 or OA21 with one input tied, and a
+multiplexer an AO22 with an inverted select. A cluster holds 12 gates (3 INVx1, 2 NAND2x1, 2 NOR2x1, AO21x1, OA21x2,
+AO22x1, XOR2x1, BUFx2), 3 SDFHx1 and a TIELOx1, so three clusters hold a
+change of that size with 9 flip-flops. The grid is 11 by 2 clusters over the
+band (a pitch of 29.8 um in the first revision and 27.1 um in the second),
+2 by 3 over each east region beside the macro rows and 1 by 3 in the sine
+stack's channel: 592 cells and 80.9 um2, 1.1% of the cells.
+
+=============================================== ============== ==============
+Reach (``scripts/spare_reach.py``)              First revision Second revision
+=============================================== ============== ==============
+clusters within 50 um of any logic cell         at least 2     at least 2
+logic cells with 3 clusters within 50 um        99.2%          99.9%
+distance within which every cell has 3 clusters 71.0 um        68.4 um
+``u_ahb``: distance to its third cluster        50.8 um        32.4 um
+=============================================== ============== ==============
+
+Gate inputs and the flip-flops' data, scan input and scan enable are tied
+low through the cluster's tie cell, and every output is open. Gates and tie
+cells are ``dont_touch``. The flip-flops are not, and their clock pins are on
+``clk``, so that the tree balances them with the registers and a change can
+use them without a new clock branch. They are in no scan chain. A change
+that uses a spare flip-flop must add it to a chain or accept it outside.
+The map (``make doc-pictures``):
+
+.. image:: images/greenockite_spares.png
+   :width: 600
+
 Pins
 ~~~~
 
@@ -102,7 +143,9 @@ south ``clk``, ``rst_n``, ``hclk``, ``hrst_n``  M7      x 145.0 to 148.0
 ===== ========================================= ======= ======================
 
 North, south and west pins lie inside the second revision's width and have
-the same coordinates in both revisions. East pins keep their order on each
+the same coordinates in both revisions. The north pins lie on the die's top
+edge, at y 236.540 um in Release 2.0, and the east pins on each revision's
+east edge. East pins keep their order on each
 revision's east edge. ``make check-pins`` compares them on the final layouts
 and on both LEF abstracts. The full pin tables, with every bus's first and
 last bit and the supply straps, are generated from the final layouts by
@@ -155,16 +198,19 @@ Static drop
 ~~~~~~~~~~~
 
 The sign-off's ``ir`` check solves the static drop of each rail with the
-power of the simulated workload, fed at the sites above. The figures are
-those of the closing run ``closing-3``, with locations in um:
+power of the simulated workload, each macro counted at its own Liberty power
+plus the specification's basis (section Macro power), fed at the sites
+above. The figures are those of the closing run ``closing-7``, with
+locations in um:
 
 =========== ========================================== ==========================================
 Revision    VDD, worst drop and where                  VSS, worst rise and where
 =========== ========================================== ==========================================
-first       10.17 mV (1.45%), clock buffer             10.24 mV (1.46%), hold buffer
-            ``macro_clock_49693`` at (262.44, 1.89)    ``hold17652`` at (263.93, 219.78)
-second      10.18 mV (1.45%), clock buffer             9.93 mV (1.42%), clock buffer
-            ``macro_clock_49744`` at (262.44, 1.89)    ``macro_clock_49744`` at (262.44, 1.62)
+first       6.28 mV (0.90%), clock buffer              5.46 mV (0.78%), clock buffer
+            ``clkbuf_leaf_10__015499_`` at             ``clkbuf_leaf_8__015499_`` at
+            (231.77, 144.45)                           (225.45, 144.72)
+second      6.93 mV (0.99%), clock buffer              6.02 mV (0.86%), clock buffer
+            ``clkbuf_1_0__f_clk`` at (187.27, 105.03)  ``clkbuf_1_0__f_clk`` at (187.27, 105.30)
 =========== ========================================== ==========================================
 
 The figures are estimates, because the SRAM views are typical-only and the
@@ -172,7 +218,7 @@ workload's activity comes from a simulation without cell delays, so it
 carries no glitches.
 
 The limit is 3% of 0.7 V per rail for this block alone, so each rail keeps
-more than half of it. In a hierarchy the
+more than two thirds of it. In a hierarchy the
 chip's own drop down to the block's M9 comes on top, so the plan must keep
 its share within the chip's budget. The drop map of the first revision:
 
@@ -183,10 +229,12 @@ Macro power
 ~~~~~~~~~~~
 
 The specification budgets 2.5 mW per 256x128 macro and 1.0 mW per smaller
-macro. The sign-off counts each macro with its own Liberty power at the
-workload, with nothing added, and every macro lies above its basis, so no
-macro is counted below the specification. Each macro type's least and most
-power stand in the tables of the section Power, beside the basis.
+macro for the static drop. With gated clocks the macros' own Liberty power
+at the workload lies below that basis (0.13 to 1.95 mW), so the sign-off
+adds the basis to each macro's own power (``[power] macro_mw`` of the
+limits) and judges the drop at no less than the basis: 55.5 mW in all
+(21 x 2.5 + 3 x 1.0 mW). The sign-off's ``power_mw`` holds the basis; the
+workload's own power, without it, is given beside it in the section Power.
 
 Clocking
 --------
@@ -194,10 +242,13 @@ Clocking
 ``clk`` and ``hclk`` enter on M7 at the south edge near x = 145 um, cross the
 south macro row on M7 and meet the clk root at the south boundary of the
 band. The tree is built from BUFx12-class buffers with clock wires estimated
-on M5. Macro clock pins are taken off the net before the tree is built and
-hung on the register tree afterwards, so that the macros arrive within the
-registers' spread rather than on a separate early tree. hclk has its own
-small tree to the register file at the north edge.
+on M5. Each macro's clock passes its own clock gate at the pin. The gates'
+clock pins are taken off the net before the tree is built and hung on the
+register tree afterwards, each gate keeping its own net to its macro, so
+that the macros arrive within the registers' spread rather than on a
+separate early tree. The spare flip-flops are sinks of the tree like any
+register. hclk has its own small tree to the register file at the north
+edge.
 
 The insertion delay budget is 350 ps to every sink at the slow corner. The
 FFT and channel-estimator trees can be balanced to the latest and mean
@@ -207,18 +258,20 @@ corner's SPEF):
 ======== ====== ================ ================ ================
 Revision Clock  Slow (ps)        Typical (ps)     Fast (ps)
 ======== ====== ================ ================ ================
-first    clk    283.8 / 263.3 /  226.3 / 199.6 /  196.1 / 165.9 /
-                209.2            163.3            136.0
-first    hclk   149.7 / 138.6    120.2 / 110.7    104.9 / 96.1
-second   clk    263.8 / 253.0 /  212.0 / 190.9 /  184.2 / 157.8 /
-                202.4            155.6            128.5
-second   hclk   132.4 / 122.3    106.7 / 98.2     93.5 / 85.5
+first    clk    285.5 / 267.6 /  214.9 / 202.6 /  177.6 / 168.4 /
+                190.1            145.9            121.5
+first    hclk   177.9 / 149.5    138.4 / 115.9    118.0 / 97.9
+second   clk    279.0 / 254.3 /  213.1 / 192.4 /  177.4 / 159.9 /
+                187.7            143.9            117.3
+second   hclk   180.3 / 151.2    140.3 / 117.1    119.3 / 98.9
 ======== ====== ================ ================ ================
 
-clk gives the latest, mean and earliest arrival over its 12,325 sinks (12,301
-flip-flops and 24 macros), hclk the latest and earliest over its 333 sinks;
-the hclk figures are the clock pins' insertion of the timing model, which
-``make check-timing-model`` holds within 0.1 ps of the layout.
+clk gives the latest, mean and earliest arrival over its 12,438 sinks
+(12,414 flip-flops, of them 111 spares, and 24 macros behind their gates),
+hclk the latest and earliest over its 338 sinks. The macros arrive at 205 to
+253 ps in the first revision and 203 to 258 ps in the second at the slow
+corner, against a mean of 248 and 235 ps over all sinks (the flow's clock
+report of the final layout).
 
 Port timing
 -----------
@@ -294,19 +347,22 @@ Test
 
 Full scan with 8 chains, stitched by location after the first global
 placement. Every chain shifts on the rising edge of its clock with
-``scan_en`` and ``test_mode`` at 1, and every clock gate is the kit's
-integrated clock gate with ``scan_en`` on its test enable. The kit's scan
+``scan_en`` and ``test_mode`` at 1, and every clock gate, the macros' gates
+included, is the kit's integrated clock gate with ``scan_en`` on its test
+enable, so the macros are clocked in every shift cycle. Spare flip-flops are
+in no chain. The kit's scan
 flip-flop has only an inverted output, so a chain inverts once per
 flip-flop, and ``make check-scan-shift`` shifts every chain of the final
 netlists.
 
-======= ====== ====== ================= ==================
-Chain   Clock  Length Scan in           Scan out
-======= ====== ====== ================= ==================
-0 to 6  clk    1,757  ``scan_in[0]`` to ``scan_out[0]`` to
-                      ``scan_in[6]``    ``scan_out[6]``
-7       hclk   329    ``scan_in[7]``    ``scan_out[7]``
-======= ====== ====== ================= ==================
+======= ====== ============== ================= ==================
+Chain   Clock  Length         Scan in           Scan out
+======= ====== ============== ================= ==================
+0 to 6  clk    1,757 (chains  ``scan_in[0]`` to ``scan_out[0]`` to
+               3 and 6:       ``scan_in[6]``    ``scan_out[6]``
+               1,758)
+7       hclk   334            ``scan_in[7]``    ``scan_out[7]``
+======= ====== ============== ================= ==================
 
 ================ ============ ============ ===============================
 Control          Functional   Shift        Meaning
@@ -322,53 +378,58 @@ Power
 -----
 
 Power at the sustained workload is the sign-off's ``power`` figure of the
-closing run ``closing-3``, at the typical corner with extracted parasitics
-and the clocks at their signed-off periods: 100.04 mW in the first revision
-and 100.35 mW in the second, of which the macros draw 78.86 mW and 78.99 mW.
-The tables below are generated by ``make power-tables`` from the same run.
-The table by kind gives the sign-off's own figures (leakage is part of the
-other rows), and the tables by unit and by macro type sum its power report
-(``power/instances.tsv``). Cells that carry no unit in their name are
-synthesized gates and repair buffers, which the flat netlist does not place
-in a unit. The figures are estimates, because the SRAM views are
-typical-only and the activity comes from a simulation without cell delays,
-so it carries no glitches.
+closing run ``closing-7``, at the typical corner with extracted parasitics
+and the clocks at their signed-off periods. The workload's own power is
+29.14 mW in the first revision and 29.31 mW in the second, of which the
+macros draw 10.31 mW and 10.31 mW. The sign-off's ``power_mw`` adds the
+specification's basis of 55.5 mW on the macros (section Macro power) and
+reads 84.64 mW and 84.81 mW. Release 1.0.1 and 1.1 drew 100.0 mW, 78.9
+mW of it in the macros, whose clocks ran free.
+
+The tables below are generated by ``make power-tables`` from the same run,
+with release 1.0.1's figures from its layouts as rebuilt by ``closing-5``
+beside them. The table by kind gives the sign-off's own figures, with and
+without the basis (leakage is part of the other rows), and the tables by
+unit and by macro type sum its power report (``power/instances.tsv``), which
+holds each instance's own power without the basis. Cells that carry no unit
+in their name are synthesized gates, repair buffers and spare cells, which
+the flat netlist does not place in a unit. The figures are estimates,
+because the SRAM views are typical-only and the activity comes from a
+simulation without cell delays, so it carries no glitches.
 
 .. include:: power_greenockite.rst
 
 .. include:: power_greenockite_b.rst
 
-Release 1.1
------------
+Changes against Release 1.1
+---------------------------
 
-The ECO adds 43 cells to each revision (7 scan flip-flops and 36 gates) and
-removes 2, and places the new cells in the free sites of the logic band
-without moving any other cell (``runs/eco-1.rst``). The new flip-flops join
-the scan chains of their clocks:
-
-======= ====== ============== ==============
-Chain   Clock  Release 1.0.1  Release 1.1
-======= ====== ============== ==============
-0 to 3  clk    1,757          1,757
-4, 5    clk    1,757          1,758
-6       clk    1,757          1,757
-7       hclk   329            334
-======= ====== ============== ==============
-
-The ECO levels keep the timing of Release 1.0.1 within a few ps. In the
-closing runs ``closing-4`` and ``closing-5`` (equal layouts) setup at the slow corner was +29.0 ps (first) and
-+40.4 ps (second), hold at the fast corner +11.4 ps and +12.0 ps, and no new
-path was among the worst. Their workload power is 100.05 mW and 100.36 mW,
-and the static drop and its worst points are those of the section Static
-drop to the printed digit. The utilization of the second revision rises to
-56.004% against its target of 56%, because its frozen outline leaves no
-room for the seven new flip-flops within the target. This miss is open and
-not signed off; a larger outline for the second revision would close it.
-
-Each ECO level's views are built by ``make eco-final`` into
-``build/greenockite_eco/views`` and ``build/greenockite_b_eco/views``, with
-the file names and checks of the table below; the project checks run on
-them with ``make eco-checks``.
+========================== ===================================================
+Item                       Change
+========================== ===================================================
+outline                    derived again from Release 2.0's scan-inserted
+                           netlist: die 330.318 x 236.790 um (first, was
+                           330.264 x 236.520) and 300.726 x 236.790 um
+                           (second, was 300.942 x 236.520)
+pin coordinates            north pins at y 236.540 um (was 236.270), east
+                           pins at x 330.068 um (first, was 330.014) and
+                           300.476 um (second, was 300.692); west and south
+                           pins, pin order, layers and sizes unchanged
+supply sites               unchanged in x and y; the straps follow the new
+                           height
+power                      29.1 mW at the workload without the basis (was
+                           100.0 mW); the sign-off adds 55.5 mW of basis on
+                           the macros
+macro clocks               each macro's clock gated at its pin; ``ce_in``
+                           unchanged
+interrupt                  ``IRQ`` bit 2 in the RTL, as in Release 1.1
+spare cells                37 clusters, 592 cells, as the reserve for
+                           metal-only changes (section Spare cells)
+scan chains                1,757 flip-flops on clk chains, 1,758 on chains 3
+                           and 6 (Release 1.1: 4 and 5), 334 on hclk
+timing views               new figures; the port budgets and exceptions are
+                           unchanged
+========================== ===================================================
 
 Hand-off
 --------

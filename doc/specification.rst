@@ -24,9 +24,11 @@ the resource's Zadoff-Chu sequence, the repeated periods are branches, repeated
 symbols and occasions, and the noise that remains is measured on taps that
 carry no signal and subtracted.
 
-The die areas of release 1.0.1, built from the RTL frozen at commit 77a5668,
-are 78,114 um2 (330.3 x 236.5 um) for the first revision and 71,179 um2
-(300.9 x 236.5 um) for the second.
+The RTL of release 2.0 was frozen at commit 42d1b5f. The die areas as built
+from it are 78,216 um2 (330.3 x 236.8 um) for the first revision and 71,209
+um2 (300.7 x 236.8 um) for the second. Release 1.0.1, built from the RTL
+frozen at commit 77a5668, had 78,114 um2 (330.3 x 236.5 um) and 71,179 um2
+(300.9 x 236.5 um), which the sign-off limits still hold as goals.
 
 Terms
 -----

@@ -43,3 +43,11 @@ closing-5,greenockite_eco,77a5668 + eco/rtl.patch,make signoff --record,29.0,0,1
 closing-5,greenockite_b_eco,77a5668 + eco/rtl.patch,make signoff --record,40.4,0,12.0,,0,10544.4,"commit 8975666; SIGNOFF PASS; layouts equal to closing-4; utilization 56.004% open in signoff/pending"
 release-4,greenockite_eco,77a5668 + eco/rtl.patch,sign-off --release,29.0,0,11.4,,0,10540.4,"commit 8975666 (closing-5 clone); SIGNOFF PASS"
 release-4,greenockite_b_eco,77a5668 + eco/rtl.patch,sign-off --release,40.4,0,12.0,,0,10544.4,"commit 8975666 (closing-5 clone); SIGNOFF PASS"
+rtl-2.0,greenockite,42d1b5f,"sign-off --only lock,design,bench and --only coverage,mutants",,,,,,,"release 2.0 RTL; bench 16 of 16 items, bench_group_cycles 1892; coverage 3 of 3; mutants 28 of 30 and 19 of 20"
+gates-a,greenockite,42d1b5f,clock tree,8.9,0,10.0,,,,"macro clock gates on the nearest free site, 20 of 24 at the channel's mouth; worst clock slew 182.4 ps at a macro pin, slow corner; not kept"
+gates-b,greenockite,42d1b5f,clock tree,11.0,0,10.0,,,,"macro clock gates at their pins, 22 in short rows of their own; worst clock slew 45.9 ps, slow corner"
+spares-b,greenockite,42d1b5f,global route,26.0,0,10.2,7,,,"36 spare clusters, none in the sine channel's strip; the edges over the sine macro stay; not kept"
+closing-6,greenockite,42d1b5f,make signoff --record,33.3,0,11.4,9,0,9979.5,"commit b7631ae; SIGNOFF OPEN, goals open (die area, listed); project checks FAIL on one constraint read-back item"
+closing-6,greenockite_b,42d1b5f,make signoff --record,40.1,0,11.9,0,0,10031.0,"commit b7631ae; SIGNOFF OPEN, goals open (die area, listed)"
+closing-7,greenockite,42d1b5f,make signoff --record,33.3,0,11.4,9,0,9979.5,"commit b366b18; SIGNOFF OPEN, goals open (die area, listed); project checks PASS; layouts equal to closing-6; workload power 29.14 mW"
+closing-7,greenockite_b,42d1b5f,make signoff --record,40.1,0,11.9,0,0,10030.7,"commit b366b18; SIGNOFF OPEN, goals open (die area, listed); project checks PASS; EQUIVALENT (strict); workload power 29.31 mW"
