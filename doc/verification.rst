@@ -452,9 +452,9 @@ stuck at 0                                   below)
 stuck at 0 (``scan_uses_port`` taken as 0)
 ``reset_sync``: ``u_reset_view.meta`` stuck  the ``resets`` run, ``HSTATUS`` at
 at 1                                         each edge of ``rst_n``
-``group_sequencer``: ``scan_state ==         the ``ahb`` run, register reads
-SCAN_READ`` stuck at 0 in the table port's   against the copy
-next state
+``group_sequencer``: the compare of          the ``ahb`` run, register reads
+``scan_state`` with ``SCAN_READ`` stuck at   against the copy
+0 in the table port's next state
 ============================================ ===================================
 
 With these tests, a run of ``signoff run signoff/greenockite.toml --only

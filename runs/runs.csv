@@ -51,3 +51,5 @@ closing-6,greenockite,42d1b5f,make signoff --record,33.3,0,11.4,9,0,9979.5,"comm
 closing-6,greenockite_b,42d1b5f,make signoff --record,40.1,0,11.9,0,0,10031.0,"commit b7631ae; SIGNOFF OPEN, goals open (die area, listed)"
 closing-7,greenockite,42d1b5f,make signoff --record,33.3,0,11.4,9,0,9979.5,"commit b366b18; SIGNOFF OPEN, goals open (die area, listed); project checks PASS; layouts equal to closing-6; workload power 29.14 mW"
 closing-7,greenockite_b,42d1b5f,make signoff --record,40.1,0,11.9,0,0,10030.7,"commit b366b18; SIGNOFF OPEN, goals open (die area, listed); project checks PASS; EQUIVALENT (strict); workload power 29.31 mW"
+release-5,greenockite,42d1b5f,sign-off --release,33.3,0,11.4,9,0,9979.5,"commit b366b18 (closing-7 clone); SIGNOFF FAIL on goals alone (die area of release 1.0.1, listed as open); further DRC draws --seed 2 and 3 clean"
+release-5,greenockite_b,42d1b5f,sign-off --release,40.1,0,11.9,0,0,10030.7,"commit b366b18 (closing-7 clone); SIGNOFF FAIL on goals alone (die area of release 1.0.1, listed as open); further DRC draws --seed 2 and 3 clean"
