@@ -11,9 +11,9 @@ The levels to integrate are those of Release 2.0, ``greenockite`` and
 ``greenockite_b``. Release 2.0 is a full-layer revision: it holds the
 table-overflow interrupt (``IRQ`` bit 2) in its RTL, gates each memory
 macro's clock and carries spare cells for later metal-only changes. The
-figures below come from the layouts of its closing run ``closing-7``
-(run record ``closing-7``), unless a row names another run. The section
-Changes against Release 1.1 lists what changed at the boundary.
+figures below come from the layouts of its closing run ``closing-7``, unless
+a row names another run. The section Changes against Release 1.1 lists what
+changed at the boundary.
 
 Floorplan
 ---------
@@ -70,12 +70,11 @@ the macro's clock pin, which lies at the outer end of the pin edge next to
 the core edge. Where no row is within 10 um of the pin, the floorplan cuts a
 short row across the channel on the row nearest the pin, 2 um from both
 macros, and fills it with a tap at each end, the gate and decap cells, all
-fixed (``macro_gate_row_N``). 22 gates stand in such rows, 2.5 to 2.7 um from
-their pins, and the two sine macros' gates in the rows of the sine channel,
-6.6 um away. The
-macros are found by master and instance name in ``flow/floorplan.tcl``.
-The floorplan pictures (``make doc-pictures``) show the macros by unit and
-the cells coloured by unit:
+fixed (``macro_gate_row_N``). 22 gates stand in such rows, 2.5 to 2.7 um
+from their pins, and the two sine macros' gates in the rows of the sine
+channel, 6.6 um away. The macros are found by master and instance name in
+``flow/floorplan.tcl``. The floorplan pictures (``make doc-pictures``) show
+the macros by unit and the cells coloured by unit:
 
 .. image:: images/greenockite_floorplan.png
    :width: 600
@@ -101,14 +100,15 @@ The layout holds 37 clusters of spare cells as the reserve for metal-only
 changes, the same cells by name in both revisions (``spare_c00_...`` to
 ``spare_c36_...``). Their size follows Release 1.1's change, 36 gates and 7
 scan flip-flops near the register file: 13 inverters, 5 AND2, 4 OR2, 2 NOR2,
-2 AND3, an OR5 and 9 AND-OR gates. In metal only, an AND or OR becomes a NAND
-or NOR with an inverter, or an AO21 or OA21 with one input tied, and a
-multiplexer an AO22 with an inverted select. A cluster holds 12 gates (3 INVx1, 2 NAND2x1, 2 NOR2x1, AO21x1, OA21x2,
-AO22x1, XOR2x1, BUFx2), 3 SDFHx1 and a TIELOx1, so three clusters hold a
-change of that size with 9 flip-flops. The grid is 11 by 2 clusters over the
-band (a pitch of 29.8 um in the first revision and 27.1 um in the second),
-2 by 3 over each east region beside the macro rows and 1 by 3 in the sine
-stack's channel: 592 cells and 80.9 um2, 1.1% of the cells.
+2 AND3, an OR5 and 9 AND-OR gates. In metal only, an AND or OR becomes a
+NAND or NOR with an inverter, or an AO21 or OA21 with one input tied, and a
+multiplexer an AO22 with an inverted select. A cluster holds 12 gates (3
+INVx1, 2 NAND2x1, 2 NOR2x1, AO21x1, OA21x2, AO22x1, XOR2x1, BUFx2), 3 SDFHx1
+and a TIELOx1, so three clusters hold a change of that size with 9
+flip-flops. The grid is 11 by 2 clusters over the band (a pitch of 29.8 um in the
+first revision and 27.1 um in the second), 2 by 3 over each east region
+beside the macro rows and 1 by 3 in the sine stack's channel: 592 cells and
+80.9 um2, 1.1% of the cells.
 
 =============================================== ============== ==============
 Reach (``scripts/spare_reach.py``)              First revision Second revision
