@@ -167,6 +167,28 @@ views: $(LEVEL_A)/views $(LEVEL_B)/views
 
 final: gds views
 
+# release 2.1: a copy of the RTL and testbench with the patches of eco/ applied in name order; the
+# release 2.0 sources stay as they are
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TB_FILES := $(sort $(wildcard tb/*.sv tb/*.svh))
+ECO_BASE_RTL := $(sort $(wildcard rtl/*.sv))
+
+$(ECO_SRC)/source.stamp: FORCE | $(BUILD)/eco/src/
+	@$(STAMP) $@ $(ECO_BASE_RTL) $(ECO_TB_FILES) $(ECO_PATCHES)
+
+$(ECO_SRC)/applied: $(ECO_SRC)/source.stamp
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && cp -r rtl tb $(ECO_SRC)/
+	@for patch_file in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch_file || exit 1; done
+	@touch $@
+
+# the ECO levels' design description: design.json with its RTL and bench files taken from the patched copy
+eco/design.json: design.json scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py --design design.json --source build/eco/src -o $@
+
+.PHONY: eco-source
+eco-source: $(ECO_SRC)/applied
+
 # continuous integration: synthesis through global placement of the first revision, which fails on
 # an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply
 ci-flow: $(LEVEL_A)/3_3_global_place.odb
