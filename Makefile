@@ -346,7 +346,8 @@ endef
 check-clock-insertion:
 	@$(call clock_reports,func)
 	@$(PYTHON) scripts/check_clock_insertion.py $(foreach name,$(CHECK_NAMES),$(foreach corner,$(CHECK_CORNERS),\
-	  --report $(name):$(corner)=$(CHECK_DIR)/$(name)/clock_func_$(corner).txt))
+	  --report $(name):$(corner)=$(CHECK_DIR)/$(name)/clock_func_$(corner).txt) \
+	  --layout $(name)=$(CHECK_BUILD)/$(name)/final.def) $(CHECK_LEFS)
 
 # every macro clock pin on a clock gate of its own in each final netlist
 check-macro-clock:

@@ -22,7 +22,8 @@ Target                    Check                   Limit                         
 ``check-reset-x``         control outputs after   no unknown value after both resets   RTL, ``final.v``, cell and macro models
                           reset                   at their minimum length
 ``check-clock-insertion`` clk insertion delay     at most 350 ps to every sink, each   ``final.def``, ``final_CORNER.spef``,
-                                                  corner                               ``constraints/func.sdc``, Liberty
+                                                  corner                               ``constraints/func.sdc``, Liberty,
+                                                                                       cell LEFs
 ``check-macro-clock``     macro clock gates       every macro clock pin on an ICGx8DC  ``final.v``, cell and macro LEFs
                                                   gate of its own, 24 macros on 24
                                                   gates
@@ -119,11 +120,13 @@ port of each flip-flop, and compares length, clock and end registers with
 ``scan_chains.txt``. A fork, a second visit, a chain that ends elsewhere, a
 register of the other clock and a scan flip-flop in no chain fail.
 
-Spare cells, whose instance names begin with ``spare_``, are left out of
-the chains and of the flip-flops in no chain, because their inputs are tied
-and their outputs open until a later change uses them. The check prints how
-many it left out. The floorplan check (``make check-floorplan``) leaves them
-out of its chain check in the same way.
+A used spare flip-flop is a scan flip-flop like any other and must stand in
+a chain, where it counts in the chain's length. Unused spare flip-flops are
+left out of the flip-flops in no chain, and the check prints how many it left
+out (see Spare cells). A change that chains a spare must list the longer
+chain in ``scan_chains.txt``, because length and end registers are compared
+exactly. The floorplan check (``make check-floorplan``) treats spares the
+same way in its chain check.
 
 ``tb/scan_shift_tb.sv`` then shifts the final netlist in the simulator, in
 four states and zero delay, with ``scan_en`` and ``test_mode`` at 1 and the
@@ -166,12 +169,45 @@ earliest arrival of the rising edge. The report gives the largest late
 arrival with its sink, the smallest early arrival, and the mean late
 arrival. ``scripts/check_clock_insertion.py`` fails a corner whose largest
 arrival is over 350 ps, and any register that neither clock reaches. The
-three corners run side by side, one session each. Spare flip-flops
-(``spare_``) are counted apart and not as registers that no clock reaches,
-for the reason given under the scan shift.
+three corners run side by side, one session each. Spare flip-flops are on
+``clk`` from the spare stage on, so they are sinks like the others. An unused
+spare flip-flop that no clock reaches is left out of the registers on
+neither clock and counted apart, while a used one fails (see Spare cells).
+The judge reads ``final.def`` and the cell LEFs to tell the two apart.
 
 The flow extracts every corner with the kit's one set of rules, so the three
 parasitics files are equal and the corners differ only in their Liberty.
+
+Spare cells
+-----------
+
+The spare stage places 37 clusters of spare cells, whose instance names
+begin with ``spare_``. A spare starts with its inputs on the cluster's tie
+net and its outputs open, and the three spare flip-flops of a cluster have
+their clock pins on ``clk`` and stand in no chain. A metal-only change can
+put a spare to use, and a used spare is then checked as logic. The scan
+shift, clk insertion delay and floorplan checks leave out only the spares
+that are still unused.
+
+A spare cell is used when one of its data inputs is on a net that no tie cell
+(TIELO or TIEHI) drives, or when one of its outputs drives a port or a cell
+other than an unused spare. The clock pin does not count, because the spare
+stage puts every spare flip-flop on ``clk``. A net without a driver counts as
+untied. The cluster's own tie cell is therefore used only when its net
+reaches logic or a used spare. The rule is written once, in
+``scripts/check_support.py``. The scan shift check applies it to the final
+netlist, the other two to the layout.
+
+=================== ============================================ ============================================
+Check               Unused spare flip-flops                      Used spare flip-flops
+=================== ============================================ ============================================
+scan shift          left out of the flip-flops in no chain,      must stand in a chain and count in its
+                    counted                                      length
+clk insertion delay sinks where the tree reaches them, left out  sinks, and fail where no clock reaches them
+                    of the registers on neither clock
+floorplan check     left out of the flip-flops in no chain,      must stand in a chain
+                    counted
+=================== ============================================ ============================================
 
 Macro clock gates
 -----------------
@@ -656,3 +692,36 @@ clk insertion delay       a copy with one extra flip-flop, named outside the pre
 floorplan check           a copy with one extra flip-flop, named outside the prefix, in no
                           chain
 ========================= ===================================================================
+
+The rule for used spares was tried on copies of the closing-7 final files of
+release 2.0, edited as text and kept outside the repository. On the unedited
+files each of the three checks passed as before, with 111 unused spare
+flip-flops a revision and none used. In every copy the spare flip-flop
+``spare_c00_sdfhx1_0`` takes its data from the net on ``D`` of
+``engine_active$_DFF_P_``. The stitched copies place it in chain 4 ahead of
+that flip-flop, with its scan input on the previous flip-flop's ``QN`` net,
+its ``QN`` on the scan input of ``engine_active$_DFF_P_`` and its scan enable
+on that flip-flop's scan enable net. The loose copies leave its scan input and
+enable tied and drive a spare NAND2 gate from ``QN``.
+
+========================= ================================================ ==========================================
+Check                     Copy                                             Result
+========================= ================================================ ==========================================
+scan shift                both final netlists stitched, chain 4 listed     PASS, chain 4 of 1758 flip-flops, 1 used
+                          at 1758 in ``scan_chains.txt``                   spare, 110 left out
+scan shift                first revision's final netlist loose, chain      FAIL, ``spare_c00_sdfhx1_0`` in no chain
+                          file unchanged
+scan shift                both final netlists stitched, chain file         FAIL, chain 4 traced at 1758 against the
+                          unchanged                                        1757 listed, in both revisions
+clk insertion delay       first revision's ``final.def`` stitched          PASS, 1 used spare flip-flop clocked
+clk insertion delay       stitched, with the spare's clock pin moved to    FAIL, ``spare_c00_sdfhx1_0`` on neither
+                          the cluster's tie net                            clock, at each corner
+clk insertion delay       unedited, except that the clock pin of the       PASS, the unused spare on neither clock
+                          unused ``spare_c00_sdfhx1_1`` is moved to the    left out
+                          cluster's tie net
+floorplan check           first revision's ``final.def`` stitched          PASS, chain 4 of 1758
+floorplan check           first revision's ``final.def`` loose             FAIL, ``spare_c00_sdfhx1_0`` in no chain
+========================= ================================================ ==========================================
+
+The parasitics of the edited layouts were those of the unedited ones, so
+the clk insertion figures of those copies say nothing of the spare's wiring.

@@ -110,21 +110,18 @@ foreach clock {clk hclk} {
   puts $out [format "slew %s max %.2f %s" $clock {*}$sharpest]
 }
 
-# every edge-triggered register and macro takes one of the two clocks; spare flip-flops are left out,
-# since only a later change gives them a function
+# every edge-triggered register and macro takes one of the two clocks; each one that does not is listed,
+# and the judge leaves out the spare flip-flops that no change has used
 set unclocked {}
-set spares 0
 foreach pin $registers {
-  if {[dict exists $found [get_full_name $pin]] || [is_tree_cell [get_cells -of_objects $pin]]} {
-    continue
-  }
-  if {[string match $spare_prefix* [get_full_name [get_cells -of_objects $pin]]]} {
-    incr spares
-  } else {
-    lappend unclocked [get_full_name $pin]
+  set cell [get_cells -of_objects $pin]
+  if {![dict exists $found [get_full_name $pin]] && ![is_tree_cell $cell]} {
+    lappend unclocked [get_full_name $cell]
   }
 }
-puts $out "unclocked [llength $unclocked] [lrange $unclocked 0 4]"
-puts $out "spares $spares"
+puts $out "unclocked [llength $unclocked]"
+foreach name $unclocked {
+  puts $out "unclocked_cell $name"
+}
 puts $out "end"
 close $out

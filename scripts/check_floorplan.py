@@ -5,7 +5,7 @@ import re
 import sys
 
 import flow_settings
-from check_support import SPARE_PREFIX, is_spare
+from check_support import SPARE_PREFIX, is_spare, used_spares
 from outline import netlist_masters
 
 # targets of the specification
@@ -477,10 +477,32 @@ def check_outlines(verdict, first, second, core_first, core_second):
                                          f"{width_first - width_second:.3f} um removed at the same height")
 
 
+def spare_use(layout, cells):
+    def kind(master, pin):
+        data = cells.get(master, {}).get("pins", {}).get(pin)
+        if data is None:
+            return None
+        if data["use"] == "CLOCK":
+            return "clock"
+        return {"INPUT": "input", "OUTPUT": "output"}.get(data["direction"])
+
+    instances = {name: (component["master"], {}) for name, component in layout["components"].items()}
+    ports = set()
+    for net, connections in layout["nets"].items():
+        for component, pin in connections:
+            if component == "PIN":
+                ports.add(net)
+            elif component in instances:
+                instances[component][1][pin] = net
+    return used_spares(instances, kind, ports)
+
+
 def check_chains(verdict, label, layout, cells):
     netlist = Netlist(layout, cells)
-    flops = {name for name, c in layout["components"].items() if c["master"].startswith("SDF") and not is_spare(name)}
-    spares = sum(1 for name, c in layout["components"].items() if c["master"].startswith("SDF") and is_spare(name))
+    used = spare_use(layout, cells)
+    scan = {name for name, c in layout["components"].items() if c["master"].startswith("SDF")}
+    flops = {name for name in scan if not is_spare(name) or name in used}
+    spares = len(scan - flops)
     chained = set()
     faults = []
     report = []
@@ -521,8 +543,8 @@ def check_chains(verdict, label, layout, cells):
     if missing:
         faults.append(f"{len(missing)} scan flip-flops in no chain, such as {sorted(missing)[:2]}")
     verdict.item(f"{label} scan chains", not faults and len(report) == len(SCAN_CHAINS),
-                 f"{len(report)} chains ({' '.join(report)}), {len(chained)} of {len(flops)} scan flip-flops, {spares} spare "
-                 f"flip-flops left out; " + ("; ".join(faults[:4]) or "each on one clock, from scan_in to scan_out of its number"))
+                 f"{len(report)} chains ({' '.join(report)}), {len(chained)} of {len(flops)} scan flip-flops "
+                 f"({len(flops & used)} used spares), {spares} unused spare flip-flops left out; " + ("; ".join(faults[:4]) or "each on one clock, from scan_in to scan_out of its number"))
 
 
 def check_layers(verdict, settings, first):

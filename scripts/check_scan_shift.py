@@ -126,8 +126,10 @@ def trace(netlist, cells):
             chain["faults"].append(f"runs on {chain['clocks']}, not {clock}")
         chains.append(chain)
     flops = {name for name, (master, _pins) in netlist.instances.items() if SCAN_FLOP.match(master)}
-    spares = {name for name in flops if is_spare(name)}
-    return chains, sorted(flops - taken - spares), len(spares)
+    used = netlist.used_spares(cells)
+    unused = {name for name in flops if is_spare(name) and name not in used}
+    loose = sorted(flops - taken - unused, key=lambda name: (name not in used, name))
+    return chains, loose, len(unused), sorted(used & flops)
 
 
 def read_listed(path):
@@ -152,16 +154,16 @@ def prepare(args):
         cells, _sites = read_lef(args.lef)
         netlist = Netlist(args.netlist, args.top)
         listed = read_listed(args.chains)
+        chains, loose, spares, used = trace(netlist, cells)
     except (OSError, ValueError) as error:
         unreadable(CHECK, str(error))
     missing = write_flavour_models(netlist.masters(), os.path.join(args.folder, "cell_flavours.v"))
-    chains, loose, spares = trace(netlist, cells)
     with open(os.path.join(args.folder, "scan_shift.f"), "w") as plusargs:
         for chain in chains:
             plusargs.write(f"+length{chain['index']}={chain['length']} +invert{chain['index']}={chain['inversions'] % 2}\n")
     with open(os.path.join(args.folder, "scan_shift.json"), "w") as out:
         json.dump({"netlist": args.netlist, "chains": chains, "listed": listed, "loose": loose,
-                   "spares": spares, "unmodelled": missing}, out, indent=1)
+                   "spares": spares, "used_spares": used, "unmodelled": missing}, out, indent=1)
     print(f"{args.netlist}: {len(chains)} chains traced, {sum(chain['length'] for chain in chains)} scan flip-flops")
 
 
@@ -186,9 +188,11 @@ def judge(args):
         verdict.item(f"{label} simulation", finished and not traced["unmodelled"],
                      f"{traced['netlist']}, {'ran to its end' if finished else 'did not finish'}; "
                      f"cells without a model: {traced['unmodelled'] or 'none'}")
-        verdict.item(f"{label} chained flip-flops", not traced["loose"] and "spares" in traced,
+        used = traced.get("used_spares")
+        verdict.item(f"{label} chained flip-flops", not traced["loose"] and used is not None,
                      f"{len(traced['loose'])} scan flip-flops in no chain {traced['loose'][:3]}, "
-                     f"{traced.get('spares', '?')} spare flip-flops left out")
+                     f"{len(used) if used is not None else '?'} used spare flip-flops {(used or [])[:3]} checked as "
+                     f"logic, {traced.get('spares', '?')} unused spare flip-flops left out")
         for chain in traced["chains"]:
             index = chain["index"]
             listed = traced["listed"].get(str(index))

@@ -5,12 +5,114 @@ import sys
 
 FLAVOURS = ("R", "L", "SL")
 # spare cells of the flow's spare stage (spare_prefix in the flow settings) have their inputs tied and their
-# outputs open until a later change uses them, so their flip-flops stand in no chain; only they are left out
+# outputs open until a later change uses them; the checks leave out only the spares still unused
 SPARE_PREFIX = "spare_"
+TIE_CELL = re.compile(r"TIE(LO|HI)")
 
 
 def is_spare(name):
     return name.startswith(SPARE_PREFIX)
+
+
+def used_spares(instances, kind, ports=()):
+    """Names of the spare cells that a change has put to use.
+
+    instances maps each cell to (master, {pin: net}), kind(master, pin) gives "input", "clock" or "output"
+    for a pin, and ports holds the nets of the block's ports. A spare is used when a data input is on a net
+    that no tie cell drives, or when an output drives a port or a cell other than an unused spare. The clock
+    pin never counts, because the spare stage puts every spare flip-flop on clk, and the loads of a spare
+    tie cell count only where they are logic or used spares.
+    """
+    drivers = {}
+    loads = {}
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if net is None:
+                continue
+            if kind(master, pin) == "output":
+                drivers.setdefault(net, []).append(master)
+            elif kind(master, pin) in ("input", "clock"):
+                loads.setdefault(net, []).append(name)
+    ports = set(ports)
+
+    def tied(net):
+        return net not in ports and bool(drivers.get(net)) and all(TIE_CELL.match(master) for master in drivers[net])
+
+    spares = [name for name in instances if is_spare(name)]
+    for name in spares:
+        master, pins = instances[name]
+        unknown = [pin for pin, net in pins.items() if net is not None and kind(master, pin) is None]
+        if unknown:
+            raise ValueError(f"spare {name} ({master}) has pins {unknown} of no known direction")
+    used = set()
+    for name in spares:
+        master, pins = instances[name]
+        if any(kind(master, pin) == "input" and net is not None and not tied(net) for pin, net in pins.items()):
+            used.add(name)
+
+    # a spare that drives a used spare has that spare's input on a net without a tie, so one pass is enough
+    driving = set()
+    for name in spares:
+        master, pins = instances[name]
+        for pin, net in pins.items():
+            if name in used or net is None or kind(master, pin) != "output":
+                continue
+            if net in ports or any(not is_spare(load) or load in used for load in loads.get(net, [])):
+                driving.add(name)
+    return used | driving
+
+
+def lef_kind(cells):
+    """kind(master, pin) for used_spares from the cells of read_lef."""
+    def kind(master, pin):
+        cell = cells.get(master, {})
+        if pin in cell.get("clocks", ()):
+            return "clock"
+        direction = cell.get("pins", {}).get(pin, "")
+        return {"INPUT": "input", "OUTPUT": "output"}.get(direction)
+    return kind
+
+
+def read_def_connectivity(path):
+    """Cells and port nets of a DEF: ({cell: (master, {pin: net})}, port nets)."""
+    instances = {}
+    ports = set()
+    section = None
+    with open(path) as source:
+        text = source.read()
+    for statement in text.split(";"):
+        words = statement.split()
+        while len(words) >= 2 and words[0] == "END":
+            section = None
+            words = words[2:]
+        if not words:
+            continue
+        if words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+            section = words[0]
+            continue
+        if section is None or words[0] != "-":
+            continue
+        if section == "COMPONENTS":
+            instances[clean_def(words[1])] = (words[2], {})
+        elif section == "NETS":
+            net = clean_def(words[1])
+            index = 2
+            while index + 3 < len(words) and words[index] == "(" and words[index + 3] == ")":
+                cell, pin = clean_def(words[index + 1]), words[index + 2]
+                if cell == "PIN":
+                    ports.add(net)
+                elif cell in instances:
+                    instances[cell][1][pin] = net
+                else:
+                    raise ValueError(f"{path}: net {net} names {cell}, which is no component")
+                index += 4
+    if not instances:
+        raise ValueError(f"{path} has no components")
+    return instances, ports
+
+
+def clean_def(name):
+    return name.replace("\\", "")
 
 
 class Verdict:
@@ -121,7 +223,7 @@ def read_lef(paths):
                 if not words:
                     continue
                 if words[0] == "MACRO":
-                    macro = {"size": None, "class": "", "pins": {}}
+                    macro = {"size": None, "class": "", "pins": {}, "clocks": set()}
                     cells[words[1]] = macro
                 elif macro is None and words[0] == "SITE" and len(words) == 2:
                     site = words[1]
@@ -136,6 +238,8 @@ def read_lef(paths):
                     macro["pins"][pin] = ""
                 elif pin is not None and words[0] == "DIRECTION":
                     macro["pins"][pin] = words[1]
+                elif pin is not None and words[0] == "USE" and words[1].rstrip(";") == "CLOCK":
+                    macro.setdefault("clocks", set()).add(pin)
                 elif words[0] == "END" and len(words) == 2:
                     if pin is not None and words[1] == pin:
                         pin = None
@@ -222,6 +326,13 @@ class Netlist:
         for master, _pins in self.instances.values():
             counts[master] = counts.get(master, 0) + 1
         return counts
+
+    def used_spares(self, cells):
+        instances = {name: (master, {pin: nets[0] if len(nets) == 1 else None for pin, nets in pins.items()})
+                     for name, (master, pins) in self.instances.items()}
+        nets = {net for _master, pins in instances.values() for net in pins.values() if net is not None}
+        ports = {net for net in nets if re.sub(r"\[\d+\]$", "", net) in self.ports}
+        return used_spares(instances, lef_kind(cells), ports)
 
 
 def kit_models():
