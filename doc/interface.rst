@@ -46,11 +46,25 @@ Port               Width Dir    Edge Meaning
 Both streams transfer a word in each clk cycle in which valid and ready are
 1. ``tone_valid`` and ``report_valid`` must not fall, and the offered word
 must not change, until the transfer. Every output comes from a flip-flop, and
-every input goes first to a flip-flop, with two exceptions that the
-protocols need: ``report_ready`` enables the report output registers in the
-cycle in which it is seen, and the AHB address phase is decoded into the
-registers that hold it. ``scan_out`` is 0 in functional mode until
-the chains are stitched.
+every input goes first to a flip-flop, with the exceptions below, which the
+protocols need. ``scan_out`` is 0 in functional mode until the chains are
+stitched.
+
+=============================== ==============================================
+Inputs                          Logic reached before a flip-flop
+=============================== ==============================================
+``report_ready``                the enable of the report output registers in
+                                the cycle in which it is seen
+``ahb_hsel``, ``ahb_haddr``,    the address phase decode into the registers
+``ahb_htrans``, ``ahb_hwrite``, that hold it, and ``ahb_hwdata`` into the
+``ahb_hsize``, ``ahb_hready``,  register written in the data phase
+``ahb_hwdata``
+=============================== ==============================================
+
+The list holds for release 2.0 as well, and release 2.1 adds no input to it.
+The decode of ``IRQ_SET`` joins the address phase decode, and
+``STATUS.TONE_WAIT`` is taken from the tone writer's port registers, so
+``tone_valid`` and ``tone_ready`` still reach no logic before a flip-flop.
 
 Tone stream
 -----------
@@ -66,7 +80,8 @@ to an earlier word of the same symbol overwrite it, with zeros for the
 tones not received since. While the engine is
 disabled, ``tone_ready`` is 1 and tones are dropped. ``tone_ready`` falls
 only when a symbol must close while the engine still processes the previous
-one.
+one. When ``STATUS.ACTIVE`` falls, ``tone_ready`` is 1 from the next clk edge
+on.
 
 Report stream
 -------------
@@ -125,8 +140,11 @@ port then spends one clk cycle in its end state, and a copy read due on that
 edge waits one cycle. The acknowledge is taken at the next clk edge, passes
 two hclk flops, and ``HREADYOUT`` rises two hclk edges later: the transfer
 ends, with ``HREADYOUT`` high, at the fourth hclk edge after the first hclk
-edge that follows the clk edge taking the acknowledge. Table accesses take the port for longer and wait for the copy,
-as the section on where requests meet says.
+edge that follows the clk edge taking the acknowledge. A ``STATUS`` read
+returns the fields as they stand after the clk edge before the one at which
+it is answered, which is the third clk edge after the request rises where no
+copy read intervenes. Table accesses take the port for longer and wait for
+the copy, as the section on where requests meet says.
 
 =========== ======= ====== ==================================================
 Address     Name    Access Content
@@ -137,6 +155,7 @@ Address     Name    Access Content
 0x000C      HSTATUS RO     hclk view of the clk domain
 0x0010      STATUS  RO     engine status, clk domain
 0x0014      PERF    RO     group timing, clk domain
+0x0018      IRQ_SET WO     interrupt set, hclk (release 2.1)
 0x1000      TABLE   RW     32 entries, 8 bytes each, clk domain window
 0x2000      SINE    RW     256 words, clk domain window
 0x4000      TWIDDLE RW     256 words, 16 bytes each, clk domain window
@@ -171,13 +190,21 @@ Writing 1 to a bit of IRQ clears it. ``irq`` is 1 while any bit of ``IRQ &
 IRQ_EN`` is 1. Every bit of both registers resets to 0, and a set and a clear
 of an IRQ bit in the same cycle leave it set. Bit 2 was added in release 1.1.
 
+IRQ_SET lets firmware raise each interrupt without traffic, to test its
+handler. Writing 1 to bit ``i`` (0 to 2) sets IRQ bit ``i`` at the hclk edge
+that ends the data phase, the edge at which a write of 1 to IRQ clears it,
+and ``irq`` follows at that edge. Writing 0 leaves a bit as it is, and bits
+31:3 are ignored. A read returns 0 with OKAY. A set by IRQ_SET and an event in
+the same cycle both set the bit. IRQ_SET was added in release 2.1. Until then
+0x0018 gave ERROR, and 0x001C still does.
+
 UNSUPPORTED and OVERFLOW are found at the end of the slot copy, in the same
 clk cycle, and cross into hclk in the same way. The bit is set, and ``irq``
 changes, at the third hclk edge after the event's toggle flips in the clk
 domain, as the specification gives it (Clocks, resets and modes). A write to
-IRQ or IRQ_EN takes effect, on the register and on ``irq``, at the hclk edge
-that ends its data phase, and a read returns the bits as they stand after the
-edge of its address phase.
+IRQ, IRQ_EN or IRQ_SET takes effect, on the register and on ``irq``, at the
+hclk edge that ends its data phase, and a read returns the bits as they stand
+after the edge of its address phase.
 
 HSTATUS: bit 0 is 1 while the clk domain is in reset, as seen in hclk.
 
@@ -193,7 +220,17 @@ Bits    Field        Meaning
 17      COPIED       set when the shadow is loaded for a slot, cleared
                      when that slot ends
 18      BUSY         groups or a search are in progress
+19      TONE_WAIT    a tone was held back while the engine was active, since
+                     the engine last became active (release 2.1)
 ======= ============ ========================================================
+
+TONE_WAIT tells the FFT's integrators whether the tone stream was ever held,
+since the FFT's output buffer is small. It is set at the second clk edge after
+a cycle in which ``tone_valid`` is 1, ``tone_ready`` is 0 and ``ACTIVE`` is 1,
+provided ``ACTIVE`` is still 1 after the next edge. It is cleared at the edge
+at which ``SLOT`` and ``UNSUPPORTED`` restart, one clk edge after ``ACTIVE``
+rises, and by the clk domain's reset. It holds after ``ENABLE`` falls, and
+is read through ``STATUS`` like the other bits.
 
 PERF: bits 15:0 hold the longest interval, in clk cycles, between the
 completions of two consecutive groups since enable (saturating at 65,535;
@@ -266,6 +303,15 @@ Two writes to one entry's ``+0``           The later one is staged.
 a slot copy                                that the copy found still sets its
                                            bit. A copy that the disable stops
                                            sets none.
+``IRQ_SET`` and an event of the same or    Both set their bits.
+another bit in one cycle
+A tone held in the last cycle before       That cycle does not set
+``ACTIVE`` falls                           ``TONE_WAIT``, because ``ACTIVE``
+                                           is 0 after the next edge. An
+                                           earlier cycle of the same stall
+                                           does.
+Tones offered while the engine becomes     None is held, since ``tone_ready``
+active                                     is 1, and ``TONE_WAIT`` stays 0.
 ========================================== ===================================
 
 Resets
@@ -288,16 +334,18 @@ alone      ``report_valid`` and ``report_last`` are 0 and a report in
            its acknowledge is ended with ERROR. Macro contents are kept.
            Once both the clk domain and its hclk view have left reset,
            the engine starts again if ``CTRL.ENABLE`` is 1, as after any
-           enable, with a new slot count and new averages. IRQ and IRQ_EN
-           keep their values and the reset sets no IRQ bit. An event in
-           flight when ``rst_n`` falls sets its bit or is lost.
+           enable, with a new slot count and new averages.
+           ``STATUS.TONE_WAIT`` is 0. IRQ and IRQ_EN keep their values and
+           the reset sets no IRQ bit. ``IRQ_SET`` is served as before. An
+           event in flight when ``rst_n`` falls sets its bit or is lost.
 ``hrst_n`` The hclk domain returns to its reset state: ``CTRL`` is 0x0FFF_0002
 alone      so the engine is disabled, as stated in the specification, IRQ
            and IRQ_EN are 0 and ``irq`` is 0. An event that reaches the
            register file during the reset is lost, and none is set by the
            reset once it ends. A table, sine or twiddle write in flight
            either completes with the values that firmware wrote or does not
-           happen. The clk domain keeps its macro contents.
+           happen. The clk domain keeps its macro contents, and
+           ``STATUS.TONE_WAIT`` holds as after any disable.
 both       Both domains return to reset. Macro contents are kept.
 ========== ================================================================
 

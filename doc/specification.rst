@@ -30,6 +30,12 @@ um2 (300.7 x 236.8 um) for the second. Release 1.0.1, built from the RTL
 frozen at commit 77a5668, had 78,114 um2 (330.3 x 236.5 um) and 71,179 um2
 (300.9 x 236.5 um), which the sign-off limits still hold as goals.
 
+Release 2.1 is a metal-only change on the layouts of release 2.0. It adds the
+write-only register ``IRQ_SET``, through which firmware raises each interrupt
+without traffic, and the ``STATUS`` bit ``TONE_WAIT``, which tells the FFT's
+integrators whether the tone stream was ever held. Both are specified in the
+interface specification, and neither adds a clock-domain crossing.
+
 Terms
 -----
 
@@ -391,7 +397,16 @@ Signal                      Dir Meaning
                                 (the symbol begins a new slot)
 ``half_release``             i  pulse from the sequencer: the read side is
                                 done with its half
+``tone_wait``                o  level, ``STATUS.TONE_WAIT`` (release 2.1)
 =========================== === ==============================================
+
+``tone_wait`` is taken from the writer's port registers, so that every port
+input still goes first to a flip-flop. It is set one cycle behind the port,
+where the port register holds a tone that the port did not take while the
+engine was active, the engine is still active and ``enable_rise`` is 0. The
+writer receives ``enable_rise`` from the top, as the sequencer does, and
+``enable_rise`` and reset clear the bit. The sequencer places it in its
+status word.
 
 Tone buffer read port (used by the descrambler): ``rd_en``, ``rd_macro[2:0]``,
 ``rd_addr[7:0]`` in, ``rd_data[127:0]`` out exactly 3 cycles after ``rd_en``
@@ -491,7 +506,8 @@ transform and search return to idle in the next cycle and the slot in
 progress is dropped; a report whose first word has been offered is completed,
 and one not yet started is dropped. A disable clears no interrupt event, so
 an event that a copy found before the sequencer returned to idle still sets
-its ``IRQ`` bit.
+its ``IRQ`` bit. ``STATUS.TONE_WAIT`` is cleared with the slot count on the
+rise and holds while the engine is disabled.
 
 Cycle budget of one group
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,6 +572,12 @@ toggle flips. In simulation a slot with both UNSUPPORTED and OVERFLOW
 therefore sets both at the same hclk edge. In silicon the two synchronizers
 can resolve toggles that change close to an hclk edge differently, so one
 bit may be set one hclk cycle after the other.
+
+``IRQ_SET`` (release 2.1) is a register of the hclk domain. A write sets
+its ``IRQ`` bits at the hclk edge that ends the data phase, in the same
+update as the events that reach the register file in that cycle, so it adds
+no crossing. ``STATUS.TONE_WAIT`` is a clk-domain bit and crosses with the
+rest of ``STATUS`` through the request and acknowledge handshake.
 
 ``rst_n`` clears the toggles, so events are ignored while the register file
 sees the clk domain in reset (``HSTATUS`` bit 0). An event whose toggle

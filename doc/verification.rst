@@ -5,9 +5,10 @@ The testbench ``greenockite_tb`` checks ``greenockite`` at its ports. It holds
 one instance of the design, ``dut``, with default parameters, and reaches
 nothing inside it. The checks follow the specification and the interface
 specification. Report words are compared with the bit-exact reference model
-through the cases in ``tests/cases`` and ``tests/cases_1_1``. A run either
-executes one case or a directed test written in the testbench, and the
-``ahb`` run executes a case after its directed test.
+through the cases in ``tests/cases`` and ``tests/cases_1_1``, and on release
+2.1 also ``tests/cases_2_1``. A run either executes one case or a directed
+test written in the testbench, and the ``ahb`` run executes a case after its
+directed test, as does the ``resets`` run on release 2.1.
 
 Testbench
 ---------
@@ -33,6 +34,13 @@ File                 Content
 ``test.svh``         ``IRQ.UNSUPPORTED``, a clear, a disable and each reset
                      alone, part of the ``ahb`` and ``resets`` runs
 ``reset_test.svh``   directed test of the resets
+``irq_set_``         ``IRQ_SET`` bit by bit, its errors, a set in the cycle of
+``test.svh``         an event and each reset alone, part of the ``ahb`` and
+                     ``resets`` runs of release 2.1
+``tone_wait_``       ``STATUS.TONE_WAIT`` edge by edge under back-pressure,
+``test.svh``         against a disable, over an enable, with the engine off
+                     and through ``rst_n``, part of the ``ahb`` and ``resets``
+                     runs of release 2.1
 ==================== =========================================================
 
 ``clk`` runs at ``+period_ns`` (0.9042 ns unless given). Its edges fall on
@@ -172,6 +180,12 @@ without back-pressure, since it measures throughput.
      - register file, windows, errors and interrupts, then case ``overflow``
    * - ``+test=resets``
      - resets of each domain alone and of both
+
+On release 2.1 the ECO levels take the same twelve runs from their own
+design description, written from ``design.json`` by ``scripts/eco_design.py``
+with the patched testbench. There the ``resets`` run reads
+``+test=resets +case=tests/cases_2_1/set_and_wait.hex`` and plays that case
+after its directed test.
 
 The cases themselves are described with the reference model. The directed
 tests load the sine table, the twiddle words they use and all 32 table
@@ -668,3 +682,248 @@ the toggle reaches the register file only once the clk domain is seen in
 reset, where the event is masked, so leaving it out should change no output
 in two states. This is reasoned from the RTL and not proved, and the mutant
 stays a survivor of the two-state runs.
+
+
+IRQ_SET and TONE_WAIT on release 2.1
+------------------------------------
+
+Release 2.1 adds ``IRQ_SET`` and ``STATUS.TONE_WAIT`` as a patch on a copy of
+the release 2.0 RTL, and its testbench is a patch on a copy of the release
+2.0 testbench (``make eco-source`` applies both). The testbench of release
+2.0 stays as it is. The patched testbench keeps every check of release 2.0
+and changes four of them: 0x0018 leaves the list of unlisted addresses
+(0x0028 takes its place), the transfer held during an ERROR uses 0x001C,
+``STATUS`` is compared on bits 19:0 wherever bits 18:0 were, and ``IRQ`` is
+read back as 0 after the ``HSIZE`` and unlisted-address errors. The new checks
+follow the interface specification (Registers, Where requests meet, Resets).
+
+Tests
+~~~~~
+
+The ``ahb`` run adds, after the overflow tests:
+
+- each bit of ``IRQ_SET`` with its own enable and with the other two: ``IRQ``
+  read in every hclk cycle around the write, where each read must give the
+  bit as it stands after the edge of its address phase, so that the read in
+  the write's data phase sees it set and the one before does not; ``irq``
+  rising at the write's edge, or not at all while masked and then at the edge
+  of the ``IRQ_EN`` write; a second set leaving the bit set; a clear of the
+  bit with ``irq`` falling at its edge
+- bits 31:3 of ``IRQ_SET`` ignored, bits 2 and 0 and then all bits set
+  together, and ``IRQ_SET`` read as 0 with OKAY and no wait state while
+  ``IRQ`` is 7
+- ERROR for every ``HSIZE`` other than 2 at 0x0018, for 0x0019 to 0x001B and
+  for 0x001C, each written with all ones, and ``IRQ`` still 0 after them; a
+  read of ``IRQ`` in the data phase of a set; a read of ``IRQ_SET`` held
+  behind an ERROR at 0x001C
+- ``IRQ_SET`` swept over the hclk edge at which a slot sets UNSUPPORTED. Every
+  tag holds the measured resource and an unsupported 24-tone entry, and
+  ``IRQ_EN`` holds UNSUPPORTED alone. A reference slot gives that edge from
+  the 16th tone of symbol 0, and 20 slots then end an ``IRQ_SET`` write from
+  2 hclk edges before to 2 after it. Even slots set OVERFLOW, which the slot
+  never sets: ``IRQ`` must read 7 after the report and ``irq`` must rise at the
+  event's own edge, which places the write before, at or after it. Odd slots
+  set UNSUPPORTED itself: ``IRQ`` must read 3 and ``irq`` rise no later than
+  the write's edge. The sweep must see writes before, at and after the
+  event's edge.
+- an ``IRQ_SET`` write while ``rst_n`` holds the clk domain: OKAY with no wait
+  state, and the bit set
+- ``TONE_WAIT`` 1 with the engine disabled after the 44 slots of the
+  saturation test, and every ``STATUS`` field 0 once ``rst_n`` alone has
+  reset the clk domain
+- the ``TONE_WAIT`` tests below
+
+For ``TONE_WAIT`` every tag holds a 36-tone resource in symbol 4 and an
+unsupported entry, so that ``UNSUPPORTED`` is 1 after each slot. Each slot
+starts from an enable. Symbols 0 to 3 are sent 300 clk cycles apart, so no
+tone waits, and ``STATUS`` must then read ``TONE_WAIT`` 0. Symbols 4 to 13
+follow back to back from a logged clk edge, and the writer stops for the
+half of symbol 4 while its group runs. The bench logs the time of every
+rising edge of both clocks and, just after each falling edge of clk,
+``tone_valid`` and ``tone_ready``. It predicts the clk edge after which a
+``STATUS`` read takes its fields from the handshake rule of the interface
+specification (Registers), the third clk edge after the hclk edge at which
+the request rises. Where an edge of one clock falls on an edge of the other,
+either order is allowed, and a read whose expected value depends on that
+order is not judged.
+
+- 36 slots with one ``STATUS`` read each, whose delay is steered towards the
+  edge before the set and the set's own edge. Every judged read must give
+  ``TONE_WAIT`` as set at the second clk edge after the first cycle with
+  ``tone_valid`` 1 and ``tone_ready`` 0, and the reads must include one taken
+  at the edge before the set and one at the set's edge. ``TONE_WAIT`` must
+  be 1 after the slot.
+- 24 slots with ``ENABLE`` written 0 at a steered delay around the first
+  waiting tone. ``ACTIVE`` falls at a clk edge k and ``tone_ready`` is 1 from
+  edge k + 1 on (interface specification, Tone stream), so a stall of L
+  cycles cut by the disable held a tone with ``ACTIVE`` still 1 after the
+  next edge only where L is 3 or more. ``STATUS`` must give ``TONE_WAIT`` by
+  that rule once ``ACTIVE`` is 0, and again 100 hclk cycles later. The sweep
+  must see stalls of 2 and of 3 cycles.
+- every enable of those 60 slots, with ``STATUS`` read back to back through
+  the rise: a read with ``SLOT`` and ``UNSUPPORTED`` restarted must show
+  ``TONE_WAIT`` 0, and one with the old counts the old ``TONE_WAIT``
+- 296 tones of symbol 5 offered back to back while ``ENABLE`` is written 1
+  after the 40th: a ``STATUS`` read must show ``ACTIVE`` before the last tone
+  is offered, no tone may wait, and ``TONE_WAIT`` must stay 0
+- ``rst_n`` alone with ``ENABLE`` 0 and ``TONE_WAIT`` 1, a tone offered once the
+  clk domain is held in reset and held in the first cycle after it, while the
+  engine is off: every ``STATUS`` field 0 afterwards
+
+The ``resets`` run adds, at the minimum reset length, after its release 2.0
+tests:
+
+- after ``rst_n`` alone in mid-traffic, ``TONE_WAIT`` 0 once the engine is
+  back (the reset and the new enable both clear it there, so the ``ahb`` run
+  checks the reset with the engine disabled)
+- ``hrst_n`` alone in mid-slot: ``TONE_WAIT`` read before the slot must be 1
+  and must read the same after the reset, with ``ACTIVE`` 0
+- both resets together: every ``STATUS`` field 0
+- ``rst_n`` alone in mid-slot with OVERFLOW set by ``IRQ_SET`` and enabled: a
+  further ``IRQ_SET`` write during the reset answered OKAY without wait
+  state, ``irq`` 1 through the reset, both bits and ``IRQ_EN`` kept after it
+- ``hrst_n`` alone in mid-slot after ``IRQ_SET`` of all bits: ``irq`` 0 in
+  reset, an ``IRQ_SET`` write during the reset and one in its last cycle
+  ignored, one in the first cycle after it taken, ``IRQ_EN`` at 0
+- ``rst_n`` alone while a held report stops the tone stream: ``TONE_WAIT`` 1
+  before, every ``STATUS`` field as after an enable once the engine is back
+- then the case ``set_and_wait`` (described with the reference model), with
+  ``IRQ`` and ``STATUS`` on bits 19:0 after each slot as the model gives them
+
+A read that follows the ``ENABLE`` write is taken at least five clk edges
+after ``ACTIVE`` rises, because the request crosses the same way as the
+enable and starts two hclk edges after the write ends. The one clk cycle in
+which ``ACTIVE`` is 1 with the old counts is therefore out of reach of the
+bus, and no read saw it in the runs below. The edge
+of the clear is checked against ``SLOT`` and ``UNSUPPORTED`` around it and by
+the tones offered over the enable, not to the cycle.
+
+Runs
+~~~~
+
+Every run below was made on the working tree, with the patched sources that
+``make eco-source`` writes and the ECO design description. The sign-off runs
+are ``signoff run signoff/greenockite_eco.toml --only
+lock,design,bench,coverage,mutants``, each into its own folder.
+
+=============================== ==============================================
+Run                             Result
+=============================== ==============================================
+sign-off ``eco21-3``, the       lock 2 of 2, design 14 of 14, bench 16 of 16,
+testbench as delivered          coverage 3 of 3, mutants 2 of 2, each PASS
+sign-off ``eco21-2``, testbench the same verdicts, coverage and mutant
+differing in two comments and   figures, ``bench_group_cycles`` 1,892
+an unused log array
+sign-off ``eco21-1``, testbench the same verdicts, coverage and mutant
+without the tones offered over  figures, ``bench_group_cycles`` 1,892
+the enable
+``make model-test``             19 passed, 0 failed
+=============================== ==============================================
+
+In ``eco21-3`` the twelve runs took 7.6 s of simulation together, within the
+40 s that the bench entry allows, with ``bench_group_cycles`` 1,892 as on
+release 2.0. Coverage reached 98.7% of lines (1,651 of 1,672) and 97.9% of
+branches (734 of 750), and every line and branch of the release 2.1 logic was
+reached. The lines and branches not reached all lie outside it.
+
+The four-state runs (``make bench-four-state``) and gate-level runs were not
+made for release 2.1.
+
+In the ``ahb`` run of the local runs on the delivered testbench, the first tone of the ``TONE_WAIT`` slots waited at the 41st clk
+edge after the logged edge, for 55 cycles. Of the 36 reads of the set sweep,
+20 were taken at the set's edge, 2 at the edge before, 10 three edges before
+and 4 two edges after. The disable sweep cut stalls after 0 cycles 5 times,
+2 cycles 4 times, 3 cycles 6 times, 5 cycles 5 times, 6 cycles twice, 8 and 9
+cycles once each. ``IRQ_SET`` ended before the UNSUPPORTED event 2 times, at
+its edge 2 times and after it 6 times.
+
+Faults written into the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each fault below was written by hand into a copy of the patched RTL, and the
+``ahb`` and ``resets`` runs of release 2.1 were run on it in Verilator. A
+fault is caught when a run ends with ``BENCH FAIL``.
+
+=============================================== ==================================
+Fault                                           Caught by
+=============================================== ==================================
+``ahb_regs``: a write of ``IRQ_SET`` decoded as ``ahb`` (``IRQ`` after the first set)
+no write                                        and ``resets`` (``IRQ_SET`` during
+                                                ``rst_n``)
+``ahb_regs``: ``IRQ_SET`` takes bits 3:1 of the ``ahb`` and ``resets``, as above
+write data
+``ahb_regs``: an event dropped in the cycle of  ``ahb`` (set against UNSUPPORTED,
+an ``IRQ_SET`` write                            a write at the event's edge)
+``ahb_regs``: a read of ``IRQ_SET`` returns     ``ahb`` and ``resets`` (read of
+``IRQ``                                         0x0018 while ``IRQ`` is 7; the
+                                                case)
+``ahb_regs``: 0x001C decoded as ``IRQ_SET``     ``ahb`` (unlisted addresses) and
+                                                ``resets`` (the case)
+``ahb_regs``: ``IRQ_SET`` served for every      ``ahb`` (``HSIZE`` errors)
+``HSIZE``
+``tone_writer``: ``TONE_WAIT`` set without the  ``ahb`` (stall of 2 cycles cut by
+engine active                                   a disable)
+``tone_writer``: ``TONE_WAIT`` set from the     ``ahb`` (set sweep, a read at the
+port inputs, one clk edge early                 edge before the set)
+``tone_writer``: ``TONE_WAIT`` set with the     ``ahb`` (stall of 2 cycles cut by
+engine active in the cycle of the tone, not     a disable)
+after the next edge
+``tone_writer``: a set wins over the clear of   ``ahb`` (tones offered over the
+an enable                                       enable)
+``tone_writer``: ``TONE_WAIT`` cleared while    ``ahb`` and ``resets`` (read after
+the engine is inactive                          the disable, and after ``hrst_n``)
+``tone_writer``: ``TONE_WAIT`` not cleared at   ``ahb`` (read through the enable)
+an enable                                       and ``resets`` (the case)
+``tone_writer``: ``TONE_WAIT`` not cleared by   ``ahb`` (``rst_n`` with the engine
+reset                                           disabled)
+``group_sequencer``: ``TONE_WAIT`` in bit 20    ``ahb`` and ``resets``
+=============================================== ==================================
+
+Seven faults left the ``resets`` run passing and were caught by the ``ahb``
+run alone: ``IRQ_SET`` for every ``HSIZE``, the dropped event, and the
+``TONE_WAIT`` faults without the engine active, from the port inputs, with the
+active term of the tone's cycle, with a set over the enable and without the
+clear by reset. In the ``resets`` run ``rst_n`` alone always meets an enable,
+which clears the bit as well. The model's own test
+failed when ``set_irq`` ignored bit 1, when ``tone_held`` set the bit with the
+engine disabled, and when ``enable`` left it set.
+
+Mutants of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The draw of ``eco21-3`` is that of release 2.0, since the draw follows each
+expression's own text, and none of its 50 mutants lies in the logic that
+release 2.1 adds. It caught 28 of 30 mutants over all modules (bar 26) and 19
+of 20 in control logic (bar 14), with one control mutant proved equivalent,
+one mutant of each draw set aside by the sign-off's rule, and 17 and 105
+mutants set aside and redrawn before that. The survivors are the three of
+release 2.0, each argued in full above (Survivors without a difference at the
+ports): ``sequencer_derive``, ``state[2]`` stuck at 1 in the compare that
+shifts ``phase_step``; ``sync_cell``, ``u_report_sync.stage1`` inverted; and
+``group_sequencer``, ``stop`` stuck at 0 in the load of ``tf_buffer``. The
+release 2.1 patch changes none of the logic those arguments rest on.
+
+The faults written into the RTL above stand in for mutants of the new logic.
+
+A review draw was made as well, ``signoff run signoff/greenockite_eco.toml
+--only mutants --seed 2`` (run ``eco21-seed2``). It caught 25 of 30 mutants
+over all modules, one short of the bar of 26, and 19 of 20 in control logic,
+with one mutant of each draw proved equivalent. None of its mutants lies in
+the release 2.1 logic either. Its six survivors lie in logic of release 2.0
+and were not answered or argued in this release:
+
+================================================ ===============================
+Survivor of the review draw                      Module
+================================================ ===============================
+``reset || flush`` stuck at 0 in the logic of    ``search_divider``
+``busy``
+``host_part[1]`` inverted in its hold path       ``ahb_regs``
+``state[0]`` stuck at 1 in the compare with      ``sequencer_derive``
+``CHECK``, in the logic of ``count``
+``clear`` stuck at 0 in the enable of the clock  ``tone_writer``
+gate of staging word 14
+bit 5 of ``WRITE_LAG - 1`` inverted in           ``ifft_r4``
+``stage_end``
+the match of ``resource != eos_count`` stuck at  ``search``
+1, in the logic of ``record_incomplete``
+================================================ ===============================

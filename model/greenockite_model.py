@@ -436,6 +436,14 @@ class Engine:
         self.reports = []
         self.groups = []
         self.slots = []
+        self.slot = None
+        self.slot_count = -1
+        self.unsupported_count = 0
+        self.copied = False
+        self.irq_report = False
+        self.irq_unsupported = False
+        self.irq_overflow = False
+        self.tone_wait = False
 
     def write_entry(self, index, value):
         if isinstance(value, Entry):
@@ -444,6 +452,7 @@ class Engine:
 
     def enable(self, branches, average_shift, last_tone):
         self.enabled = True
+        self.settings = (branches, average_shift, last_tone)
         self.branches = 2 if branches else 1
         self.average_shift = average_shift
         self.writer = ToneWriter(last_tone)
@@ -458,12 +467,38 @@ class Engine:
         self.irq_unsupported = False
         self.irq_overflow = False
         self.copied = False
+        self.tone_wait = False
+
+    # only between slots, so that no slot is dropped
+    def disable(self):
+        if self.slot is not None:
+            raise AssertionError("the model disables the engine only between slots")
+        self.enabled = False
+
+    # rst_n alone: the clk domain restarts, and the engine with it where ENABLE is 1; IRQ is kept
+    def clk_reset(self):
+        irq = self.irq()
+        if self.enabled:
+            self.enable(*self.settings)
+        else:
+            self.slot = None
+            self.slot_count = -1
+            self.unsupported_count = 0
+            self.copied = False
+            self.tone_wait = False
+        self.irq_report, self.irq_unsupported, self.irq_overflow = bool(irq & 1), bool(irq & 2), bool(irq & 4)
 
     def status(self):
         slot = max(self.slot_count, 0) & 0xFF
-        return slot | (self.unsupported_count << 8) | (int(self.enabled) << 16) | (int(self.copied) << 17)
+        return (slot | (self.unsupported_count << 8) | (int(self.enabled) << 16) | (int(self.copied) << 17)
+                | (int(self.tone_wait) << 19))
 
-    # IRQ bits REPORT, UNSUPPORTED and OVERFLOW set since enable or the last clear
+    # a tone offered while tone_ready is 0; the model has no cycle timing, so the caller says when one waits
+    def tone_held(self):
+        if self.enabled:
+            self.tone_wait = True
+
+    # IRQ bits REPORT, UNSUPPORTED and OVERFLOW, set by events since enable or by IRQ_SET, and not cleared since
     def irq(self):
         return int(self.irq_report) | (int(self.irq_unsupported) << 1) | (int(self.irq_overflow) << 2)
 
@@ -471,6 +506,12 @@ class Engine:
         self.irq_report = self.irq_report and not bits & 1
         self.irq_unsupported = self.irq_unsupported and not bits & 2
         self.irq_overflow = self.irq_overflow and not bits & 4
+
+    # a write of IRQ_SET
+    def set_irq(self, bits):
+        self.irq_report = self.irq_report or bool(bits & 1)
+        self.irq_unsupported = self.irq_unsupported or bool(bits & 2)
+        self.irq_overflow = self.irq_overflow or bool(bits & 4)
 
     def tone(self, symbol, index, data):
         if not 0 <= symbol < SYMBOLS_PER_SLOT or not 0 <= index < 4096:

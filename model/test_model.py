@@ -379,6 +379,74 @@ def test_overflow_interrupt():
             assert masks and any(mask & 0x4 for mask in masks) == reads_overflow, f"{name}: IRQ masks {masks}"
 
 
+def test_irq_set():
+    engine = model.Engine()
+    for bits, irq in ((0xFFFFFFF8, 0), (0x2, 2), (0x2, 2), (0x5, 7), (0x0, 7)):
+        engine.set_irq(bits)
+        assert engine.irq() == irq, f"IRQ_SET {bits:x}: IRQ {engine.irq()}"
+    engine.clear_irq(0x5)
+    assert engine.irq() == 2
+
+    # a set and the slot's own events together
+    band = dict(first_symbol=0, comb=0, first_tone=0, m_rb=10, root=5)
+    entries = {0: model.Entry(tag=0, **band), 1: model.Entry(tag=0, **{**band, "m_rb": 4})}
+    engine = run_slot(entries, [signals.Transmitter(entries[0], amplitude=3000)], symbols=[0])
+    assert engine.irq() == 3
+    engine.set_irq(0x6)
+    assert engine.irq() == 7
+    engine.clear_irq(0x7)
+    engine.set_irq(0x2)
+    engine.tone(0, 4095, 0)
+    engine.tone(13, 4095, 0)
+    assert engine.irq() == 3, "slot 1 has tag 1, with no entry: REPORT beside the UNSUPPORTED of IRQ_SET"
+
+
+def test_tone_wait():
+    engine = model.Engine()
+    engine.tone_held()
+    assert engine.status() == 0, "a tone held while the engine is off"
+    engine.enable(True, 0, 4095)
+    assert engine.status() == 1 << 16
+    engine.tone_held()
+    assert engine.status() == (1 << 16) | (1 << 19)
+    engine.tone(0, 4095, 0)
+    try:
+        engine.disable()
+    except AssertionError:
+        pass
+    else:
+        raise AssertionError("disabled inside a slot")
+    engine.tone(13, 4095, 0)
+    engine.disable()
+    assert engine.status() == 1 << 19, f"after ENABLE falls: STATUS {engine.status():x}"
+    engine.enable(True, 0, 4095)
+    assert engine.status() == 1 << 16, "cleared at the enable"
+
+    # rst_n alone clears the bit and keeps IRQ; the engine restarts where ENABLE is 1
+    engine.tone_held()
+    engine.set_irq(0x4)
+    engine.clk_reset()
+    assert engine.status() == 1 << 16 and engine.irq() == 4
+    engine.tone_held()
+    engine.tone(0, 4095, 0)
+    engine.tone(13, 4095, 0)
+    engine.disable()
+    engine.clk_reset()
+    assert engine.status() == 0 and engine.irq() == 5
+
+    # only the release 2.1 case reads TONE_WAIT or writes IRQ_SET
+    for directory, release_2_1 in ((make_cases.CASES_DIRECTORY, False), (make_cases.CASES_1_1_DIRECTORY, False),
+                                   (make_cases.CASES_2_1_DIRECTORY, True)):
+        for name in sorted(os.listdir(directory)):
+            with open(os.path.join(directory, name)) as handle:
+                lines = [line for line in handle if line[0] in "127"]
+            status_masks = [int(line[8:16], 16) for line in lines if line[0] in "27" and line[4:8] == "0010"]
+            sets = [line for line in lines if line[0] == "1" and line[4:8] == "0018"]
+            assert status_masks and any(mask & 1 << 19 for mask in status_masks) == release_2_1, \
+                f"{name}: STATUS masks {sorted(set(status_masks))}"
+            assert bool(sets) == release_2_1, f"{name}: {len(sets)} writes of IRQ_SET"
+
+
 def test_symbols_14_and_15_never_sent():
     engine = model.Engine()
     engine.enable(True, 0, 4095)
@@ -389,7 +457,7 @@ def test_symbols_14_and_15_never_sent():
             pass
         else:
             raise AssertionError(f"tone_symbol {symbol}, tone_index {index} was taken")
-    for directory in (make_cases.CASES_DIRECTORY, make_cases.CASES_1_1_DIRECTORY):
+    for directory in (make_cases.CASES_DIRECTORY, make_cases.CASES_1_1_DIRECTORY, make_cases.CASES_2_1_DIRECTORY):
         for name in sorted(os.listdir(directory)):
             with open(os.path.join(directory, name)) as handle:
                 symbols = {int(line[3], 16) for line in handle if line.startswith("3")}
@@ -433,7 +501,8 @@ def test_entry_packing():
 
 def test_cases_regenerate_identically():
     for committed, builds in ((make_cases.CASES_DIRECTORY, make_cases.CASES),
-                              (make_cases.CASES_1_1_DIRECTORY, make_cases.CASES_1_1)):
+                              (make_cases.CASES_1_1_DIRECTORY, make_cases.CASES_1_1),
+                              (make_cases.CASES_2_1_DIRECTORY, make_cases.CASES_2_1)):
         names = sorted(name for name in os.listdir(committed) if name.endswith(".hex"))
         assert names, f"no committed cases in {committed}"
         with tempfile.TemporaryDirectory() as directory:
@@ -459,6 +528,8 @@ TESTS = [
     test_slot_start_rules,
     test_status_copied,
     test_overflow_interrupt,
+    test_irq_set,
+    test_tone_wait,
     test_symbols_14_and_15_never_sent,
     test_average_update,
     test_firmware_tables,

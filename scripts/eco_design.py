@@ -1,8 +1,13 @@
 #!/usr/bin/env python3
 """Write the ECO levels' design description from design.json: every RTL and bench file, and the bench's
-include folders, are taken from the patched copy of the sources."""
+include folders, are taken from the patched copy of the sources, and the bench gets the release 2.1 cases."""
 import argparse
 import json
+
+RELEASE_CASES = "tests/cases_2_1"
+
+# the resets run plays the release 2.1 case after its directed test
+RELEASE_RUNS = {"+test=resets": "+test=resets +case=tests/cases_2_1/set_and_wait.hex"}
 
 
 def patched(path, source):
@@ -28,8 +33,12 @@ def main():
     arguments = parser.parse_args()
     with open(arguments.design) as handle:
         design = json.load(handle)
+    eco = rewrite(design, arguments.source)
+    bench = eco["bench"]
+    bench["data"] = bench["data"] + [RELEASE_CASES]
+    bench["plusargs"] = [RELEASE_RUNS.get(run, run) for run in bench["plusargs"]]
     with open(arguments.output, "w") as handle:
-        json.dump(rewrite(design, arguments.source), handle, indent=1)
+        json.dump(eco, handle, indent=1)
         handle.write("\n")
 
 
