@@ -39,6 +39,9 @@ die area            78,216 um2                   71,209 um2
 east strip          none                         29.592 um
 =================== ============================ ============================
 
+The specification's limits hold these die areas as the bound ``die_area_um2``
+of each revision, taken at the RTL freeze of Release 2.0.
+
 Macros
 ~~~~~~
 

@@ -53,3 +53,7 @@ closing-7,greenockite,42d1b5f,make signoff --record,33.3,0,11.4,9,0,9979.5,"comm
 closing-7,greenockite_b,42d1b5f,make signoff --record,40.1,0,11.9,0,0,10030.7,"commit b366b18; SIGNOFF OPEN, goals open (die area, listed); project checks PASS; EQUIVALENT (strict); workload power 29.31 mW"
 release-5,greenockite,42d1b5f,sign-off --release,33.3,0,11.4,9,0,9979.5,"commit b366b18 (closing-7 clone); SIGNOFF FAIL on goals alone (die area of release 1.0.1, listed as open); further DRC draws --seed 2 and 3 clean"
 release-5,greenockite_b,42d1b5f,sign-off --release,40.1,0,11.9,0,0,10030.7,"commit b366b18 (closing-7 clone); SIGNOFF FAIL on goals alone (die area of release 1.0.1, listed as open); further DRC draws --seed 2 and 3 clean"
+closing-8,greenockite,42d1b5f,make signoff --record,33.3,0,11.4,9,0,9979.5,"commit a771786 (limits with release 2.0's outline); SIGNOFF PASS; project checks PASS; make signoff PASS; layouts equal to closing-7"
+closing-8,greenockite_b,42d1b5f,make signoff --record,40.1,0,11.9,0,0,10030.7,"commit a771786; SIGNOFF PASS; EQUIVALENT (strict); layouts equal to closing-7"
+release-6,greenockite,42d1b5f,sign-off --release,33.3,0,11.4,9,0,9979.5,"commit a771786 (closing-8 clone); SIGNOFF PASS, 29 passed; DRC draws of release-5 stand (same layout)"
+release-6,greenockite_b,42d1b5f,sign-off --release,40.1,0,11.9,0,0,10030.7,"commit a771786 (closing-8 clone); SIGNOFF PASS, 30 passed; DRC draws of release-5 stand (same layout)"

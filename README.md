@@ -13,6 +13,19 @@ east strip to the channel estimator.
 
 <img src="doc/images/greenockite_floorplan.png" alt="floorplan of the first revision of release 2.0" width="420">
 
+## Release 2.1, in progress
+
+Release 2.1 adds `IRQ_SET` (0x0018) and `STATUS` bit 19 `TONE_WAIT` as a
+metal-only change on Release 2.0's spare cells (levels `greenockite_eco` and
+`greenockite_b_eco`). Landed so far: the register change as a patch on a
+copy of the sources (`eco/rtl.patch`, `make eco-source`), its testbench patch,
+reference model and case (`eco/bench.patch`, `tests/cases_2_1`; bench,
+coverage and mutants pass at their bars on the patched RTL), the documents
+as of Release 2.1, and the project checks' rule that leaves out only unused
+spares ([doc/checks.rst](doc/checks.rst)). The ECO layouts are not built
+yet, so Release 2.1 is not signed off; Release 2.0 below is the release to
+integrate.
+
 ## Release 2.0
 
 Release 2.0 is a full-layer revision of both outlines, and its levels
@@ -25,50 +38,42 @@ enabled with the macro's chip enable, and adds 37 clusters of spare cells
 gates) and 24 macros, with the testbench, coverage and mutants passing at
 their bars (runs `rtl-2.0`).
 
-Its closing run `closing-7` (one `make signoff SIGNOFF_FLAGS=--record` in
-a fresh clone of commit b366b18 with `build/` linked to an empty folder,
-23:44 to 00:34) built both revisions from the RTL, signed them off,
-proved them equal and ran the project checks
-([runs/closing-7.rst](runs/closing-7.rst)). The release runs and two further
-DRC draws per level followed in the same clone
-([runs/release-5.rst](runs/release-5.rst)). A first closing run, `closing-6`
-(commit b7631ae), built the same layouts byte for byte and failed one item
-of the project's constraint read-back check, whose session left the
-registers behind clock gates untimed in shift mode; commit b366b18 fixed the
-check ([runs/closing-6.rst](runs/closing-6.rst)).
+**Release 2.0 is signed off at commit a771786.** That commit takes the
+limits whose die area goals hold Release 2.0's own outlines (78,216 and
+71,209 um2, derived at its RTL freeze by the specification's rule) and
+leaves the pending list empty. Its closing run `closing-8` (one `make
+signoff SIGNOFF_FLAGS=--record` in a fresh clone with `build/` linked to an
+empty folder, 02:17 to 03:16) built both revisions from the RTL, signed them
+off, proved them equal and ran the project checks; the release runs
+`release-6` followed in the same clone
+([runs/closing-8.rst](runs/closing-8.rst)). The layouts are byte for byte
+those of `closing-7` (commit b366b18), so the four further DRC draws of
+`release-5` stand for them ([runs/release-5.rst](runs/release-5.rst)).
 
-| Level | `make signoff` (closing-7) | `signoff run --release` (release-5) |
+| Level | `make signoff` (closing-8) | `signoff run --release` (release-6) |
 |---|---|---|
-| `greenockite` | SIGNOFF OPEN: 27 passed; open: goals (die area, listed) | SIGNOFF FAIL: 28 passed; failed: goals (die area) |
-| `greenockite_b` | SIGNOFF OPEN: 28 passed; open: goals (die area, listed) | SIGNOFF FAIL: 29 passed; failed: goals (die area) |
+| `greenockite` | SIGNOFF PASS: 28 passed | SIGNOFF PASS: 29 passed |
+| `greenockite_b` | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 30 passed |
+| revisions | EQUIVALENT (strict) | |
+| project checks | PASS | |
+| `make signoff` | PASS | |
 
-**Release 2.0 is not signed off.** Both levels pass every check of the
-sign-off but one, the goal `die_area_um2`, which holds Release 1.0.1's
-outline. Release 2.0's outlines, derived again by the specification's rule
-from its own netlist, exceed it by 101 and 30 um2, and no outline at the
-specified utilization meets it. The item is listed in `signoff/pending` with
-that cause, so `make signoff` ends OPEN, and under the release bars, where an
-open item fails, both release runs end SIGNOFF FAIL on it alone. The two
-revisions are proved equal (EQUIVALENT, strict), every project check passes,
-and the further DRC draws found no marker beyond the stock rules. The
-limits are to take the new outline at this release's RTL freeze.
+`closing-7` (commit b366b18) stays the record of the same layouts under the
+release 1.0.1 limits, when the die area goal was open
+([runs/closing-7.rst](runs/closing-7.rst)); a first closing run,
+`closing-6`, failed one item of the project's constraint read-back check,
+fixed in b366b18 ([runs/closing-6.rst](runs/closing-6.rst)).
 
 Closed in this release: the interrupt in the RTL with the release 1.1
 testbench, the gated macro clocks (every macro clock pin on its own gate in
-both final netlists, `make check-macro-clock`), the spare cells and the
-project checks' exclusion of them, the outlines derived again, the workload
-power of 29.1 and 29.3 mW against the 50 mW bound, the equivalence of the two
-revisions, every project check, and the design review's rows of this release
+both final netlists, `make check-macro-clock`), the spare cells, the outlines
+derived again and held by the limits, the workload power of 29.1 and 29.3 mW
+against the 50 mW bound, the equivalence of the two revisions, every project
+check, and the design review's rows of this release
 ([doc/design_review.rst](doc/design_review.rst)).
 
-Open, with figure and cause:
+Open, not judged by the sign-off:
 
-- Die area against the goals of Release 1.0.1: 78,216 um2 against 78,115
-  (first revision) and 71,209 against 71,179 (second). The outlines are
-  derived again by the specification's rule from Release 2.0's own netlist,
-  48 cells larger, so they grow by 0.13% and 0.04%. Both items are listed in
-  `signoff/pending` with that cause; the limits take the new outline at this
-  release's RTL freeze.
 - Global routing of the first revision ends with nine gcell edges one track
   over the router's reserve. Six lie on M6 over the east edge of the lower
   sine macro, where timing repair placed hold buffers of tone banks 6 and
@@ -76,8 +81,8 @@ Open, with figure and cause:
   macro. Three lie at the band ends of tone-bank channels, like Release
   1.0.1's one edge. Moving the spare clusters out of the strip left the six
   (run `spares-b`, [runs/spares-1.rst](runs/spares-1.rst)). The second
-  revision has none. Detailed routing is clean on both, and the sign-off
-  does not judge global routing ([runs/closing-7.rst](runs/closing-7.rst)).
+  revision has none. Detailed routing is clean on both
+  ([runs/closing-7.rst](runs/closing-7.rst)).
 - Weaknesses listed in [doc/verification.rst](doc/verification.rst) and
   [doc/checks.rst](doc/checks.rst): three mutant survivors argued equivalent,
   and a pending row that names no existing check is found by no check.
@@ -89,7 +94,7 @@ Open, with figure and cause:
 | 1.0 | c5a2d26 | `closing-1` | first full layout of both revisions; SIGNOFF OPEN, because its limits set the macros' added power to zero | `git checkout c5a2d26 && make signoff` |
 | 1.0.1 | bc7fb49 (RTL 77a5668) | `closing-3` | limits leave the macro power to the sign-off; both levels SIGNOFF PASS | `git checkout bc7fb49 && make signoff` |
 | 1.1 | 8975666, recorded at b0ed70e | `closing-5` | the overflow interrupt as a functional ECO on 1.0.1's routed layouts (levels `greenockite_eco`, `greenockite_b_eco`); all four levels SIGNOFF PASS | `git checkout b0ed70e && make signoff` |
-| 2.0 | b366b18 (RTL 42d1b5f) | `closing-7` | full-layer revision: interrupt in the RTL, gated macro clocks, spare cells | `make signoff` |
+| 2.0 | a771786 (RTL 42d1b5f) | `closing-8` | full-layer revision: interrupt in the RTL, gated macro clocks, spare cells; both levels SIGNOFF PASS (`closing-7` at b366b18: the same layouts, OPEN under the old die area goal) | `git checkout a771786 && make signoff` |
 
 Each rebuild runs from a clean checkout of its commit with `build/` linked to
 an empty folder.
@@ -105,8 +110,9 @@ with the ECO levels. The records of the earlier releases are in
 
 ## Targets and results
 
-The figures come from the closing run `closing-7` of Release 2.0 (figures
-also in `runs/signoff.csv`, written by its `--record`).
+The figures come from the closing run `closing-8` of Release 2.0 (commit
+a771786; figures also in `runs/signoff.csv`, written by its `--record`, and
+equal to `closing-7`'s).
 
 | Target | Limit | First revision | Second revision | Source |
 |---|---|---|---|---|
@@ -114,7 +120,7 @@ also in `runs/signoff.csv`, written by its `--record`).
 | standard cells | about 50,000 | 52,025 synthesized, LANES = 2 | same netlist | sign-off |
 | macros | 24 | 24, each on its own clock gate | 24, each on its own clock gate | sign-off, `check-macro-clock` |
 | utilization of the scan-inserted netlist | 51% / 56% | 50.95% | 56.00% | project checks |
-| outline | 1.4:1, wider than tall | core 328.2 x 234.6 um, die 78,216 um2 | core 298.6 x 234.6 um, die 71,209 um2 | sign-off; die area open against Release 1.0.1's goals |
+| outline (goal `die_area_um2`) | 1.4:1, wider than tall; at most 78,216 / 71,209 um2 | core 328.2 x 234.6 um, die 78,216 um2 | core 298.6 x 234.6 um, die 71,209 um2 | sign-off |
 | setup, SS, func | no negative slack | +33.3 ps | +40.1 ps | sign-off |
 | hold, all corners and modes | no negative slack | +11.4 ps | +11.9 ps | sign-off |
 | setup, SS, shift | no negative slack | +261.4 ps | +215.8 ps | sign-off |
@@ -130,7 +136,7 @@ also in `runs/signoff.csv`, written by its `--record`).
 | coverage, lines and branches | 90% | 98.7%, 98.0% | same RTL | sign-off |
 | second revision equal to the first | proved | | EQUIVALENT (strict); `frozen` passes | `make revision-equivalence`, sign-off |
 | scan shift, reset, pins, views, constraints read back | pass | pass | pass | project checks |
-| sign-off | SIGNOFF PASS | OPEN on the die area goal | OPEN on the die area goal | sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (`--release` too) | SIGNOFF PASS (`--release` too) | sign-off |
 
 ## Use
 
