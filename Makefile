@@ -258,8 +258,9 @@ drop-picture:
 model-test:
 	$(PYTHON) model/test_model.py
 
-ci: model-test ci-flow equivalence early check-floorplan
+ci: model-test ci-flow equivalence early check-floorplan eco-source
 	signoff run signoff/greenockite.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
+	signoff run signoff/greenockite_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_eco
 
 clean:
 	rm -rf $(LEVEL_A) $(LEVEL_B) $(BUILD)/greenockite_lanes*
@@ -417,12 +418,12 @@ check-pins:
 pin-tables:
 	$(PYTHON) scripts/pin_table.py --level greenockite=$(LEVEL_A)/final.def --level greenockite_b=$(LEVEL_B)/final.def --folder doc
 
-# sign-off of both revisions from their final layouts, one whole run at a time; then the revisions are proved
-# equal and the project checks run on both layouts. Every step runs and the target fails at the end if any
-# of them failed
+# sign-off of every level from its final layout, one whole run at a time: both revisions of release 2.0 and
+# their ECO levels of release 2.1; then both revision pairs are proved equal and the project checks run on
+# both releases' layouts. Every step runs and the target fails at the end if any of them failed
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := greenockite greenockite_b
-signoff: final
+SIGNOFF_LEVELS := greenockite greenockite_b greenockite_eco greenockite_b_eco
+signoff: final eco-final
 	@mkdir -p $(BUILD)/signoff; failed=""; open=""; \
 	  for level in $(SIGNOFF_LEVELS); do \
 	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$level.out 2>&1; status=$$?; \
@@ -430,10 +431,13 @@ signoff: final
 	    if [ $$status -ne 0 ]; then failed="$$failed $$level"; \
 	    elif ! tail -n 1 $(BUILD)/signoff/$$level.out | grep -q '^SIGNOFF PASS '; then open="$$open $$level"; fi; done; \
 	  $(MAKE) --no-print-directory revision-equivalence || failed="$$failed revision-equivalence"; \
-	  $(MAKE) --no-print-directory project-checks > $(BUILD)/signoff/project-checks.out 2>&1; status=$$?; \
-	  cat $(BUILD)/signoff/project-checks.out; \
-	  if [ $$status -ne 0 ]; then failed="$$failed project-checks"; \
-	  elif ! tail -n 1 $(BUILD)/signoff/project-checks.out | grep -q ': PASS$$'; then open="$$open project-checks"; fi; \
+	  $(MAKE) --no-print-directory revision-equivalence-eco || failed="$$failed revision-equivalence-eco"; \
+	  for checks in project-checks eco-checks; do \
+	    $(MAKE) --no-print-directory $$checks > $(BUILD)/signoff/$$checks.out 2>&1; status=$$?; cat $(BUILD)/signoff/$$checks.out; \
+	    if [ $$status -ne 0 ]; then failed="$$failed $$checks"; \
+	    elif ! tail -n 1 $(BUILD)/signoff/$$checks.out | grep -q ': PASS$$'; then open="$$open $$checks"; fi; done; \
 	  if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	  if [ -n "$$open" ]; then echo "make signoff: OPEN:$$open (each miss listed in signoff/pending)"; exit 0; fi; \
 	  echo "make signoff: PASS"
+# release 2.1: the ECO levels, built on the stages and checks above
+include eco.mk

@@ -236,3 +236,61 @@ was reviewed before the change, with these cases.
        tone macro is written about once in 16 beats over the run, once in 8
        while its half fills, at 0.9% of cycles. The measured duties give the
        derived power, which the closing run's power report is compared with.
+
+Release 2.1
+-----------
+
+Release 2.1 adds ``IRQ_SET`` and ``STATUS.TONE_WAIT`` in metal only, on
+Release 2.0's spare cells. Its plan was reviewed before the change, with
+these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 15 45
+
+   * - Id
+     - Case
+     - Outcome
+     - Fix and test
+   * - P1
+     - ``TONE_WAIT`` taken straight from ``tone_valid`` and ``tone_ready``
+       would put the tone port's inputs through logic ahead of a flip-flop,
+       against the interface's rule that every input goes first to a
+       register.
+     - fixed in the plan
+     - The bit is set from the tone writer's port registers
+       (``port_valid && !port_taken``), one edge later than a bit taken from
+       the port. The patched bench checks it edge by edge under
+       back-pressure against the model, and the interface's list of inputs
+       that reach logic before a flip-flop is unchanged (Interface,
+       section Ports). The spare flip-flop's data cone reads only the port
+       registers, ``engine_active`` and the clear (run ``eco-2``).
+   * - P2
+     - Routing the change in the routed database moves neighbouring nets
+       and the clock trunks, and a lower top layer stops at old guides, so
+       a metal-only change would touch masks it must keep.
+     - fixed in the plan
+     - The changed nets are routed only in a scratch session read from the
+       DEF, with every other net held as special wiring and the layers M2
+       to M5; each changed net keeps its wiring and gains only its new
+       branches, which are spliced into the patched DEF. The sign-off's
+       ``frozen`` check (with ``base_layers``, ``clock_tree`` and the ten
+       frozen layers) and its ``nets_rerouted`` goal judge both ECO levels
+       (run ``eco-2`` and the closing run ``closing-9``).
+   * - P3
+     - Every spare output is an M1 pin that no via reached before, so each
+       used spare adds a VIA12 whose M1 enclosure the sign-off counts as an
+       M1 change, although it lies inside the cell's pin.
+     - open, listed
+     - The M1 mask is judged on its merged geometry by ``make
+       check-eco-masks``, which compares the two releases' GDS and was seen
+       to fail on a copy with one M1 shape added. The sign-off's
+       ``frozen`` item ``layer/M1`` is listed in ``signoff/pending`` as a
+       tool item (run ``eco-2``).
+   * - P4
+     - A used spare left out of the project checks as a spare would hide a
+       register that is unclocked or outside the scan chains.
+     - fixed in the plan
+     - The checks leave out only unused spares (Project checks, section
+       Spare cells); each was seen to fail on a layout whose used spare
+       flip-flop is left out of its chain or has its clock tied.

@@ -108,6 +108,9 @@ def main():
     parser.add_argument("--layers", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                          "platforms/asap7/KLayout/asap7.lyp"),
                         help="layer properties of the kit, for the layer names")
+    parser.add_argument("--frozen", nargs="*", default=[],
+                        help="drawing layers (by name, such as M1) whose mask must not change: each one's merged "
+                             "geometry is compared, and any difference fails (exit 1)")
     args = parser.parse_args()
 
     start = time.monotonic()
@@ -133,6 +136,7 @@ def main():
     placements = (one.placements(), two.placements())
     placed = (placements[0] - placements[1], placements[1] - placements[0])
     changed = []
+    changed_keys = set()
     print(f"{'layer':<20} {'gds':>7} {'first':>10} {'second':>10} {'only first':>11} {'only second':>11}  result")
     for key in sorted(set(one.layers) | set(two.layers)):
         drawn = (one.shapes(key), two.shapes(key))
@@ -146,11 +150,40 @@ def main():
         result = "identical" if not only_first and not only_second else "changed"
         if result == "changed":
             changed.append(name if key in names else f"{key[0]}/{key[1]}")
+            changed_keys.add(key)
         print(f"{name:<20} {key[0]:>3}/{key[1]:<3} {first_total:>10} {second_total:>10} "
               f"{only_first:>11} {only_second:>11}  {result}")
 
-    print(f"compared in {time.monotonic() - start:.1f} s")
     print(f"changed layers: {', '.join(changed) if changed else 'none'}")
+
+    # a frozen layer's mask is its merged geometry: a via enclosure drawn inside a cell's pin adds a shape
+    # to the layer but leaves the mask as it was
+    by_name = {name: key for key, name in names.items()}
+    failed = []
+    for layer in args.frozen:
+        key = by_name.get(f"{layer} drawing")
+        if key is None:
+            print(f"gds layers: no drawing layer {layer} in {args.layers}")
+            sys.exit(2)
+        if key not in changed_keys:
+            print(f"PASS  mask {layer}: every shape as it was")
+            continue
+        regions = []
+        for layout, top in ((first, first_top), (second, second_top)):
+            region = db.Region(top.begin_shapes_rec(layout.layer(*key)))
+            region.merge()
+            regions.append(region)
+        difference = regions[0] ^ regions[1]
+        area = difference.area() * first.dbu * first.dbu
+        good = difference.is_empty()
+        if not good:
+            failed.append(layer)
+        print(f"{'PASS' if good else 'FAIL'}  mask {layer}: {difference.count()} polygons and {area:.6f} um2 differ")
+    print(f"compared in {time.monotonic() - start:.1f} s")
+    if args.frozen:
+        print(f"frozen masks: {'FAIL: ' + ', '.join(failed) if failed else 'PASS'}, {len(args.frozen)} layers")
+        if failed:
+            sys.exit(1)
 
 
 if __name__ == "__main__":

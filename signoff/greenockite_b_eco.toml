@@ -155,3 +155,28 @@ reason = "the configuration fields change only while the engine is disabled, and
 figure = "workload_power_mw"
 value = "power_mw - 55.5"
 max = 50
+
+# metal only: release 2.1 takes spare cells, so no cell is added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the changed nets that the scratch session lists: 47 new nets at the used spares' outputs, the existing nets
+# that gain a branch to a spare input or the stitched flip-flop, and the nets that lose a pin (register data
+# inputs, the load moved to the read-data gate, the chain link and the clusters' tie nets); derived in the run
+# record eco-2
+[[goal]]
+figure = "nets_rerouted"
+max = 105
