@@ -41,6 +41,11 @@ File                 Content
 ``test.svh``         against a disable, over an enable, with the engine off
                      and through ``rst_n``, part of the ``ahb`` and ``resets``
                      runs of release 2.1
+``pipelined_``       clk-domain reads issued back to back, twiddle parts and
+``read_test.svh``    table words against their contents, part of the ``ahb``
+                     run of release 2.1
+``left_out_``        slots with a tone left out of a staged word against the
+``tone_test.svh``    tone sent as zero, part of the ``ahb`` run of release 2.1
 ==================== =========================================================
 
 ``clk`` runs at ``+period_ns`` (0.9042 ns unless given). Its edges fall on
@@ -804,13 +809,23 @@ Runs
 Every run below was made on the working tree, with the patched sources that
 ``make eco-source`` writes and the ECO design description. The sign-off runs
 are ``signoff run signoff/greenockite_eco.toml --only
-lock,design,bench,coverage,mutants``, each into its own folder.
+lock,design,bench,coverage,mutants``, and the review draws ``signoff run
+signoff/greenockite_eco.toml --only mutants --seed 2``, each into its own
+folder.
 
 =============================== ==============================================
 Run                             Result
 =============================== ==============================================
+sign-off ``eco21-4``, the       lock 2 of 2, design 14 of 14, bench 16 of 16,
+testbench as delivered, with    coverage 3 of 3, mutants 2 of 2, each PASS,
+the tests for the review draw   ``bench_group_cycles`` 1,892
+review draw ``eco21-seed2-2``,  mutants 2 of 2 PASS, 28 of 30 (bar 26) and
+the same testbench              19 of 20 (bar 14)
+review draw ``seed2_before``,   ``FAIL mutants 1 of 2 items passed``, 25 of 30
+testbench of ``eco21-3``        (bar 26) and 19 of 20 (bar 14)
 sign-off ``eco21-3``, the       lock 2 of 2, design 14 of 14, bench 16 of 16,
-testbench as delivered          coverage 3 of 3, mutants 2 of 2, each PASS
+testbench without the tests for coverage 3 of 3, mutants 2 of 2, each PASS
+the review draw
 sign-off ``eco21-2``, testbench the same verdicts, coverage and mutant
 differing in two comments and   figures, ``bench_group_cycles`` 1,892
 an unused log array
@@ -820,11 +835,13 @@ the enable
 ``make model-test``             19 passed, 0 failed
 =============================== ==============================================
 
-In ``eco21-3`` the twelve runs took 7.6 s of simulation together, within the
-40 s that the bench entry allows, with ``bench_group_cycles`` 1,892 as on
-release 2.0. Coverage reached 98.7% of lines (1,651 of 1,672) and 97.9% of
-branches (734 of 750), and every line and branch of the release 2.1 logic was
-reached. The lines and branches not reached all lie outside it.
+In ``eco21-4`` the twelve runs took 7.8 s of simulation together
+(``rtl_simulation_s`` 7.778), within the 40 s that the bench entry allows,
+with ``bench_group_cycles`` 1,892 as on release 2.0. Coverage reached 98.7%
+of lines (1,651 of 1,672) and 98.0% of branches (735 of 750), and every line
+and branch of the release 2.1 logic was reached. The lines and branches not
+reached all lie outside it. In ``eco21-3`` the runs took 7.6 s, and coverage
+was the same but for one branch (734 of 750).
 
 The four-state runs (``make bench-four-state``) and gate-level runs were not
 made for release 2.1.
@@ -891,12 +908,12 @@ engine disabled, and when ``enable`` left it set.
 Mutants of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The draw of ``eco21-3`` is that of release 2.0, since the draw follows each
-expression's own text, and none of its 50 mutants lies in the logic that
-release 2.1 adds. It caught 28 of 30 mutants over all modules (bar 26) and 19
-of 20 in control logic (bar 14), with one control mutant proved equivalent,
-one mutant of each draw set aside by the sign-off's rule, and 17 and 105
-mutants set aside and redrawn before that. The survivors are the three of
+The draw of ``eco21-4`` and ``eco21-3`` is that of release 2.0, since the
+draw follows each expression's own text, and none of its 50 mutants lies in
+the logic that release 2.1 adds. Both runs caught 28 of 30 mutants over all
+modules (bar 26) and 19 of 20 in control logic (bar 14), with one control
+mutant proved equivalent, one mutant of each draw set aside by the sign-off's
+rule, and 17 and 105 mutants set aside and redrawn before that. The survivors are the three of
 release 2.0, each argued in full above (Survivors without a difference at the
 ports): ``sequencer_derive``, ``state[2]`` stuck at 1 in the compare that
 shifts ``phase_step``; ``sync_cell``, ``u_report_sync.stage1`` inverted; and
@@ -905,25 +922,217 @@ release 2.1 patch changes none of the logic those arguments rest on.
 
 The faults written into the RTL above stand in for mutants of the new logic.
 
+Review draw
+~~~~~~~~~~~
+
 A review draw was made as well, ``signoff run signoff/greenockite_eco.toml
 --only mutants --seed 2`` (run ``eco21-seed2``). It caught 25 of 30 mutants
 over all modules, one short of the bar of 26, and 19 of 20 in control logic,
 with one mutant of each draw proved equivalent. None of its mutants lies in
-the release 2.1 logic either. Its six survivors lie in logic of release 2.0
-and were not answered or argued in this release:
+the release 2.1 logic. Repeated on the same testbench (run ``seed2_before``),
+it gave the same figures and ``FAIL mutants 1 of 2 items passed``. Its six
+survivors lie in logic of release 2.0. Three of them change what the ports
+show and are caught by tests added to the release 2.1 testbench. The other
+three change no output, as argued in full below. With the added tests the
+review draw (run ``eco21-seed2-2``) gave ``PASS mutants 2 of 2 items
+passed``, with 28 of 30 mutants over all modules (bar 26) and 19 of 20 in
+control logic (bar 14), each with one mutant proved equivalent. The ``ahb``
+run caught the ``ahb_regs`` and ``tone_writer`` mutants and the workload run
+the ``ifft_r4`` mutant. The survivors are the three argued equivalent.
 
-================================================ ===============================
-Survivor of the review draw                      Module
-================================================ ===============================
-``reset || flush`` stuck at 0 in the logic of    ``search_divider``
+=============================================== ======================= =========================
+Survivor of the review draw                     Module                  Outcome
+=============================================== ======================= =========================
+``host_part[1]`` inverted in its hold path      ``ahb_regs``            caught, ``ahb`` run,
+                                                                        reads back to back
+``clear`` stuck at 0 in the enable of the clock ``tone_writer``         caught, ``ahb`` run,
+gate of staging word 14                                                 tones left out
+bit 5 of ``WRITE_LAG - 1`` inverted in          ``ifft_r4``             caught, ``workload`` run,
+``stage_end``                                                           group period budget
+``reset || flush`` stuck at 0 in the logic of   ``search_divider``      equivalent
 ``busy``
-``host_part[1]`` inverted in its hold path       ``ahb_regs``
-``state[0]`` stuck at 1 in the compare with      ``sequencer_derive``
+``state[0]`` stuck at 1 in the compare with     ``sequencer_derive``    equivalent
 ``CHECK``, in the logic of ``count``
-``clear`` stuck at 0 in the enable of the clock  ``tone_writer``
-gate of staging word 14
-bit 5 of ``WRITE_LAG - 1`` inverted in           ``ifft_r4``
-``stage_end``
-the match of ``resource != eos_count`` stuck at  ``search``
+the match of ``resource != eos_count`` stuck at ``search``              equivalent
 1, in the logic of ``record_incomplete``
-================================================ ===============================
+=============================================== ======================= =========================
+
+Tests added for the review draw
+"""""""""""""""""""""""""""""""
+
+``ahb_regs``, ``host_part[1]`` inverted in its hold path. The register file
+takes the fields of a clk-domain access in its address phase and holds them
+until the handshake takes them (``host_start``). With the mutant, bit 1 of
+the part flips in every hclk cycle without a transfer. A read handed over in
+the cycle after its address phase is served as written, but one that waits
+an odd number of cycles for the handshake to return to idle is served with
+part 0 and part 2 swapped and part 1 turned into part 3. A twiddle read then
+returns another part or 0, and a read of a table entry's ``+4`` word returns
+its ``+0`` word. The handshake is still busy at a read's address phase only
+where that phase is taken at the edge that ends a clk-domain access before
+it, and since the mutant survived the earlier runs, none of them served a
+twiddle or ``+4`` read in that case.
+
+The ``ahb`` run now adds 24 series of nine reads issued back to back with
+the engine disabled: parts 2, 0 and 1 of one twiddle word, ``STATUS``, the
+``+4`` and ``+0`` words of a table entry, ``PERF``, the ``+4`` word of the
+next entry and part 2 again. Entries 0 to 7 hold values of their own in both
+words, and each series reads another twiddle word and another pair of
+entries. Every twiddle and table read must return the word as stored. The
+series are 1 to 5 hclk cycles apart, so that the clocks' phase moves.
+``STATUS`` and ``PERF`` reads are timed against the prompt answer from an
+idle handshake, as in the register reads against the copy, and the run must
+see both a prompt answer and a later one, which shows that the series met
+the handshake both idle and still busy. The ``ahb`` run of the sign-off run
+``eco21-4`` saw 40 prompt answers and 8 later ones.
+
+``tone_writer``, ``clear`` stuck at 0 in the enable of the clock gate of
+staging word 14. That staging register holds the tones at position 14 of a
+word (index 14 modulo 16) of both branches. Its clock is then enabled by a
+hit alone, so a flush or the opening of a symbol leaves it with the last tone
+staged there instead of zero. The interface specification (Tone stream)
+reads a tone left out of a word that received other tones of the symbol as
+zero, so a slot that leaves such a tone out of a resource's band reports
+otherwise with the mutant. Since the mutant survived the earlier runs, none
+of them read such a tone while the register held an older one.
+
+The ``ahb`` run now adds 27 slots with a 36-tone resource on comb 8 from
+tone 22 (``N_ZC`` 31, 64 points) on every tag, whose tones fall on positions
+6 and 14 of their words, and ``LAST_TONE`` at 302 (position 14 of word 18),
+where every other symbol closes with a random tone. ``AVG_SHIFT`` is 0, so
+each record equals its own slot's measurement. For tone 30 and tone 46
+(position 14 of words 1 and 2) and tone 22 (position 6, the first tone of the
+band), three rounds each play a slot with the tone sent as zero, one with it
+left out and one with it sent as drawn. The record with the tone left out
+must equal the one with zero, and the record with the tone sent must differ
+from it, which shows that the tone counts in the measurement.
+
+``ifft_r4``, bit 5 of ``WRITE_LAG - 1`` inverted in ``stage_end``. Each
+stage then ends at stage cycle ``Q + 46`` instead of ``Q + 14``, 32 cycles
+after its last write, and reads, twiddles and writes are as in the design.
+Only the time shows: a 1,024-point group takes 160 clk cycles more, and the
+group period grows from 1,892 to 2,052 clk cycles, still below the target of
+2,700. The workload run now also holds the longest group period, from
+``PERF`` and from the tone port, to 1,910 clk cycles, the period of the
+specification's cycle budget for 1,024 points (Cycle budget of one group).
+
+Survivors of the review draw without a difference at the ports
+""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""
+
+``search_divider``, ``reset || flush`` stuck at 0 in the logic of ``busy``.
+Reset and ``flush`` (``!engine_active``) then leave ``busy`` as it is, and
+every other register of the divider is written as in the design, from the
+mutant's ``busy``. The two differ only after a cycle in which reset or
+``flush`` is 1 while ``busy`` or ``start`` is 1. From that cycle on, reset or
+``flush`` holds the end-of-slot sequence in ``END_IDLE``, so ``start`` (which
+needs ``END_FLOOR``) can be 1 at most in the first such cycle. Without a
+start ``step`` rises by one in every cycle and ``busy`` falls at step 31, so
+the mutant's ``busy`` is 0 from the 33rd edge after reset or ``flush`` rose
+at the latest, and ``done``, which reset and ``flush`` still clear and which
+is set only from ``busy``, is 0 from then on as well. Until then ``done`` may
+pulse once ``flush`` has fallen, but the search reads ``divide_done`` only in
+``END_DIVIDE``. The next start needs ``END_FLOOR`` again, which follows
+``eos_start``, which follows ``search_launch``. The sequencer's ``stop``
+(reset or ``!engine_active``) clears ``slot_open`` and sets its state to
+``IDLE``,
+and ``search_launch`` needs ``slot_open`` in ``DRAIN`` or the state
+``FINISH``, which is reached only through a slot copy after ``COPY_BEGIN``.
+A copy ends at ``scan_done``, after at least nine table entries of four
+cycles each, and four more edges lead from ``eos_start`` to ``END_FLOOR``, so
+the next start comes at least 40 edges after ``stop`` falls. By then the
+mutant's ``busy`` and ``done`` are 0 as in the design, so ``done`` in the
+start cycle is equal, and the start loads ``step``, ``quotient``,
+``remainder`` and ``divisor_held`` in both, after which the divider is equal.
+Until that start only ``step``, ``quotient`` and ``remainder`` may differ.
+``step`` and ``remainder`` are read only while ``busy`` is 1. ``quotient`` is
+read only through ``floor_value`` in ``END_VALUE0``. For a normal resource
+with noise taps, a division started in ``END_FLOOR`` of the same record and
+ended before ``END_VALUE0``. With no noise taps, ``record_no_noise`` makes the
+floor 0. For an unsupported or empty resource, neither ``new_value`` nor the
+average write uses ``level``. Every output is therefore equal. From a start of
+zeros ``busy`` is 0 in both, and from any other start the mutant's ``busy``
+runs out within 33 edges, inside the first reset.
+
+``sequencer_derive``, ``state[0]`` stuck at 1 in the compare with ``CHECK``,
+in the logic of ``count``. The compare then reads the state as ``{state[2:1],
+1}`` and matches ``CHECK`` (011) and ``SPAN`` (010) and no other state, and
+only the load of ``count`` uses it. The mutant therefore also loads ``count``
+with ``group_tones`` in the ``SPAN`` cycle, and every other register follows
+the design. ``group_tones`` depends only on ``tones``, which is written in
+``TONES`` and holds through ``SPAN`` and ``CHECK``, so both loads write the
+same value, and every derivation passes ``TONES``, ``SPAN`` and ``CHECK`` in
+that order. ``count`` is thus equal except in the ``CHECK`` cycle, or, where
+``stop`` ends the derivation in its ``CHECK`` cycle, until the ``CHECK`` of
+the next one. The sequencer reads ``derive_count`` only in ``SCAN_MATCH``
+(``key_equal``) and ``SCAN_WRITE`` (``set_count``). Both follow
+``SCAN_DERIVE`` on ``derive_done``, and ``done`` is given only in ``CHECK``,
+``ROOT`` or ``DIVIDE`` of the derivation that the scan started, after its own
+``CHECK`` has loaded ``count`` in both, and ``stop`` clears the scan and the
+derivation together. Every read of ``count`` sees the design's value, so
+every output is equal.
+
+``search``, the match of ``resource != eos_count`` stuck at 1 in the logic
+of ``record_incomplete``. In ``END_RECORD`` the mutant then also writes
+``record_incomplete[c]``, ``c = eos_count[2:0]``, when ``resource`` equals
+``eos_count``, which happens only in the last ``END_RECORD`` of an
+end-of-slot sequence, before ``END_HANDOFF``. Every other register follows
+the design. The value written is ``!eos_unsupported[c] &&
+(eos_incomplete[c] || eos_empty[c])``. With 8 resources ``c`` is 0, and
+record 0 received the same expression at resource 0 of the same sequence.
+Its inputs hold from ``search_launch`` to ``eos_done``: ``eos_incomplete``
+and ``eos_empty`` are registered at ``search_launch``, and
+``eos_unsupported`` changes only in the slot copy, which does not run while
+the sequencer is in ``SEARCH``. So the value is the same. With fewer
+resources, record ``c`` lies beyond the report, whose header carries
+``eos_count`` and which sends records 0 to ``eos_count - 1`` only. A later
+report that includes record ``c`` comes from a sequence that writes
+``record_incomplete[c]`` at its own ``END_RECORD`` of resource ``c`` first,
+and no record changes while a report is sent, since ``END_WAIT`` waits for
+``rep_valid`` to fall, which ``report_tx`` clears after the last word. Every
+output is therefore equal.
+
+Bad inputs for the added tests
+""""""""""""""""""""""""""""""
+
+Each test was seen to fail on a bad input. The three mutants were written by
+hand into copies of the patched RTL, and two faults into copies of the
+patched testbench, all in the build folder. The runs were made in Verilator
+with the sign-off's options. The runs on the three mutants used earlier forms
+of the timing check of the read series, and the checks that failed there (the
+read values, the left-out slots and the budget) are as delivered. The
+sign-off's runs of the three mutants in ``eco21-seed2-2``, with the delivered
+testbench, failed with the same 18, 6 and 1 errors.
+
+=============================================== ========== ==========================================
+Bad input                                       Run        Result
+=============================================== ========== ==========================================
+``ahb_regs``: ``host_part[1]`` inverted in its  ``ahb``    BENCH FAIL, 18 twiddle and ``+4`` reads
+hold path                                                  of the series returned another part or
+                                                           the ``+0`` word (such as 0xc3a60203 for
+                                                           0x0000290d at 0x100C), no other error
+``tone_writer``: ``clear`` stuck at 0 in the    ``ahb``    BENCH FAIL, the 6 slots with tone 30 or
+enable of staging word 14                                  46 left out differ from those with the
+                                                           tone sent as zero (the first form of the
+                                                           series' timing check failed as well, as
+                                                           it did without the mutant)
+``ifft_r4``: bit 5 of ``WRITE_LAG - 1``         workload   BENCH FAIL, a group period of 2,052 clk
+inverted in ``stage_end``                                  cycles in ``PERF`` and at the tone port,
+                                                           over the budget of 1,910, no other error
+testbench: an idle cycle after every read of    ``ahb``    BENCH FAIL, all 48 ``STATUS`` and
+the series                                                 ``PERF`` reads answered promptly, so the
+                                                           series met no busy handshake
+testbench: the slot that should send the tone   ``ahb``    BENCH FAIL, the record with the tone
+sends it as zero                                           sent equal to the one with zero, in all
+                                                           9 slots
+=============================================== ========== ==========================================
+
+Before the tests were added, the ``ahb`` and workload runs passed on each of
+the three mutants, as the review draw shows.
+
+The three survivors argued above stay survivors of the review draw, since
+the sign-off's proof does not decide them in its time. The arguments were
+written from the RTL and were not checked by a tool. The budget check lies 18
+clk cycles above the 1,892 that the design gives, so a change that lengthens
+a 1,024-point group by more than that fails the workload run even within the
+target of 2,700. The four-state and gate-level runs were not made with the
+added tests.

@@ -2,11 +2,13 @@ Release 2.1 testbench: IRQ_SET bit by bit with and without its enable, irq at th
 the cycle of an UNSUPPORTED event, reads of 0x0018 and ERROR at 0x001C and for a wrong HSIZE; STATUS.TONE_WAIT
 edge by edge under back-pressure, against a disable, over an enable, with the engine off and through each
 reset; the resets run then plays the release 2.1 case.
+The ahb run also reads twiddle parts and table words back to back and plays slots with a tone left out of a
+staged word, and the workload run holds the group period to its cycle budget.
 Applied with patch -p1 to a copy of the release 2.0 sources.
 
 diff -ruN a/tb/ahb_test.svh b/tb/ahb_test.svh
---- a/tb/ahb_test.svh	2026-12-26 02:27:40.462338194 +0000
-+++ b/tb/ahb_test.svh	2026-12-26 02:27:49.159234350 +0000
+--- a/tb/ahb_test.svh	2026-12-26 03:50:24.986477403 +0000
++++ b/tb/ahb_test.svh	2026-12-26 03:55:05.049299200 +0000
 @@ -29,8 +29,9 @@
      read_check(IRQ_ADDRESS, '1, 32'h0);
      read_check(IRQ_ENABLE_ADDRESS, '1, 32'h0);
@@ -95,26 +97,50 @@ diff -ruN a/tb/ahb_test.svh b/tb/ahb_test.svh
      read_check(PERF_ADDRESS, '1, 32'h0);
      check_entry(3, entry);
      read_check(SINE_ADDRESS + 16'h0004, '1, sine_word(1));
-@@ -420,4 +430,6 @@
+@@ -420,4 +430,8 @@
      check_copy_sweep();
      check_status_timing();
      run_overflow_test();
 +    run_irq_set_test();
 +    run_tone_wait_test();
++    check_pipelined_reads();
++    check_left_out_tones();
    endtask
 diff -ruN a/tb/greenockite_tb.sv b/tb/greenockite_tb.sv
---- a/tb/greenockite_tb.sv	2026-12-26 02:27:40.462474710 +0000
-+++ b/tb/greenockite_tb.sv	2026-12-26 02:27:49.159447570 +0000
-@@ -570,6 +570,8 @@
+--- a/tb/greenockite_tb.sv	2026-12-26 03:50:24.986619109 +0000
++++ b/tb/greenockite_tb.sv	2026-12-26 04:19:07.479693817 +0000
+@@ -390,6 +390,9 @@
+   localparam int LONG_PRIME = 1019;
+   localparam bit [11:0] LONG_LAST_TONE = 12'(2 * (LONG_TONES - 1));
+ 
++  // group period budget at 1,024 points: 528 cycles to descramble and five transform stages of 276
++  localparam int GROUP_BUDGET = 1910;
++
+   task automatic push_symbol(bit [3:0] symbol, int first_tone, int step, int count, int root, int prime,
+                              real amplitude, random_source noise);
+     real phase;
+@@ -448,6 +451,9 @@
+     else if (perf_longest > port_longest + port_longest / 20 || perf_longest < port_longest - port_longest / 20)
+       complain($sformatf("mismatch: PERF gives %0d clk cycles, the tone port %0d", perf_longest, port_longest));
+     if (perf_longest < case_longest) perf_longest = case_longest;
++    if (perf_longest > GROUP_BUDGET || port_longest > GROUP_BUDGET)
++      complain($sformatf("group period of %0d clk cycles (PERF) and %0d (tone port) over the budget of %0d", perf_longest,
++                         port_longest, GROUP_BUDGET));
+     $display("FIGURE group_cycles %0d", perf_longest);
+   endtask
+ 
+@@ -570,6 +576,10 @@
    `include "copy_test.svh"
    `include "status_timing_test.svh"
    `include "overflow_test.svh"
 +  `include "irq_set_test.svh"
 +  `include "tone_wait_test.svh"
++  `include "pipelined_read_test.svh"
++  `include "left_out_tone_test.svh"
    `include "reset_test.svh"
  
    initial begin
-@@ -608,7 +610,10 @@
+@@ -608,7 +618,10 @@
        run_ahb_test();
        if (case_path != "") run_case(case_path);
      end
@@ -127,8 +153,8 @@ diff -ruN a/tb/greenockite_tb.sv b/tb/greenockite_tb.sv
        run_case(case_path);
        if (test_name == "workload") begin
 diff -ruN a/tb/greenockite_tb_pkg.sv b/tb/greenockite_tb_pkg.sv
---- a/tb/greenockite_tb_pkg.sv	2026-12-26 02:27:40.462545112 +0000
-+++ b/tb/greenockite_tb_pkg.sv	2026-12-26 02:27:49.158911996 +0000
+--- a/tb/greenockite_tb_pkg.sv	2026-12-26 03:50:24.986689791 +0000
++++ b/tb/greenockite_tb_pkg.sv	2026-12-26 03:50:24.989759420 +0000
 @@ -8,6 +8,7 @@
    localparam logic [15:0] HSTATUS_ADDRESS = 16'h000C;
    localparam logic [15:0] STATUS_ADDRESS = 16'h0010;
@@ -151,7 +177,7 @@ diff -ruN a/tb/greenockite_tb_pkg.sv b/tb/greenockite_tb_pkg.sv
  
 diff -ruN a/tb/irq_set_test.svh b/tb/irq_set_test.svh
 --- a/tb/irq_set_test.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/irq_set_test.svh	2026-12-26 03:06:02.027653653 +0000
++++ b/tb/irq_set_test.svh	2026-12-26 03:50:24.989805376 +0000
 @@ -0,0 +1,261 @@
 +  // IRQ_SET of release 2.1
 +
@@ -414,9 +440,169 @@ diff -ruN a/tb/irq_set_test.svh b/tb/irq_set_test.svh
 +    poll(STATUS_ADDRESS, STATUS_ACTIVE, 32'h0, 20000);
 +    clk_cycles(3000);
 +  endtask
+diff -ruN a/tb/left_out_tone_test.svh b/tb/left_out_tone_test.svh
+--- a/tb/left_out_tone_test.svh	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/left_out_tone_test.svh	2026-12-26 04:19:04.899737060 +0000
+@@ -0,0 +1,80 @@
++  // tones left out of a staged word
++
++  // A tone left out of a word that received other tones of its symbol reads as zero. The resource lies on comb 8
++  // from tone 22, so its tones fall on positions 6 and 14 of their words, and every other symbol closes with a
++  // random tone at position 14 of word 18. A slot with one tone left out must report exactly as one with that
++  // tone sent as zero, whatever the staged words held before.
++  localparam int GAP_FIRST_TONE = 22;
++  localparam bit [11:0] GAP_LAST_TONE = 12'(GAP_FIRST_TONE + 8 * (MINI_TONES - 1));
++  localparam int GAP_ROUNDS = 3;
++
++  typedef enum int {
++    GAP_ZERO,
++    GAP_LEFT_OUT,
++    GAP_SENT
++  } gap_kind_t;
++
++  function automatic bit [45:0] gap_entry(bit [1:0] tag);
++    return table_entry(tag, 4'd0, 2'd0, 2'd2, 12'(GAP_FIRST_TONE), 9'd24, 11'(MINI_ROOT), 4'd0);
++  endfunction
++
++  task automatic push_gap_slot(gap_kind_t kind, int gap_tone, int noise_seed);
++    random_source noise;
++    real phase;
++    bit [31:0] sample;
++    int index;
++    noise = new(noise_seed);
++    for (int i = 0; i < MINI_TONES; i++) begin
++      phase = -3.14159265358979 * real'(MINI_ROOT) * real'(i) * real'(i + 1) / real'(MINI_PRIME);
++      sample = {clamp16(6000.0 * $sin(phase) + real'(noise.below(2001) - 1000)),
++                clamp16(6000.0 * $cos(phase) + real'(noise.below(2001) - 1000))};
++      index = GAP_FIRST_TONE + 8 * i;
++      if (index != gap_tone) u_tone.push(4'd0, 12'(index), {sample, sample});
++      else if (kind == GAP_ZERO) u_tone.push(4'd0, 12'(index), '0);
++      else if (kind == GAP_SENT) u_tone.push(4'd0, 12'(index), {sample, sample});
++    end
++    for (int s = 1; s < 14; s++) u_tone.push(4'(s), GAP_LAST_TONE, {32'(noise.next()), 32'(noise.next())});
++  endtask
++
++  task automatic gap_slot(gap_kind_t kind, int gap_tone, int noise_seed, output bit [32:0] words[$]);
++    push_gap_slot(kind, gap_tone, noise_seed);
++    take_report(words);
++    wait_tones();
++  endtask
++
++  function automatic bit same_measurement(bit [32:0] words[$], bit [32:0] reference[$]);
++    return words.size() == 3 && reference.size() == 3 && words[1][31:5] == reference[1][31:5] && words[2] == reference[2];
++  endfunction
++
++  // tones at position 14 of words 1 and 2, and at position 6 of word 1
++  task automatic check_left_out_tones();
++    bit [32:0] zero_record[$];
++    bit [32:0] sent_record[$];
++    bit [32:0] words[$];
++    int gap_tones[3] = '{30, 46, 22};
++    bit [31:0] ctrl;
++
++    clear_table();
++    for (int t = 0; t < 4; t++) write_entry(t, gap_entry(2'(t)));
++    ctrl = ctrl_word(1'b0, 1'b0, 3'd0, GAP_LAST_TONE);
++    write_word(CTRL_ADDRESS, ctrl);
++    u_tone.last_tone = GAP_LAST_TONE;
++    enable_engine(ctrl);
++    skip_reports();
++    for (int round = 0; round < GAP_ROUNDS; round++) begin
++      foreach (gap_tones[g]) begin
++        gap_slot(GAP_ZERO, gap_tones[g], 90 + round, zero_record);
++        gap_slot(GAP_LEFT_OUT, gap_tones[g], 90 + round, words);
++        gap_slot(GAP_SENT, gap_tones[g], 90 + round, sent_record);
++        if (!same_measurement(words, zero_record))
++          complain($sformatf("mismatch: tone %0d left out: report%s, with the tone sent as zero%s", gap_tones[g],
++                             show_report(words), show_report(zero_record)));
++        if (same_measurement(sent_record, zero_record))
++          complain($sformatf("left-out tones: tone %0d does not change the record%s", gap_tones[g],
++                             show_report(sent_record)));
++      end
++    end
++    disable_engine(ctrl);
++    u_tone.last_tone = MINI_LAST_TONE;
++    write_word(CTRL_ADDRESS, CTRL_RESET);
++  endtask
+diff -ruN a/tb/pipelined_read_test.svh b/tb/pipelined_read_test.svh
+--- a/tb/pipelined_read_test.svh	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/pipelined_read_test.svh	2026-12-26 04:31:01.885884123 +0000
+@@ -0,0 +1,72 @@
++  // clk-domain reads back to back
++
++  // Each read's address phase is taken at the edge that ends the read before it, while the handshake may still be
++  // returning to idle, so the register file can hold the read's fields for an hclk cycle before the handshake
++  // takes them. STATUS and PERF reads in a series are timed against the prompt answer from an idle handshake,
++  // which shows whether the series met a busy one.
++  localparam int PIPELINE_SERIES = 24;
++
++  function automatic bit [45:0] pipeline_entry(int entry);
++    return {14'(16'h2A5A ^ 16'(entry * 16'h0357)), 32'(32'hC3A5_0000 + entry * 32'h0001_0203)};
++  endfunction
++
++  task automatic pipeline_read(bit [15:0] address, bit [31:0] mask, bit [31:0] value, ref ahb_transfer items[$]);
++    ahb_transfer item;
++    item = new(address, 1'b0, '0, 3'd2);
++    item.mask = mask;
++    item.expected = value;
++    items.push_back(item);
++    u_ahb.issue(item);
++  endtask
++
++  task automatic check_pipelined_reads();
++    ahb_transfer items[$];
++    bit [45:0] entry;
++    longint prompt[$];
++    longint address_cycle;
++    bit known;
++    int word;
++    int held;
++    int quick;
++
++    disable_engine(mini_ctrl(1'b0));
++    for (int e = 0; e < 8; e++) write_entry(e, pipeline_entry(e));
++    word = 11;
++    held = 0;
++    quick = 0;
++    for (int series = 0; series < PIPELINE_SERIES; series++) begin
++      hclk_ps.delete();
++      clk_ps.delete();
++      timing_log = 1'b1;
++      items.delete();
++
++      // twiddle parts 2, 0 and 1 of one word, then both halves of table entries, all back to back
++      for (int part = 2; part < 5; part++)
++        pipeline_read(TWIDDLE_ADDRESS + 16'(16 * word + 4 * (part % 3)), '1, twiddle_part((part % 3 + 1) * word), items);
++      pipeline_read(STATUS_ADDRESS, '0, '0, items);
++      entry = pipeline_entry(series % 7);
++      pipeline_read(TABLE_ADDRESS + 16'(8 * (series % 7) + 4), '1, {18'b0, entry[45:32]}, items);
++      pipeline_read(TABLE_ADDRESS + 16'(8 * (series % 7)), '1, entry[31:0], items);
++      pipeline_read(PERF_ADDRESS, '0, '0, items);
++      entry = pipeline_entry(series % 7 + 1);
++      pipeline_read(TABLE_ADDRESS + 16'(8 * (series % 7) + 12), '1, {18'b0, entry[45:32]}, items);
++      pipeline_read(TWIDDLE_ADDRESS + 16'(16 * word + 8), '1, twiddle_part(3 * word), items);
++      ahb_wait(items[items.size() - 1]);
++
++      foreach (items[i]) begin
++        if (i == 0 || (items[i].address != STATUS_ADDRESS && items[i].address != PERF_ADDRESS)) continue;
++        address_cycle = items[i].address_cycle;
++        if (items[i - 1].end_cycle > address_cycle) address_cycle = items[i - 1].end_cycle;
++        predicted_ends(address_cycle, 0, prompt, known);
++        if (!known) complain($sformatf("pipelined reads: series %0d: read %0d not placed in the edge log", series, i));
++        else if (listed(items[i].end_cycle, prompt)) quick++;
++        else held++;
++      end
++      timing_log = 1'b0;
++      word = (word + 37) % 256;
++      hclk_cycles(1 + series % 5);
++    end
++    $display("pipelined reads: %0d STATUS and PERF reads answered as from an idle handshake, %0d later", quick, held);
++    if (held == 0 || quick == 0) complain("pipelined reads: the series did not meet both an idle and a busy handshake");
++    clear_table();
++  endtask
 diff -ruN a/tb/reset_test.svh b/tb/reset_test.svh
---- a/tb/reset_test.svh	2026-12-26 02:27:40.462703499 +0000
-+++ b/tb/reset_test.svh	2026-12-26 02:27:57.480595005 +0000
+--- a/tb/reset_test.svh	2026-12-26 03:50:24.986851906 +0000
++++ b/tb/reset_test.svh	2026-12-26 03:50:24.990331853 +0000
 @@ -121,6 +121,7 @@
      wait_tones(20000);
      if (u_report.words != words) complain("report words were accepted from a report that the reset dropped");
@@ -468,7 +654,7 @@ diff -ruN a/tb/reset_test.svh b/tb/reset_test.svh
    endtask
 diff -ruN a/tb/tone_wait_test.svh b/tb/tone_wait_test.svh
 --- a/tb/tone_wait_test.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/tone_wait_test.svh	2026-12-26 03:05:59.455236259 +0000
++++ b/tb/tone_wait_test.svh	2026-12-26 03:50:24.989966057 +0000
 @@ -0,0 +1,375 @@
 +  // STATUS.TONE_WAIT of release 2.1
 +
