@@ -131,3 +131,19 @@ $(eval $(call stage,$(ECO_A),6_2_eco,flow/eco_read.tcl,$(ECO_A)/6_1_eco.def,a))
 $(eval $(call stage,$(ECO_A),final,flow/finish.tcl,$(ECO_A)/6_2_eco.odb,a))
 $(eval $(call stage,$(ECO_B),6_2_eco,flow/eco_read.tcl,$(ECO_B)/6_1_eco.def,b))
 $(eval $(call stage,$(ECO_B),final,flow/finish.tcl,$(ECO_B)/6_2_eco.odb,b))
+
+# worst setup and hold slack at every data input that the change rewired, release 2.0 against release 2.1,
+# each corner in a session of its own
+ECO_PATH_CORNERS := slow fast
+.PHONY: eco-paths
+eco-paths: eco-final $(BASE_A)/final.odb $(BASE_B)/final.odb
+	@$(foreach pair,$(BASE_A):$(ECO_A):a $(BASE_B):$(ECO_B):b,\
+	  $(eval base := $(word 1,$(subst :, ,$(pair)))) $(eval eco := $(word 2,$(subst :, ,$(pair)))) \
+	  $(eval revision := $(word 3,$(subst :, ,$(pair)))) \
+	  grep '^connect .* D ' $(eco)/eco_changes.txt | awk '{print $$2 "/D"}' | sed 's/\[/\\[/g; s/\]/\\]/g' \
+	    > $(eco)/eco_paths_pins.txt && \
+	  for bit in $$(seq 3 31); do echo "u_ahb.ahb_hrdata\\[$$bit\\]\$$_DFFE_PP_/D"; done >> $(eco)/eco_paths_pins.txt && \
+	  $(foreach level,$(base) $(eco),$(foreach corner,$(ECO_PATH_CORNERS),\
+	    ( $(call run_stage,$(level),flow/eco_paths.tcl,eco_paths_$(corner).log,RESULTS=. REV=$(revision) \
+	    SDC=$(abspath $(FUNC_SDC)) STAGE_IN=final.odb PATH_CORNER=$(corner) \
+	    PATH_PINS=$(abspath $(eco))/eco_paths_pins.txt PATH_REPORT=$(abspath $(eco))/eco_paths_$(notdir $(level))_$(corner).txt) ) && )) ) true

@@ -36,7 +36,9 @@ drive u_ahb.pending_write[2]$_SDFF_PP0_ D pending2
 
 # code 7 in the data phase sets the IRQ bits written as 1; irq follows the new status
 gate code_low    NOR2x1  c36 A=_012295_ B=_012296_
-gate code_high   NOR2x1  c36 A=_012297_ B=_012407_
+# the reset flip-flop's output is weak for the way to c36: a spare buffer beside it takes the branch
+gate reset_far   BUFx2   c20 A=_012407_
+gate code_high   NOR2x1  c36 A=_012297_ B=reset_far
 gate code_set    OA21x2  c36 A1=code_low A2=code_low B=code_high
 gate status0     AO21x1  c36 A1=code_set A2=net23 B=d:u_ahb.irq_status[0]$_DFF_P_
 drive u_ahb.irq_status[0]$_DFF_P_ D status0
@@ -54,7 +56,8 @@ gate read0       AO22x1  c31 A1=irq_read_set A2=net23 B1=d:u_ahb.ahb_hrdata[0]$_
 drive u_ahb.ahb_hrdata[0]$_DFFE_PP_ D read0
 gate read1       AO21x1  c20 A1=irq_read_set A2=net34 B=d:u_ahb.ahb_hrdata[1]$_DFFE_PP_
 drive u_ahb.ahb_hrdata[1]$_DFFE_PP_ D read1
-gate read2       AO22x1  c20 A1=irq_read_set A2=net45 B1=d:u_ahb.ahb_hrdata[2]$_DFFE_PP_ B2=d:u_ahb.ahb_hrdata[2]$_DFFE_PP_
+gate read2_old   BUFx2   c33 A=d:u_ahb.ahb_hrdata[2]$_DFFE_PP_
+gate read2       AO22x1  c20 A1=irq_read_set A2=net45 B1=read2_old B2=read2_old
 drive u_ahb.ahb_hrdata[2]$_DFFE_PP_ D read2
 
 # irq keeps its old next state and adds a bit set now and enabled; the enable cannot change in code 7
@@ -71,7 +74,9 @@ flop tone_wait   c15:2 u_tone_writer.tone_wait$_DFFE_PP_
 gate held        NOR2x1  c15 A=_012499_ B=near:_012398_
 gate held_n      NAND2x1 c15 A=held B=_012498_
 gate wait_next   NAND2x1 c15 A=held_n B=tone_wait
-gate wait_kept   OA21x2  c15 A1=wait_next A2=wait_next B=near:_020703_
+# the clear (reset or an enable rise) comes from beside the sequencer, through a spare buffer there
+gate clear_far   BUFx2   c19 A=near:_020703_
+gate wait_kept   OA21x2  c15 A1=wait_next A2=wait_next B=clear_far
 drive tone_wait D wait_kept
 chain tone_wait
 gate wait_far    BUFx2   c17 A=tone_wait

@@ -1018,6 +1018,58 @@ def report_lines(report):
         yield ", ".join(words)
 
 
+def via_shapes(geometries, name):
+    for geometry in geometries[:-1]:
+        try:
+            return geometry.via_shapes(name)
+        except SpliceError:
+            continue
+    return geometries[-1].via_shapes(name)
+
+
+def joined(geometries, elements):
+    """The wiring with each wire split where another wire ends or a via lands inside it, so that wires meet
+    only at their ends, as the router writes them; the split leaves every shape where it was."""
+    points = defaultdict(set)
+    for element in elements:
+        if element["kind"] == "segment":
+            points[element["layer"]].update((element["from"][:2], element["to"][:2]))
+        elif element["kind"] == "via":
+            for layer, _box in via_shapes(geometries, element["via"]):
+                points[layer].add(element["at"][:2])
+    result = []
+    for element in elements:
+        if element["kind"] != "segment":
+            result.append(element)
+            continue
+        (x1, y1, _), (x2, y2, _) = element["from"], element["to"]
+        if x1 == x2:
+            inside = sorted(y for x, y in points[element["layer"]] if x == x1 and min(y1, y2) < y < max(y1, y2))
+            cuts = [(x1, y) for y in (inside if y2 > y1 else inside[::-1])]
+        elif y1 == y2:
+            inside = sorted(x for x, y in points[element["layer"]] if y == y1 and min(x1, x2) < x < max(x1, x2))
+            cuts = [(x, y1) for x in (inside if x2 > x1 else inside[::-1])]
+        else:
+            cuts = []
+        start = element["from"]
+        for x, y in cuts:
+            result.append({**element, "from": start, "to": (x, y, None)})
+            start = (x, y, None)
+        result.append({**element, "from": start, "to": element["to"]})
+
+    # a piece that the router laid again over a kept wire would close a loop, which the extractor breaks
+    # somewhere, so only the first of equal pieces stays
+    kept, seen = [], set()
+    for element in result:
+        if element["kind"] == "segment":
+            key = (element["layer"], tuple(sorted((element["from"][:2], element["to"][:2]))))
+            if key in seen:
+                continue
+            seen.add(key)
+        kept.append(element)
+    return kept
+
+
 def splice(args):
     lef = read_lefs(args.lef)
     design = Design(args.design)
@@ -1030,6 +1082,7 @@ def splice(args):
         plan(geometry, nets[key], key)
 
     result = Design(args.routed)
+    routed_geometry = Geometry(lef, result)
     new_wiring = {}
     for key in routed:
         if key not in result.nets:
@@ -1042,7 +1095,7 @@ def splice(args):
         found = {tuple(c) for c in net["connections"]}
         if found != expected:
             raise SpliceError(f"net {key} connects {sorted(found)} in the routed DEF, not {sorted(expected)}")
-        new_wiring[key] = [" ".join(path) for path in net["paths"]]
+        new_wiring[key] = [element for path in net["paths"] for element in path_elements(path, key)]
 
         # every pin of the net must hang together in its final wiring
         final = nets[key]["elements"] + [via for _, via in nets[key]["carried"]]
@@ -1061,18 +1114,22 @@ def splice(args):
             output.extend(design.net_text(key))
             continue
         entry = nets[key]
-        texts = [element_text(element) for element in entry["elements"] + [via for _, via in entry["carried"]]]
-        output.extend(net_lines(entry["net"], texts, new_wiring.get(key, [])))
+        if key in new_wiring:
+            elements = entry["elements"] + [via for _, via in entry["carried"]] + new_wiring[key]
+            output.extend(net_lines(entry["net"], [element_text(element) for element in joined((geometry, routed_geometry), elements)]))
+        else:
+            texts = [element_text(element) for element in entry["elements"] + [via for _, via in entry["carried"]]]
+            output.extend(net_lines(entry["net"], texts))
     for key in created:
         entry = nets[key]
-        texts = [element_text(via) for _, via in entry["carried"]]
-        output.extend(net_lines(entry["net"], texts, new_wiring.get(key, [])))
+        elements = [via for _, via in entry["carried"]] + new_wiring.get(key, [])
+        output.extend(net_lines(entry["net"], [element_text(element) for element in joined((geometry, routed_geometry), elements)]))
     output.extend(lines[nets_end:])
     with open(args.out, "w") as handle:
         handle.write("\n".join(output))
     for line in report_lines(summary(nets, created, routed)):
         print(f"eco_splice: {line}")
-    added = sum(len(paths) for paths in new_wiring.values())
+    added = sum(len(elements) for elements in new_wiring.values())
     print(f"eco_splice: {args.out}, {len(nets)} nets changed, {added} routed shapes spliced into {len(routed)} nets")
 
 

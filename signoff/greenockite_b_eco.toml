@@ -173,10 +173,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the changed nets that the scratch session lists: 47 new nets at the used spares' outputs, the existing nets
+# the changed nets that the scratch session lists: 50 new nets at the used spares' outputs, the existing nets
 # that gain a branch to a spare input or the stitched flip-flop, and the nets that lose a pin (register data
 # inputs, the load moved to the read-data gate, the chain link and the clusters' tie nets); derived in the run
 # record eco-2
 [[goal]]
 figure = "nets_rerouted"
-max = 105
+max = 109
