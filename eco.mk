@@ -147,3 +147,11 @@ eco-paths: eco-final $(BASE_A)/final.odb $(BASE_B)/final.odb
 	    ( $(call run_stage,$(level),flow/eco_paths.tcl,eco_paths_$(corner).log,RESULTS=. REV=$(revision) \
 	    SDC=$(abspath $(FUNC_SDC)) STAGE_IN=final.odb PATH_CORNER=$(corner) \
 	    PATH_PINS=$(abspath $(eco))/eco_paths_pins.txt PATH_REPORT=$(abspath $(eco))/eco_paths_$(notdir $(level))_$(corner).txt) ) && )) ) true
+
+# map of the change on each revision: used spares, rewired registers and the new connections
+.PHONY: eco-pictures
+eco-pictures: eco-final
+	@mkdir -p doc/images
+	@$(foreach level,$(ECO_A) $(ECO_B),QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/eco_map.py --def $(level)/final.def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --changes $(level)/eco_changes.txt --spares $(level)/eco_spares.json \
+	  -o doc/images/$(notdir $(level))_map.png &&) true

@@ -50,14 +50,35 @@ first revision's scan-inserted netlist, so its chains are compared with the
 first revision's ``scan_chains.txt`` and its utilization is taken from the
 same ``scan.v``.
 
-ECO levels of release 1.1
+ECO levels of release 2.1
 -------------------------
 
-Release 1.1 ran the same checks on its ECO levels with ``make eco-checks``,
-as the check set ``eco-checks``, through a folder of links
-(``build/eco_checks``) that stood in for the build folder. These ECO project
-checks no longer exist, because the design has no ECO levels. They remain in
-the commit of release 1.1 (b0ed70e).
+``make eco-checks`` runs the same checks on release 2.1's ECO levels, as the
+check set ``eco-checks``, through a folder of links (``build/eco_checks``)
+that stands in for the build folder: each revision's ECO files under the
+base level's name, release 2.0's outline and scan-inserted netlist (the ECO
+adds no cell and keeps the outline), and the ECO's chain description, one
+flip-flop longer in chain 2. Two checks of its own follow:
+
+========================= ======================= ==================================== ==========================================
+Target                    Check                   Limit                                Reads
+========================= ======================= ==================================== ==========================================
+``check-eco-floorplan``   floorplan of both ECO   as ``check-floorplan``, with used    both ECO ``final.def``, release 2.0's
+                          layouts                 spares counted as logic              ``scan.v``
+``check-eco-masks``       masks against release   V0, M1 and V5 to M9 unchanged as     release 2.0's and 2.1's ``final.gds``
+                          2.0                     masks (merged geometry); the
+                                                  changed layers listed
+========================= ======================= ==================================== ==========================================
+
+``check-eco-masks`` runs ``scripts/gds_layers.py``, which compares the two
+GDS files layer by layer, cell by cell, and judges a frozen layer on its
+merged geometry only where its shapes differ. A new VIA12 adds an M1
+enclosure inside a cell pin, so the M1 shapes differ while the M1 mask does
+not; the sign-off's ``frozen`` check counts those shapes, and this check
+stands in for its M1 item (listed in ``signoff/pending``). It was seen to
+fail on a copy of the first revision's ECO GDS with one M1 rectangle of
+0.2 x 0.018 um added (``FAIL mask M1: 1 polygons and 0.003600 um2
+differ``).
 
 Open items
 ----------

@@ -11,9 +11,10 @@ The levels to integrate are those of Release 2.0, ``greenockite`` and
 ``greenockite_b``. Release 2.0 is a full-layer revision: it holds the
 table-overflow interrupt (``IRQ`` bit 2) in its RTL, gates each memory
 macro's clock and carries spare cells for later metal-only changes. The
-figures below come from the layouts of its closing run ``closing-7``, unless
-a row names another run. The section Changes against Release 1.1 lists what
-changed at the boundary.
+figures below come from the layouts of its closing run ``closing-7``, which
+``closing-8`` rebuilt byte for byte and signed off, unless a row names
+another run. The section Changes against Release 1.1 lists what changed at
+the boundary, and the section Release 2.1 what its metal-only change brings.
 
 Floorplan
 ---------
@@ -432,6 +433,31 @@ scan chains                1,757 flip-flops on clk chains, 1,758 on chains 3
                            and 6 (Release 1.1: 4 and 5), 334 on hclk
 timing views               new figures; the port budgets and exceptions are
                            unchanged
+========================== ===================================================
+
+Release 2.1
+-----------
+
+Release 2.1 (levels ``greenockite_eco`` and ``greenockite_b_eco``) adds
+``IRQ_SET`` at 0x0018 and ``STATUS`` bit 19 ``TONE_WAIT`` (Interface,
+sections Registers and Where requests meet) on Release 2.0's spare cells,
+with only the M2 to M5 and V1 to V4 masks new. Its views replace Release
+2.0's where the new registers are wanted.
+
+========================== ===================================================
+Item                       Change
+========================== ===================================================
+masks                      M2, M3, M4, M5, V1, V2, V3, V4 new; every other
+                           layer as in Release 2.0 (``make check-eco-masks``)
+outline, pins, supply      unchanged
+sites, clock tree
+cells                      none added, removed, moved or resized; 50 spares
+                           of ten clusters used (run ``eco-2``), 542 left
+scan chains                chain 2 holds 1,758 flip-flops, the spare
+                           flip-flop of ``TONE_WAIT`` among them; the others
+                           as in Release 2.0
+timing views               new figures (closing run ``closing-9``); the port
+                           budgets and exceptions are unchanged
 ========================== ===================================================
 
 Hand-off
