@@ -13,10 +13,12 @@ The ECO stage (``eco.mk``) then routes the changed nets in a scratch session
 and splices their new branches into the release 2.0 DEF
 (``scripts/eco_splice.py``, ``flow/eco_route.tcl``); the DEF is read back
 into a database and the base finishing stage writes the final layout and
-every hand-off view. The figures below come from the build of commit
-2baccce in the working tree (runs ``try2`` to ``try4`` of the sign-off,
-each ``--only`` with its own output folder); the closing run is recorded
-in ``closing-9``.
+every hand-off view. The figures below come from the layouts that commit
+2baccce builds, made in the working tree before its closing run, and from
+sign-off runs ``--only`` with their own output folders: ``try2`` (frozen,
+equiv, slack, electrical, parasitics, before the last splice fix),
+``try3`` (parasitics) and ``try4`` (drc, lvs, routing, frozen, goals). The
+closing run is recorded in ``closing-9``.
 
 Cones
 -----
@@ -134,7 +136,9 @@ total                                                                  109
 The sign-off's ``frozen`` check counted ``nets_rerouted`` 109 on both
 levels and ``cells_added``, ``cells_removed``, ``cells_moved`` and
 ``cells_resized`` 0; ``base_layers``, ``clock_tree``, ``ports``, ``pins``,
-``pin_order``, ``outline`` and every frozen layer but M1 passed.
+``pin_order``, ``outline`` and every frozen layer but M1 passed. ``drc``
+(0 markers beyond the stock rules, router violations 0), ``lvs`` and
+``routing`` passed on both levels (run ``try4``).
 
 Masks
 -----
