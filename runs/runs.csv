@@ -57,3 +57,7 @@ closing-8,greenockite,42d1b5f,make signoff --record,33.3,0,11.4,9,0,9979.5,"comm
 closing-8,greenockite_b,42d1b5f,make signoff --record,40.1,0,11.9,0,0,10030.7,"commit a771786; SIGNOFF PASS; EQUIVALENT (strict); layouts equal to closing-7"
 release-6,greenockite,42d1b5f,sign-off --release,33.3,0,11.4,9,0,9979.5,"commit a771786 (closing-8 clone); SIGNOFF PASS, 29 passed; DRC draws of release-5 stand (same layout)"
 release-6,greenockite_b,42d1b5f,sign-off --release,40.1,0,11.9,0,0,10030.7,"commit a771786 (closing-8 clone); SIGNOFF PASS, 30 passed; DRC draws of release-5 stand (same layout)"
+closing-9,greenockite,42d1b5f,make signoff --record,33.3,0,11.4,9,0,9979.5,"commit 2baccce; SIGNOFF PASS; layouts equal to closing-8"
+closing-9,greenockite_b,42d1b5f,make signoff --record,40.1,0,11.9,0,0,10030.7,"commit 2baccce; SIGNOFF PASS"
+closing-9,greenockite_eco,42d1b5f+eco/rtl.patch,make signoff --record,34.0,0,11.4,,0,9979.5,"commit 2baccce; SIGNOFF OPEN on frozen layer/M1 (tool item, listed); 50 spares, 109 nets rerouted, no cell changed; ECO project checks PASS; make signoff OPEN"
+closing-9,greenockite_b_eco,42d1b5f+eco/rtl.patch,make signoff --record,40.0,0,11.9,,0,10030.7,"commit 2baccce; SIGNOFF OPEN on frozen layer/M1 (tool item, listed); EQUIVALENT (strict) with greenockite_eco"

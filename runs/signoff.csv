@@ -30,30 +30,32 @@ greenockite_b,timed_endpoints,56986
 greenockite_b,wire_length_um,732665
 greenockite_b,workload_power_mw,29.3109
 greenockite_b_eco,bench_group_cycles,1892
-greenockite_b_eco,cell_area_um2,10544.4
-greenockite_b_eco,core_area_um2,70022.5
-greenockite_b_eco,die_area_um2,71178.8
+greenockite_b_eco,cell_area_um2,10030.7
+greenockite_b_eco,core_area_um2,70052.5
+greenockite_b_eco,die_area_um2,71208.9
 greenockite_b_eco,excepted_endpoints,1736
 greenockite_b_eco,exceptions,14
-greenockite_b_eco,hold_slack_ns,0.011976
+greenockite_b_eco,hold_slack_ns,0.01192
 greenockite_b_eco,max_delays_ns,0.9
 greenockite_b_eco,period_ns,0.9042
-greenockite_b_eco,power_mw,100.362
-greenockite_b_eco,setup_slack_ns,0.040357
-greenockite_b_eco,synth_cells,51840
-greenockite_b_eco,timed_endpoints,56938
-greenockite_b_eco,wire_length_um,788690
+greenockite_b_eco,power_mw,84.8168
+greenockite_b_eco,setup_slack_ns,0.040015
+greenockite_b_eco,synth_cells,52223
+greenockite_b_eco,timed_endpoints,56990
+greenockite_b_eco,wire_length_um,736059
+greenockite_b_eco,workload_power_mw,29.3168
 greenockite_eco,bench_group_cycles,1892
-greenockite_eco,cell_area_um2,10540.4
-greenockite_eco,core_area_um2,76894.5
-greenockite_eco,die_area_um2,78114
+greenockite_eco,cell_area_um2,9979.49
+greenockite_eco,core_area_um2,76995.7
+greenockite_eco,die_area_um2,78216
 greenockite_eco,excepted_endpoints,1736
 greenockite_eco,exceptions,14
-greenockite_eco,hold_slack_ns,0.011406
+greenockite_eco,hold_slack_ns,0.011447
 greenockite_eco,max_delays_ns,0.9
 greenockite_eco,period_ns,0.9042
-greenockite_eco,power_mw,100.047
-greenockite_eco,setup_slack_ns,0.028952
-greenockite_eco,synth_cells,51840
-greenockite_eco,timed_endpoints,56938
-greenockite_eco,wire_length_um,776495
+greenockite_eco,power_mw,84.6447
+greenockite_eco,setup_slack_ns,0.034028
+greenockite_eco,synth_cells,52223
+greenockite_eco,timed_endpoints,56990
+greenockite_eco,wire_length_um,734493
+greenockite_eco,workload_power_mw,29.1447

@@ -13,18 +13,81 @@ east strip to the channel estimator.
 
 <img src="doc/images/greenockite_floorplan.png" alt="floorplan of the first revision of release 2.0" width="420">
 
-## Release 2.1, in progress
+## Release 2.1
 
-Release 2.1 adds `IRQ_SET` (0x0018) and `STATUS` bit 19 `TONE_WAIT` as a
-metal-only change on Release 2.0's spare cells (levels `greenockite_eco` and
-`greenockite_b_eco`). Landed so far: the register change as a patch on a
-copy of the sources (`eco/rtl.patch`, `make eco-source`), its testbench patch,
-reference model and case (`eco/bench.patch`, `tests/cases_2_1`; bench,
-coverage and mutants pass at their bars on the patched RTL), the documents
-as of Release 2.1, and the project checks' rule that leaves out only unused
-spares ([doc/checks.rst](doc/checks.rst)). The ECO layouts are not built
-yet, so Release 2.1 is not signed off; Release 2.0 below is the release to
-integrate.
+Release 2.1 adds `IRQ_SET` (0x0018, write-only: writing 1 to bit i sets
+`IRQ` bit i) and `STATUS` bit 19 `TONE_WAIT` (a tone was held while the
+engine was active) as a metal-only change on Release 2.0's spare cells, in
+both outlines (levels `greenockite_eco` and `greenockite_b_eco`). Release
+2.0's RTL, scripts, testbench and limits stay as they are, so that make
+rebuilds its databases; the register change is a patch on a copy of the
+sources (`eco/rtl.patch`, with the bench patch `eco/bench.patch`), and the
+ECO is a stage that make runs on the rebuilt release 2.0 databases
+([eco.mk](eco.mk)):
+
+- the patched RTL is synthesized with the release's own script, and
+  [eco/spares.txt](eco/spares.txt) builds each changed cone from spare
+  cells: 50 spares of ten clusters (one SDFHx1 for `TONE_WAIT`, stitched
+  into clk chain 2), the same by name in both revisions, checked against
+  the patched synthesis by simulation before routing;
+- the changed nets are routed on M2 to M5 only, in a scratch session with
+  every other net held as special wiring, and their new branches are spliced
+  into the release 2.0 DEF; no cell is added, removed, moved or resized;
+- the masks that change are M2 to M5 and V1 to V4, eight in all
+  (`make check-eco-masks`).
+
+The run record of the change, with its cones, spares, map, chain stitch,
+reroute bound, timing on the new paths and failed attempts, is
+[runs/eco-2.rst](runs/eco-2.rst).
+
+Its closing run `closing-9` (one `make signoff SIGNOFF_FLAGS=--record` in a
+fresh clone of commit 2baccce with `build/` linked to an empty folder,
+05:14 to 07:11) rebuilt Release 2.0, made the ECO on both revisions,
+signed off all four levels, proved each pair of revisions equal and ran the
+project checks on both releases' layouts
+([runs/closing-9.rst](runs/closing-9.rst)).
+
+| Level | `make signoff` (closing-9) | `signoff run --release` |
+|---|---|---|
+| `greenockite` (2.0) | SIGNOFF PASS: 28 passed | (release-6) SIGNOFF PASS |
+| `greenockite_b` (2.0) | SIGNOFF PASS: 29 passed | (release-6) SIGNOFF PASS |
+| `greenockite_eco` (2.1) | SIGNOFF OPEN: 28 passed; open: frozen (layer/M1, tool item) | (release-7) not yet recorded |
+| `greenockite_b_eco` (2.1) | SIGNOFF OPEN: 28 passed; open: frozen (layer/M1, tool item) | (release-7) not yet recorded |
+| revisions, 2.0 and 2.1 | EQUIVALENT (strict), both pairs | |
+| project checks, 2.0 / 2.1 | PASS / PASS (with `check-eco-floorplan` and `check-eco-masks`) | |
+| `make signoff` | OPEN: `greenockite_eco`, `greenockite_b_eco` (each miss listed) | |
+
+**Release 2.1 is not signed off.** Every locked limit holds on both ECO
+levels with Release 2.0's outline, and every check passes but one item of
+the sign-off's `frozen` check, `layer/M1`: it counts the M1 enclosure of
+each new VIA12 as an M1 change (74 and 72), one on each used spare's output
+and one on each spare input whose tie via could not be kept. Every such
+enclosure lies inside the cell's M1 pin, so the M1 mask is unchanged; `make
+check-eco-masks` compares the merged geometry of the two releases' GDS,
+passes, and stands in for the item. No spare-cell change in this kit can
+reach a spare's output without such a via. The item is listed in
+`signoff/pending` as a tool item (reason starting `tool:`), so `make
+signoff` ends OPEN and a release run fails on it. Release 2.0 stays the
+signed-off release to integrate; Release 2.1's layouts and views are built
+by `make eco-final` for integrators who accept the open item.
+
+| Release 2.1 figure | Target | First revision | Second revision |
+|---|---|---|---|
+| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| nets rerouted | at most 109, the scratch session's changed nets | 109 | 109 |
+| masks changed | M2 to M5, V1 to V4 | M2 to M5, V1 to V4 | M2 to M5, V1 to V4 |
+| setup / hold, func | no negative slack | +34.0 / +11.4 ps | +40.0 / +11.9 ps |
+| setup, shift | no negative slack | +261.5 ps | +215.7 ps |
+| workload power without / with the basis | at most 50 mW / estimate | 29.15 / 84.65 mW | 29.32 / 84.82 mW |
+| ECO netlist against the patched synthesis | equal | `equiv` PASS | `equiv` PASS |
+| bench, coverage, mutants of the patched RTL | their bars | 16/16; 98.7% and 98.0%; 28/30 and 19/20 | same RTL |
+
+Open: the `frozen` item `layer/M1` of both ECO levels (tool item, above);
+the release runs `release-7` on both ECO levels and their further DRC draws, started in the closing run's clone and not yet recorded; the weaknesses of the release 2.1 bench listed in
+[doc/verification.rst](doc/verification.rst) (three survivors of the review
+draw argued equivalent by hand, no drawn mutant in the new logic, the
+exact clk edge of the clear at an enable rise unchecked).
+
 
 ## Release 2.0
 
@@ -94,6 +157,7 @@ Open, not judged by the sign-off:
 | 1.0 | c5a2d26 | `closing-1` | first full layout of both revisions; SIGNOFF OPEN, because its limits set the macros' added power to zero | `git checkout c5a2d26 && make signoff` |
 | 1.0.1 | bc7fb49 (RTL 77a5668) | `closing-3` | limits leave the macro power to the sign-off; both levels SIGNOFF PASS | `git checkout bc7fb49 && make signoff` |
 | 1.1 | 8975666, recorded at b0ed70e | `closing-5` | the overflow interrupt as a functional ECO on 1.0.1's routed layouts (levels `greenockite_eco`, `greenockite_b_eco`); all four levels SIGNOFF PASS | `git checkout b0ed70e && make signoff` |
+| 2.1 | 2baccce (RTL 42d1b5f with `eco/rtl.patch`) | `closing-9` | `IRQ_SET` and `STATUS.TONE_WAIT` in metal only on 2.0's spare cells (levels `greenockite_eco`, `greenockite_b_eco`); OPEN on the `frozen` item `layer/M1` (tool item) | `make signoff` |
 | 2.0 | a771786 (RTL 42d1b5f) | `closing-8` | full-layer revision: interrupt in the RTL, gated macro clocks, spare cells; both levels SIGNOFF PASS (`closing-7` at b366b18: the same layouts, OPEN under the old die area goal) | `git checkout a771786 && make signoff` |
 
 Each rebuild runs from a clean checkout of its commit with `build/` linked to
@@ -143,16 +207,18 @@ equal to `closing-7`'s).
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses, then `make ci` |
-| `make ci` | model self-tests, synthesis through global placement with the flow's own checks, equivalence of that netlist with the RTL, the early sign-off of both levels on their placed layouts, the floorplan check, and `signoff run --only lock,design,bench,coverage,mutants` |
+| `make ci` | model self-tests, synthesis through global placement with the flow's own checks, equivalence of that netlist with the RTL, the early sign-off of both levels on their placed layouts, the floorplan check, and `signoff run --only lock,design,bench,coverage,mutants` on the release 2.0 RTL and on release 2.1's patched copy |
 | `make synth LANES=n` | synthesis and cell count |
 | `make place` | both revisions through detailed placement |
 | `make final` | both revisions to GDS and hand-off views (`build/LEVEL/views`) |
-| `make signoff` | both revisions from the checkout to GDS and views, the sign-off of both levels, the equivalence of the two revisions and the project checks (`SIGNOFF_FLAGS=--record` records the figures); it ends PASS, OPEN (each miss listed in `signoff/pending`, exit 0) or FAIL |
+| `make signoff` | both revisions of release 2.0 from the checkout to GDS and views, release 2.1's ECO on both, the sign-off of all four levels, the equivalence of each pair of revisions and the project checks of both releases (`SIGNOFF_FLAGS=--record` records the figures); it ends PASS, OPEN (each miss listed in `signoff/pending`, exit 0) or FAIL |
+| `make eco-final`, `make eco-checks` | release 2.1's ECO levels to GDS and views, and the project checks on them with `check-eco-floorplan` and `check-eco-masks` ([doc/checks.rst](doc/checks.rst)) |
+| `make eco-paths`, `make eco-pictures` | slack at every rewired input of both releases, and the maps of the change ([runs/eco-2.rst](runs/eco-2.rst)) |
 | `make project-checks` | the project's own checks on both final layouts ([doc/checks.rst](doc/checks.rst)) |
 | `make access-duty RELEASE_POWER=FOLDER` | each macro's access duty in the workload and the macro power it gives with gated clocks ([runs/power-1.rst](runs/power-1.rst)) |
 | `make doc-pictures`, `make drop-picture` | the layout, floorplan, spare cluster and drop pictures in `doc/images` |
 | `make pin-tables`, `make power-tables` | the generated pin and power tables of the integration notes (`BEFORE_SIGNOFF=FOLDER` adds an earlier release's column) |
-| `python3 model/make_cases.py` | regenerates `tests/cases` and `tests/cases_1_1` from the reference model |
+| `python3 model/make_cases.py` | regenerates `tests/cases`, `tests/cases_1_1` and `tests/cases_2_1` from the reference model |
 
 The project needs the installed `signoff` command (the sign-off), Verilator,
 OpenROAD, KLayout with its Python module, Python 3 with NumPy, and the ASAP7
