@@ -84,4 +84,24 @@ extracted coupling; neither path was touched. Workload power rose by
 Release runs
 ------------
 
-RELEASE_RUNS
+The release runs ``release-7`` and the further DRC draws ran in the same
+clone after the closing run, each with its own output folder; the second
+ECO level's DRC draws ran beside its release run, each ``--only drc --seed
+N -j 4``.
+
+``signoff run signoff/greenockite_eco.toml --release -j 8`` (07:10:49 to
+07:41:48) passed every check but ``frozen``, whose open item fails under
+the release bars::
+
+    FAIL  frozen       15 of 16 items passed, 148 s
+    PASS  drc          3 of 3 items passed, 1842 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL greenockite_eco (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+
+``--only drc --seed 2`` on ``greenockite_eco`` (07:10:49 to 07:30:36):
+PASS, 3 of 3 items, no marker beyond the stock rules.
+
+Not recorded here, because the session ended before they finished: the
+draw ``--seed 3`` on ``greenockite_eco`` (started 07:30:36), the release
+run of ``greenockite_b_eco`` and its two draws (started 07:41:48). They
+were not judged, and nothing is claimed of them.
