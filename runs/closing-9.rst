@@ -101,7 +101,7 @@ the release bars::
 ``--only drc --seed 2`` on ``greenockite_eco`` (07:10:49 to 07:30:36):
 PASS, 3 of 3 items, no marker beyond the stock rules.
 
-Not recorded here, because the session ended before they finished: the
+Not recorded here, because they had not finished when this session stopped: the
 draw ``--seed 3`` on ``greenockite_eco`` (started 07:30:36), the release
 run of ``greenockite_b_eco`` and its two draws (started 07:41:48). They
 were not judged, and nothing is claimed of them.

@@ -83,7 +83,7 @@ by `make eco-final` for integrators who accept the open item.
 | bench, coverage, mutants of the patched RTL | their bars | 16/16; 98.7% and 98.0%; 28/30 and 19/20 | same RTL |
 
 Open: the `frozen` item `layer/M1` of both ECO levels (tool item, above);
-the release run of `greenockite_b_eco`, its two further DRC draws and the draw `--seed 3` of `greenockite_eco`, which the session ended before they finished (not judged); the weaknesses of the release 2.1 bench listed in
+the release run of `greenockite_b_eco`, its two further DRC draws and the draw `--seed 3` of `greenockite_eco`, which had not finished when this session stopped (not judged); the weaknesses of the release 2.1 bench listed in
 [doc/verification.rst](doc/verification.rst) (three survivors of the review
 draw argued equivalent by hand, no drawn mutant in the new logic, the
 exact clk edge of the clear at an enable rise unchecked).
