@@ -222,6 +222,22 @@ Attempts that failed
   the sequencer and HRDATA[2]'s old next state; three spare buffers now
   drive those branches, and the finishing stage reports no violation.
 
+Weaknesses
+----------
+
+- The scratch layout differs from the real one in two places: a kept wire
+  on a pin that is already wired is cut back 36 nm from it, and a VIA12
+  that moves with its pin is kept only 40 nm clear of the old net. Both
+  distances are estimates; the sign-off's DRC passed on both ECO layouts,
+  but a sampled deck can miss a local fault.
+- The router does not know the kit's M4.S.5 parallel-run rule. A clip of
+  the deck run on an earlier trial layout of the second revision found one
+  such marker pair beside a new branch; the sign-off does not judge the
+  rule, and the closing run's layouts were not clipped for it.
+- Two tie nets (clusters c20 and c35) close a loop in their wiring after
+  the router rejoined their pieces; the extraction reads them whole, and
+  the loop carries only the tie level.
+
 What was not run here
 ---------------------
 
