@@ -98,10 +98,11 @@ the release bars::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF FAIL greenockite_eco (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
 
-``--only drc --seed 2`` on ``greenockite_eco`` (07:10:49 to 07:30:36):
-PASS, 3 of 3 items, no marker beyond the stock rules.
+``--only drc --seed 2`` and ``--seed 3`` on ``greenockite_eco`` (07:10:49
+to 07:30:36 and 07:30:36 to 07:50:54): PASS, 3 of 3 items each, no marker
+beyond the stock rules.
 
-Not recorded here, because they had not finished when this session stopped: the
-draw ``--seed 3`` on ``greenockite_eco`` (started 07:30:36), the release
-run of ``greenockite_b_eco`` and its two draws (started 07:41:48). They
+Not recorded here, because they had not finished when this session
+stopped: the release run of ``greenockite_b_eco`` and its two draws
+(started 07:41:48). They
 were not judged, and nothing is claimed of them.
