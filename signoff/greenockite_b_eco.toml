@@ -180,3 +180,6 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 109
+
+# the faults planted in the release 2.1 logic are listed in greenockite_eco's configuration alone: both ECO
+# levels take the same patched RTL and bench (eco/design.json), so a second run would repeat the first

@@ -184,3 +184,37 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 109
+
+# faults planted in the release 2.1 logic (a copy of the patched sources under build/eco/src), each of which
+# the release 2.1 bench must catch: the two new registers' set, clear, hold and decode rules
+[[fault]]
+patch = "tests/faults_2_1/irq_set_bit2_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_2_1/irq_set_drops_event.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_2_1/irq_set_read_error.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_2_1/irq_1c_mapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_2_1/tone_wait_kept_at_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_2_1/tone_wait_engine_off.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_2_1/tone_wait_cleared_at_fall.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_2_1/tone_wait_on_any_tone.patch"
+fails = "bench"
