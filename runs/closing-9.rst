@@ -102,7 +102,20 @@ the release bars::
 to 07:30:36 and 07:30:36 to 07:50:54): PASS, 3 of 3 items each, no marker
 beyond the stock rules.
 
-Not recorded here, because they had not finished when this session
-stopped: the release run of ``greenockite_b_eco`` and its two draws
-(started 07:41:48). They
-were not judged, and nothing is claimed of them.
+The release run of ``greenockite_b_eco`` and its two draws, which had not
+finished when the first session stopped, were run again in a later session
+in the same clone and build folder, with nothing rebuilt and the same
+commit: ``signoff run signoff/greenockite_b_eco.toml --release -j 8``
+(08:40:22 to 09:14:05) beside ``--only drc --seed 2`` and ``--seed 3``,
+each ``-j 3`` (08:40:22 to 09:06:36 and to 09:06:59). The release run
+passed every check but ``frozen``, whose open item fails under the release
+bars, as in the first revision::
+
+    FAIL  frozen       15 of 16 items passed, 202 s
+            fail layer/M1: 72 changes: _012295_ (VIA12 new at 294.651 221.787), ...
+    PASS  drc          3 of 3 items passed, 1989 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL greenockite_b_eco (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+
+Both draws passed, 3 of 3 items each (1,570 s and 1,594 s), with no marker
+beyond the stock rules; each ran the deck on 149 of the die's 744 windows.

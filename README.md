@@ -52,7 +52,7 @@ project checks on both releases' layouts
 | `greenockite` (2.0) | SIGNOFF PASS: 28 passed | (release-6) SIGNOFF PASS |
 | `greenockite_b` (2.0) | SIGNOFF PASS: 29 passed | (release-6) SIGNOFF PASS |
 | `greenockite_eco` (2.1) | SIGNOFF OPEN: 28 passed; open: frozen (layer/M1, tool item) | (release-7) SIGNOFF FAIL: 29 passed; failed: frozen (the open item); DRC draws `--seed 2` and `3` PASS |
-| `greenockite_b_eco` (2.1) | SIGNOFF OPEN: 28 passed; open: frozen (layer/M1, tool item) | not run to its end in this session |
+| `greenockite_b_eco` (2.1) | SIGNOFF OPEN: 28 passed; open: frozen (layer/M1, tool item) | (release-7) SIGNOFF FAIL: 29 passed; failed: frozen (the open item); DRC draws `--seed 2` and `3` PASS |
 | revisions, 2.0 and 2.1 | EQUIVALENT (strict), both pairs | |
 | project checks, 2.0 / 2.1 | PASS / PASS (with `check-eco-floorplan` and `check-eco-masks`) | |
 | `make signoff` | OPEN: `greenockite_eco`, `greenockite_b_eco` (each miss listed) | |
@@ -83,7 +83,7 @@ by `make eco-final` for integrators who accept the open item.
 | bench, coverage, mutants of the patched RTL | their bars | 16/16; 98.7% and 98.0%; 28/30 and 19/20 | same RTL |
 
 Open: the `frozen` item `layer/M1` of both ECO levels (tool item, above);
-the release run of `greenockite_b_eco` and its two further DRC draws, which had not finished when this session stopped (not judged); the weaknesses of the release 2.1 bench listed in
+the weaknesses of the release 2.1 bench listed in
 [doc/verification.rst](doc/verification.rst) (three survivors of the review
 draw argued equivalent by hand, no drawn mutant in the new logic, the
 exact clk edge of the clear at an enable rise unchecked).
