@@ -801,7 +801,8 @@ enable and starts two hclk edges after the write ends. The one clk cycle in
 which ``ACTIVE`` is 1 with the old counts is therefore out of reach of the
 bus, and no read saw it in the runs below. The edge
 of the clear is checked against ``SLOT`` and ``UNSUPPORTED`` around it and by
-the tones offered over the enable, not to the cycle.
+the tones offered over the enable, not to the cycle. A clear one edge late was
+planted and not caught (Faults planted under the sign-off, below).
 
 Runs
 ~~~~
@@ -832,6 +833,10 @@ an unused log array
 sign-off ``eco21-1``, testbench the same verdicts, coverage and mutant
 without the tones offered over  figures, ``bench_group_cycles`` 1,892
 the enable
+faults ``faults-trial``, the    ``PASS faults 8 of 8 items passed``, each fault
+eight listed faults             caught by the ``ahb`` run
+faults ``faults-late``, the     ``FAIL faults 0 of 1 items passed``: no item of
+clear one edge late alone       the bench went from pass to fail
 ``make model-test``             19 passed, 0 failed
 =============================== ==============================================
 
@@ -921,6 +926,61 @@ shifts ``phase_step``; ``sync_cell``, ``u_report_sync.stage1`` inverted; and
 release 2.1 patch changes none of the logic those arguments rest on.
 
 The faults written into the RTL above stand in for mutants of the new logic.
+
+Faults planted under the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight of those faults are also listed under the sign-off's ``faults`` check
+in the configuration of ``greenockite_eco``, each as a patch on the patched
+sources that ``make eco-source`` writes (``tests/faults_2_1``). The check
+plants each in a copy of the project and requires the bench to go from pass
+to fail, so every whole sign-off run of that level repeats them. The second
+ECO level takes the same RTL and bench and does not list them again.
+
+=============================== ================================================
+Fault                           Caught by (``ahb`` run, first error)
+=============================== ================================================
+``irq_set_bit2_lost``: an       ``IRQ_SET bit 2 with IRQ_EN 011``: ``IRQ`` reads
+``IRQ_SET`` write does not set  0 where 4 is due
+bit 2
+``irq_set_drops_event``: an     ``IRQ_SET`` sweep step 2: ``IRQ`` reads 5 after
+event in the cycle of an        the report
+``IRQ_SET`` write is lost
+``irq_set_read_error``: a read  read of 0x0018: ERROR where OKAY is due
+of ``IRQ_SET`` gives ERROR
+``irq_1c_mapped``: 0x001C       write of 0x001C: OKAY where ERROR is due
+decoded as ``IRQ_SET``
+``tone_wait_kept_at_enable``:   ``TONE_WAIT`` set with ``SLOT`` and
+no clear at an enable           ``UNSUPPORTED`` restarted
+``tone_wait_engine_off``: set   ``STATUS`` 0x00080100 after a stall of 2 cycles
+while the engine is off         cut by the disable
+``tone_wait_cleared_at_fall``:  ``STATUS`` 0 under mask 0x00090000 where
+cleared when ``ENABLE`` falls   0x00080000 is due
+``tone_wait_on_any_tone``: set  ``STATUS`` 0x00090000 where 0x00010000 is due
+by every tone, held or not
+=============================== ================================================
+
+In a trial before they were listed (run ``faults-trial``, ``signoff run
+signoff/greenockite_eco.toml --only faults`` on a copy of commit 0a3e623 with
+the eight entries added), the check gave ``PASS faults 8 of 8 items passed``
+with the first errors above.
+
+A ninth fault, ``tone_wait_clear_late`` (the clear one clk edge after
+``SLOT`` restarts), was tried the same way (run ``faults-late``) and was not
+caught: ``FAIL faults 0 of 1 items passed``, no item of the bench went from
+pass to fail. It is not listed, since a listed fault must be caught, and it
+stays a survivor. From the RTL and the interface specification it changes
+nothing that a port shows. ``ACTIVE`` rises at the third clk edge after the
+hclk edge that ends the ``ENABLE`` write, the counts and the bit restart one
+edge later, and the fault differs from the design only in the clk cycle after
+that edge: it holds the old bit there, or sets it from a tone offered in the
+last inactive cycle, and clears it at the next edge. The design would set the
+bit at that next edge only for a tone held in the first active cycle, and
+``tone_ready`` is 1 in the first two active cycles, since the tone writer
+holds it at 1 while the engine is off and its skid buffer is then empty. A
+``STATUS`` read that follows the write is taken at least five clk edges
+after ``ACTIVE`` rises (Tests, above), so no read reaches that cycle. This
+was reasoned from the RTL and not checked by a tool.
 
 Review draw
 ~~~~~~~~~~~
