@@ -264,7 +264,10 @@ these cases.
        back-pressure against the model, and the interface's list of inputs
        that reach logic before a flip-flop is unchanged (Interface,
        section Ports). The spare flip-flop's data cone reads only the port
-       registers, ``engine_active`` and the clear (run ``eco-2``).
+       registers, ``engine_active`` and the clear (run ``eco-2``). The
+       sign-off of the first ECO level plants faults in it (the bit set
+       while the engine is off, and by every tone, held or not) and the
+       bench catches each (closing run ``closing-10``, ``faults`` 8 of 8).
    * - P2
      - Routing the change in the routed database moves neighbouring nets
        and the clock trunks, and a lower top layer stops at old guides, so
@@ -276,7 +279,7 @@ these cases.
        branches, which are spliced into the patched DEF. The sign-off's
        ``frozen`` check (with ``base_layers``, ``clock_tree`` and the ten
        frozen layers) and its ``nets_rerouted`` goal judge both ECO levels
-       (run ``eco-2`` and the closing run ``closing-9``).
+       (run ``eco-2`` and the closing runs ``closing-9`` and ``closing-10``).
    * - P3
      - Every spare output is an M1 pin that no via reached before, so each
        used spare adds a VIA12 whose M1 enclosure the sign-off counts as an

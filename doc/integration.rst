@@ -456,7 +456,8 @@ cells                      none added, removed, moved or resized; 50 spares
 scan chains                chain 2 holds 1,758 flip-flops, the spare
                            flip-flop of ``TONE_WAIT`` among them; the others
                            as in Release 2.0
-timing views               new figures (closing run ``closing-9``); the port
+timing views               new figures (closing runs ``closing-9`` and
+                           ``closing-10``, the same layouts); the port
                            budgets and exceptions are unchanged
 ========================== ===================================================
 

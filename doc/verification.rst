@@ -963,7 +963,9 @@ by every tone, held or not
 In a trial before they were listed (run ``faults-trial``, ``signoff run
 signoff/greenockite_eco.toml --only faults`` on a copy of commit 0a3e623 with
 the eight entries added), the check gave ``PASS faults 8 of 8 items passed``
-with the first errors above.
+with the first errors above. The closing run ``closing-10`` (commit 624f872) and its
+release run ``release-8`` of ``greenockite_eco`` gave ``PASS faults 8 of 8
+items passed`` as well.
 
 A ninth fault, ``tone_wait_clear_late`` (the clear one clk edge after
 ``SLOT`` restarts), was tried the same way (run ``faults-late``) and was not

@@ -102,10 +102,9 @@ the release bars::
 to 07:30:36 and 07:30:36 to 07:50:54): PASS, 3 of 3 items each, no marker
 beyond the stock rules.
 
-The release run of ``greenockite_b_eco`` and its two draws, which had not
-finished when the first session stopped, were run again in a later session
-in the same clone and build folder, with nothing rebuilt and the same
-commit: ``signoff run signoff/greenockite_b_eco.toml --release -j 8``
+The release run of ``greenockite_b_eco`` and its two draws, which had been
+stopped unfinished, were run again later in the same clone and build folder,
+with nothing rebuilt and the same commit: ``signoff run signoff/greenockite_b_eco.toml --release -j 8``
 (08:40:22 to 09:14:05) beside ``--only drc --seed 2`` and ``--seed 3``,
 each ``-j 3`` (08:40:22 to 09:06:36 and to 09:06:59). The release run
 passed every check but ``frozen``, whose open item fails under the release

@@ -18,7 +18,8 @@ every hand-off view. The figures below come from the layouts that commit
 sign-off runs ``--only`` with their own output folders: ``try2`` (frozen,
 equiv, slack, electrical, parasitics, before the last splice fix),
 ``try3`` (parasitics) and ``try4`` (drc, lvs, routing, frozen, goals). The
-closing run is recorded in ``closing-9``.
+closing run is recorded in ``closing-9``, and ``closing-10`` repeated it on
+the same layouts with the planted faults added.
 
 Cones
 -----
@@ -243,4 +244,5 @@ What was not run here
 
 The whole sign-off of the four levels, the equivalence of the two ECO
 netlists, the project checks on the ECO layouts, the release runs and the
-further DRC draws are those of the closing run ``closing-9``.
+further DRC draws are those of the closing runs ``closing-9`` and
+``closing-10``.

@@ -63,3 +63,9 @@ closing-9,greenockite_eco,42d1b5f+eco/rtl.patch,make signoff --record,34.0,0,11.
 closing-9,greenockite_b_eco,42d1b5f+eco/rtl.patch,make signoff --record,40.0,0,11.9,,0,10030.7,"commit 2baccce; SIGNOFF OPEN on frozen layer/M1 (tool item, listed); EQUIVALENT (strict) with greenockite_eco"
 release-7,greenockite_eco,42d1b5f+eco/rtl.patch,sign-off --release,34.0,0,11.4,,0,9979.5,"commit 2baccce (closing-9 clone); SIGNOFF FAIL on frozen alone (layer/M1, the listed tool item); record 17/17; DRC draws --seed 2 and 3 PASS"
 release-7,greenockite_b_eco,42d1b5f+eco/rtl.patch,sign-off --release,40.0,0,11.9,,0,10030.7,"commit 2baccce (closing-9 clone, run in a later session); SIGNOFF FAIL on frozen alone (layer/M1, the listed tool item); record 17/17; DRC draws --seed 2 and 3 PASS"
+closing-10,greenockite,42d1b5f,make signoff --record,33.3,0,11.4,9,0,9979.5,"commit 624f872; SIGNOFF PASS; layouts equal to closing-9"
+closing-10,greenockite_b,42d1b5f,make signoff --record,40.1,0,11.9,0,0,10030.7,"commit 624f872; SIGNOFF PASS"
+closing-10,greenockite_eco,42d1b5f+eco/rtl.patch,make signoff --record,34.0,0,11.4,,0,9979.5,"commit 624f872; SIGNOFF OPEN on frozen layer/M1 (tool item, listed); planted faults 8 of 8 caught; layouts equal to closing-9; ECO project checks PASS; make signoff OPEN"
+closing-10,greenockite_b_eco,42d1b5f+eco/rtl.patch,make signoff --record,40.0,0,11.9,,0,10030.7,"commit 624f872; SIGNOFF OPEN on frozen layer/M1 (tool item, listed); EQUIVALENT (strict) with greenockite_eco"
+release-8,greenockite_eco,42d1b5f+eco/rtl.patch,sign-off --release,34.0,0,11.4,,0,9979.5,"commit 624f872 (closing-10 clone); SIGNOFF FAIL on frozen alone (layer/M1, the listed tool item); faults 8/8; record 17/17; DRC draws --seed 2 and 3 PASS"
+release-8,greenockite_b_eco,42d1b5f+eco/rtl.patch,sign-off --release,40.0,0,11.9,,0,10030.7,"commit 624f872 (closing-10 clone); SIGNOFF FAIL on frozen alone (layer/M1, the listed tool item); record 17/17; DRC draws --seed 2 and 3 PASS"

@@ -40,19 +40,24 @@ The run record of the change, with its cones, spares, map, chain stitch,
 reroute bound, timing on the new paths and failed attempts, is
 [runs/eco-2.rst](runs/eco-2.rst).
 
-Its closing run `closing-9` (one `make signoff SIGNOFF_FLAGS=--record` in a
-fresh clone of commit 2baccce with `build/` linked to an empty folder,
-05:14 to 07:11) rebuilt Release 2.0, made the ECO on both revisions,
-signed off all four levels, proved each pair of revisions equal and ran the
-project checks on both releases' layouts
-([runs/closing-9.rst](runs/closing-9.rst)).
+Its closing run `closing-10` (one `make signoff SIGNOFF_FLAGS=--record` in
+a fresh clone of commit 624f872 with `build/` linked to an empty folder,
+09:07 to 11:14) rebuilt Release 2.0, made the ECO on both revisions, signed
+off all four levels, proved each pair of revisions equal and ran the project
+checks on both releases' layouts; the release runs `release-8` and the
+further DRC draws followed in the same clone
+([runs/closing-10.rst](runs/closing-10.rst)). Its layouts equal those of
+the first closing run of the release, `closing-9` (commit 2baccce), byte for
+byte in DEF, and its figures are the same; 624f872 adds only the faults that
+the first ECO level's sign-off plants in the new logic
+([runs/closing-9.rst](runs/closing-9.rst) with its release runs `release-7`).
 
-| Level | `make signoff` (closing-9) | `signoff run --release` |
+| Level | `make signoff` (closing-10) | `signoff run --release` (release-8) |
 |---|---|---|
-| `greenockite` (2.0) | SIGNOFF PASS: 28 passed | (release-6) SIGNOFF PASS |
-| `greenockite_b` (2.0) | SIGNOFF PASS: 29 passed | (release-6) SIGNOFF PASS |
-| `greenockite_eco` (2.1) | SIGNOFF OPEN: 28 passed; open: frozen (layer/M1, tool item) | (release-7) SIGNOFF FAIL: 29 passed; failed: frozen (the open item); DRC draws `--seed 2` and `3` PASS |
-| `greenockite_b_eco` (2.1) | SIGNOFF OPEN: 28 passed; open: frozen (layer/M1, tool item) | (release-7) SIGNOFF FAIL: 29 passed; failed: frozen (the open item); DRC draws `--seed 2` and `3` PASS |
+| `greenockite` (2.0) | SIGNOFF PASS: 28 passed | (release-6, Release 2.0) SIGNOFF PASS |
+| `greenockite_b` (2.0) | SIGNOFF PASS: 29 passed | (release-6, Release 2.0) SIGNOFF PASS |
+| `greenockite_eco` (2.1) | SIGNOFF OPEN: 29 passed (planted faults 8 of 8 caught); open: frozen (layer/M1, tool item) | SIGNOFF FAIL: 30 passed; failed: frozen (the open item); DRC draws `--seed 2` and `3` PASS |
+| `greenockite_b_eco` (2.1) | SIGNOFF OPEN: 28 passed; open: frozen (layer/M1, tool item) | SIGNOFF FAIL: 29 passed; failed: frozen (the open item); DRC draws `--seed 2` and `3` PASS |
 | revisions, 2.0 and 2.1 | EQUIVALENT (strict), both pairs | |
 | project checks, 2.0 / 2.1 | PASS / PASS (with `check-eco-floorplan` and `check-eco-masks`) | |
 | `make signoff` | OPEN: `greenockite_eco`, `greenockite_b_eco` (each miss listed) | |
@@ -65,11 +70,17 @@ and one on each spare input whose tie via could not be kept. Every such
 enclosure lies inside the cell's M1 pin, so the M1 mask is unchanged; `make
 check-eco-masks` compares the merged geometry of the two releases' GDS,
 passes, and stands in for the item. No spare-cell change in this kit can
-reach a spare's output without such a via. The item is listed in
+reach a spare's output without such a via, and this change needs one at
+least, on the QN pin of the spare SDFHx1 that takes `TONE_WAIT`. Tried again
+on `closing-9`'s layout with the same sign-off version, 1.6d (run
+`frozen-retry`), the check gave the same 74 changes. The item is listed in
 `signoff/pending` as a tool item (reason starting `tool:`), so `make
 signoff` ends OPEN and a release run fails on it. Release 2.0 stays the
 signed-off release to integrate; Release 2.1's layouts and views are built
 by `make eco-final` for integrators who accept the open item.
+
+The figures below come from `closing-10` (commit 624f872), equal to
+`closing-9`'s.
 
 | Release 2.1 figure | Target | First revision | Second revision |
 |---|---|---|---|
@@ -81,12 +92,15 @@ by `make eco-final` for integrators who accept the open item.
 | workload power without / with the basis | at most 50 mW / estimate | 29.15 / 84.65 mW | 29.32 / 84.82 mW |
 | ECO netlist against the patched synthesis | equal | `equiv` PASS | `equiv` PASS |
 | bench, coverage, mutants of the patched RTL | their bars | 16/16; 98.7% and 98.0%; 28/30 and 19/20 | same RTL |
+| faults planted in the new logic | each caught by the bench | 8 of 8 (`faults`) | same RTL |
 
 Open: the `frozen` item `layer/M1` of both ECO levels (tool item, above);
 the weaknesses of the release 2.1 bench listed in
 [doc/verification.rst](doc/verification.rst) (three survivors of the review
-draw argued equivalent by hand, no drawn mutant in the new logic, the
-exact clk edge of the clear at an enable rise unchecked).
+draw argued equivalent by hand; no mutant of the sign-off's draws lies in
+the new logic, where eight planted faults stand in and are caught; a ninth
+planted fault, the `TONE_WAIT` clear one clk edge late, is not caught and is
+argued, not proved, to change nothing that a port shows).
 
 
 ## Release 2.0
@@ -157,7 +171,7 @@ Open, not judged by the sign-off:
 | 1.0 | c5a2d26 | `closing-1` | first full layout of both revisions; SIGNOFF OPEN, because its limits set the macros' added power to zero | `git checkout c5a2d26 && make signoff` |
 | 1.0.1 | bc7fb49 (RTL 77a5668) | `closing-3` | limits leave the macro power to the sign-off; both levels SIGNOFF PASS | `git checkout bc7fb49 && make signoff` |
 | 1.1 | 8975666, recorded at b0ed70e | `closing-5` | the overflow interrupt as a functional ECO on 1.0.1's routed layouts (levels `greenockite_eco`, `greenockite_b_eco`); all four levels SIGNOFF PASS | `git checkout b0ed70e && make signoff` |
-| 2.1 | 2baccce (RTL 42d1b5f with `eco/rtl.patch`) | `closing-9` | `IRQ_SET` and `STATUS.TONE_WAIT` in metal only on 2.0's spare cells (levels `greenockite_eco`, `greenockite_b_eco`); OPEN on the `frozen` item `layer/M1` (tool item) | `make signoff` |
+| 2.1 | 624f872 (RTL 42d1b5f with `eco/rtl.patch`) | `closing-10` (`closing-9` at 2baccce: the same layouts) | `IRQ_SET` and `STATUS.TONE_WAIT` in metal only on 2.0's spare cells (levels `greenockite_eco`, `greenockite_b_eco`); OPEN on the `frozen` item `layer/M1` (tool item) | `git checkout 624f872 && make signoff` |
 | 2.0 | a771786 (RTL 42d1b5f) | `closing-8` | full-layer revision: interrupt in the RTL, gated macro clocks, spare cells; both levels SIGNOFF PASS (`closing-7` at b366b18: the same layouts, OPEN under the old die area goal) | `git checkout a771786 && make signoff` |
 
 Each rebuild runs from a clean checkout of its commit with `build/` linked to
