@@ -94,6 +94,14 @@ The figures below come from `closing-10` (commit 624f872), equal to
 | bench, coverage, mutants of the patched RTL | their bars | 16/16; 98.7% and 98.0%; 28/30 and 19/20 | same RTL |
 | faults planted in the new logic | each caught by the bench | 8 of 8 (`faults`) | same RTL |
 
+Closed in Release 2.1: the change in function with its bench, coverage,
+mutants and planted faults; the ECO on both revisions with no cell changed
+and the reroute bound met; every locked limit on both ECO levels; both
+revision pairs equivalent; the project checks on the ECO layouts; the design
+review's rows P1, P2 and P4 ([doc/design_review.rst](doc/design_review.rst));
+the closing run, both release runs and the four further DRC draws, each run
+to its end.
+
 Open: the `frozen` item `layer/M1` of both ECO levels (tool item, above);
 the weaknesses of the release 2.1 bench listed in
 [doc/verification.rst](doc/verification.rst) (three survivors of the review
