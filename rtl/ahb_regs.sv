@@ -49,7 +49,8 @@ module ahb_regs (
     WRITE_IRQ_ENABLE,
     WRITE_TABLE_STAGE,
     WRITE_TWIDDLE_STAGE0,
-    WRITE_TWIDDLE_STAGE1
+    WRITE_TWIDDLE_STAGE1,
+    WRITE_IRQ_SET
   } write_kind_t;
 
   write_kind_t pending_write;
@@ -71,6 +72,7 @@ module ahb_regs (
   logic        transfer;
   logic        size_ok;
   logic        in_registers;
+  logic        in_irq_set;
   logic        in_table;
   logic        in_sine;
   logic        in_twiddle;
@@ -106,6 +108,9 @@ module ahb_regs (
     if (pending_write == WRITE_IRQ) begin
       irq_status_next = irq_status & ~ahb_hwdata[2:0];
     end
+    if (pending_write == WRITE_IRQ_SET) begin
+      irq_status_next = irq_status | ahb_hwdata[2:0];
+    end
     irq_status_next = irq_status_next | {overflow_event, unsupported_event, report_event};
   end
 
@@ -116,11 +121,13 @@ module ahb_regs (
   assign size_ok = (ahb_hsize == 3'd2) && (ahb_haddr[1:0] == 2'b00);
   assign register_index = ahb_haddr[4:2];
   assign in_registers = (ahb_haddr[15:5] == 11'd0) && (register_index <= 3'd5);
+  // IRQ_SET (0x0018) is a write-only hclk register, outside the read decode of the others
+  assign in_irq_set = (ahb_haddr[15:5] == 11'd0) && (register_index == 3'd6);
   assign in_table = (ahb_haddr[15:8] == 8'h10);
   assign in_sine = (ahb_haddr[15:10] == 6'b001000);
   assign in_twiddle = (ahb_haddr[15:12] == 4'h4);
   assign twiddle_part = ahb_haddr[3:2];
-  assign mapped = in_registers || in_table || in_sine || in_twiddle;
+  assign mapped = in_registers || in_irq_set || in_table || in_sine || in_twiddle;
   assign window_locked = (in_sine || in_twiddle) && ctrl_enable_next;
   assign clk_target = in_table || in_sine || in_twiddle || (in_registers && register_index >= 3'd4);
   assign access_error = !size_ok || !mapped || window_locked || (clk_target && clk_in_reset);
@@ -137,6 +144,10 @@ module ahb_regs (
           3'd2: write_kind = WRITE_IRQ_ENABLE;
           default: write_kind = WRITE_NONE;
         endcase
+      end
+    end else if (in_irq_set) begin
+      if (ahb_hwrite) begin
+        write_kind = WRITE_IRQ_SET;
       end
     end else if (in_table) begin
       clk_access = !ahb_hwrite || ahb_haddr[2];

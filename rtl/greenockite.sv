@@ -183,6 +183,7 @@ module greenockite #(
   logic        enable_sync;
   logic        engine_active;
   logic        enable_rise;
+  logic        tone_wait;
   logic        branches;
   logic [2:0]  avg_shift;
   logic [11:0] last_tone;
@@ -293,6 +294,7 @@ module greenockite #(
     .reset          (reset),
     .scan_en        (scan_en),
     .engine_active  (engine_active),
+    .enable_rise    (enable_rise),
     .last_tone      (last_tone),
     .tone_valid     (tone_valid),
     .tone_ready     (tone_ready),
@@ -307,7 +309,8 @@ module greenockite #(
     .sym_number     (sym_number),
     .sym_slot_start (sym_slot_start),
     .sym_half       (sym_half),
-    .half_release   (half_release)
+    .half_release   (half_release),
+    .tone_wait      (tone_wait)
   );
 
   tone_buffer u_tone_buffer (
@@ -367,6 +370,7 @@ module greenockite #(
     .reset             (reset),
     .scan_en           (scan_en),
     .engine_active     (engine_active),
+    .tone_wait         (tone_wait),
     .enable_rise       (enable_rise),
     .branches          (branches),
     .sym_closed        (sym_closed),

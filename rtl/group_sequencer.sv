@@ -3,6 +3,7 @@ module group_sequencer (
   input  logic        reset,
   input  logic        scan_en,
   input  logic        engine_active,
+  input  logic        tone_wait,
   input  logic        enable_rise,
   input  logic        branches,
 
@@ -379,7 +380,7 @@ module group_sequencer (
     end
   end
 
-  assign status_word = {13'd0, busy, copied, engine_active, unsupported_count, slot_count};
+  assign status_word = {12'd0, tone_wait, busy, copied, engine_active, unsupported_count, slot_count};
 
   // group period monitor
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@ module tone_writer (
   input  logic          reset,
   input  logic          scan_en,
   input  logic          engine_active,
+  input  logic          enable_rise,
   input  logic [11:0]   last_tone,
   input  logic          tone_valid,
   output logic          tone_ready,
@@ -17,7 +18,8 @@ module tone_writer (
   output logic [3:0]    sym_number,
   output logic          sym_slot_start,
   output logic          sym_half,
-  input  logic          half_release
+  input  logic          half_release,
+  output logic          tone_wait
 );
 
   // port registers
@@ -45,6 +47,16 @@ module tone_writer (
   end
 
   assign accepted = port_valid && port_taken;
+
+  // STATUS.TONE_WAIT: a tone was held while the engine was active; taken from the port registers, so
+  // that tone_valid and tone_ready reach no logic before a flip-flop. Cleared where SLOT restarts.
+  always_ff @(posedge clk) begin
+    if (reset || enable_rise) begin
+      tone_wait <= 1'b0;
+    end else if (port_valid && !port_taken && engine_active) begin
+      tone_wait <= 1'b1;
+    end
+  end
 
   // skid buffer
   logic [1:0]  skid_count;

@@ -29,8 +29,9 @@
     read_check(IRQ_ADDRESS, '1, 32'h0);
     read_check(IRQ_ENABLE_ADDRESS, '1, 32'h0);
     read_check(HSTATUS_ADDRESS, 32'h1, 32'h0);
-    read_check(STATUS_ADDRESS, 32'h7_FFFF, 32'h0);
+    read_check(STATUS_ADDRESS, STATUS_FIELDS, 32'h0);
     read_check(PERF_ADDRESS, '1, 32'h0);
+    read_check(IRQ_SET_ADDRESS, '1, 32'h0);
     if (irq !== 1'b0) complain($sformatf("irq is %b after reset", irq));
   endtask
 
@@ -59,7 +60,7 @@
     write_word(HSTATUS_ADDRESS, 32'hFFFF_FFFF);
     read_check(HSTATUS_ADDRESS, 32'h1, 32'h0);
     write_word(STATUS_ADDRESS, 32'hFFFF_FFFF);
-    read_check(STATUS_ADDRESS, 32'h7_FFFF, 32'h0);
+    read_check(STATUS_ADDRESS, STATUS_FIELDS, 32'h0);
     write_word(PERF_ADDRESS, 32'hFFFF_FFFF);
     read_check(PERF_ADDRESS, '1, 32'h0);
 
@@ -84,11 +85,11 @@
   task automatic check_errors();
     ahb_transfer first;
     ahb_transfer second;
-    bit [15:0] unmapped [20] = '{16'h0018, 16'h001C, 16'h0020, 16'h0024, 16'h0040, 16'h0100, 16'h0800, 16'h0FFC,
+    bit [15:0] unmapped [20] = '{16'h0028, 16'h001C, 16'h0020, 16'h0024, 16'h0040, 16'h0100, 16'h0800, 16'h0FFC,
                                  16'h1100, 16'h1104, 16'h1800, 16'h1FFC, 16'h2400, 16'h3000, 16'h3FFC, 16'h5000,
                                  16'h6000, 16'h8000, 16'hC000, 16'hFFFC};
-    bit [15:0] targets [6] = '{CTRL_ADDRESS, IRQ_ENABLE_ADDRESS, STATUS_ADDRESS, PERF_ADDRESS, TABLE_ADDRESS + 16'h0008,
-                               SINE_ADDRESS + 16'h0010};
+    bit [15:0] targets [7] = '{CTRL_ADDRESS, IRQ_ENABLE_ADDRESS, STATUS_ADDRESS, PERF_ADDRESS, TABLE_ADDRESS + 16'h0008,
+                               SINE_ADDRESS + 16'h0010, IRQ_SET_ADDRESS};
 
     // sizes other than a word
     foreach (targets[t]) begin
@@ -100,6 +101,7 @@
     end
     read_check(CTRL_ADDRESS, '1, CTRL_RESET);
     read_check(IRQ_ENABLE_ADDRESS, '1, 32'h0);
+    read_check(IRQ_ADDRESS, '1, 32'h0);
 
     // addresses not listed
     foreach (unmapped[i]) begin
@@ -107,13 +109,14 @@
       read_check(unmapped[i], '1, '0, ERROR);
     end
     read_check(CTRL_ADDRESS, '1, CTRL_RESET);
+    read_check(IRQ_ADDRESS, '1, 32'h0);
 
     // the transfer held during an ERROR goes ahead after it
-    first = new(16'h0018, 1'b0, '0, 3'd2);
+    first = new(16'h001C, 1'b0, '0, 3'd2);
     first.expected_response = ERROR;
     second = new(CTRL_ADDRESS, 1'b0, '0, 3'd2);
     run_pair(first, second);
-    if (first.response != ERROR) complain("read of 0x0018 not answered with ERROR");
+    if (first.response != ERROR) complain("read of 0x001C not answered with ERROR");
     if (second.response != OKAY || second.read_data != CTRL_RESET) complain("CTRL read after an ERROR went wrong");
 
     // transfers that are not for this slave, and idle transfers, are ignored
@@ -377,11 +380,18 @@
   // the clk-domain targets while rst_n holds the clk domain in reset
   task automatic check_clk_domain_in_reset();
     bit [45:0] entry;
+    ahb_transfer item;
     read_entry(3, entry);
+    read_check(STATUS_ADDRESS, STATUS_ACTIVE | STATUS_TONE_WAIT, STATUS_TONE_WAIT);
     @(negedge clk);
     rst_n = 1'b0;
     hclk_cycles(4);
     read_check(HSTATUS_ADDRESS, 32'h1, 32'h1);
+    item = new(IRQ_SET_ADDRESS, 1'b1, 32'h2, 3'd2);
+    ahb_access(item, OKAY, '0, '0);
+    if (item.waits != 0) complain($sformatf("IRQ_SET write with the clk domain in reset took %0d wait states", item.waits));
+    read_check(IRQ_ADDRESS, '1, 32'h2);
+    write_word(IRQ_ADDRESS, 32'h2);
     read_check(STATUS_ADDRESS, '1, '0, ERROR);
     write_word(STATUS_ADDRESS, 32'h0, ERROR);
     read_check(PERF_ADDRESS, '1, '0, ERROR);
@@ -398,7 +408,7 @@
     @(negedge clk);
     rst_n = 1'b1;
     poll(HSTATUS_ADDRESS, 32'h1, 32'h0, 10000);
-    read_check(STATUS_ADDRESS, 32'h7_FFFF, 32'h0);
+    read_check(STATUS_ADDRESS, STATUS_FIELDS, 32'h0);
     read_check(PERF_ADDRESS, '1, 32'h0);
     check_entry(3, entry);
     read_check(SINE_ADDRESS + 16'h0004, '1, sine_word(1));
@@ -420,4 +430,8 @@
     check_copy_sweep();
     check_status_timing();
     run_overflow_test();
+    run_irq_set_test();
+    run_tone_wait_test();
+    check_pipelined_reads();
+    check_left_out_tones();
   endtask

@@ -390,6 +390,9 @@ module greenockite_tb;
   localparam int LONG_PRIME = 1019;
   localparam bit [11:0] LONG_LAST_TONE = 12'(2 * (LONG_TONES - 1));
 
+  // group period budget at 1,024 points: 528 cycles to descramble and five transform stages of 276
+  localparam int GROUP_BUDGET = 1910;
+
   task automatic push_symbol(bit [3:0] symbol, int first_tone, int step, int count, int root, int prime,
                              real amplitude, random_source noise);
     real phase;
@@ -448,6 +451,9 @@ module greenockite_tb;
     else if (perf_longest > port_longest + port_longest / 20 || perf_longest < port_longest - port_longest / 20)
       complain($sformatf("mismatch: PERF gives %0d clk cycles, the tone port %0d", perf_longest, port_longest));
     if (perf_longest < case_longest) perf_longest = case_longest;
+    if (perf_longest > GROUP_BUDGET || port_longest > GROUP_BUDGET)
+      complain($sformatf("group period of %0d clk cycles (PERF) and %0d (tone port) over the budget of %0d", perf_longest,
+                         port_longest, GROUP_BUDGET));
     $display("FIGURE group_cycles %0d", perf_longest);
   endtask
 
@@ -570,6 +576,10 @@ module greenockite_tb;
   `include "copy_test.svh"
   `include "status_timing_test.svh"
   `include "overflow_test.svh"
+  `include "irq_set_test.svh"
+  `include "tone_wait_test.svh"
+  `include "pipelined_read_test.svh"
+  `include "left_out_tone_test.svh"
   `include "reset_test.svh"
 
   initial begin
@@ -608,7 +618,10 @@ module greenockite_tb;
       run_ahb_test();
       if (case_path != "") run_case(case_path);
     end
-    else if (test_name == "resets") run_reset_test();
+    else if (test_name == "resets") begin
+      run_reset_test();
+      if (case_path != "") run_case(case_path);
+    end
     else begin
       run_case(case_path);
       if (test_name == "workload") begin

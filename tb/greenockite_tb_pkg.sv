@@ -8,12 +8,18 @@ package greenockite_tb_pkg;
   localparam logic [15:0] HSTATUS_ADDRESS = 16'h000C;
   localparam logic [15:0] STATUS_ADDRESS = 16'h0010;
   localparam logic [15:0] PERF_ADDRESS = 16'h0014;
+  localparam logic [15:0] IRQ_SET_ADDRESS = 16'h0018;
   localparam logic [15:0] TABLE_ADDRESS = 16'h1000;
   localparam logic [15:0] SINE_ADDRESS = 16'h2000;
   localparam logic [15:0] TWIDDLE_ADDRESS = 16'h4000;
 
   localparam logic [31:0] CTRL_RESET = 32'h0FFF_0002;
   localparam logic [31:0] CTRL_FIELDS = 32'h0FFF_0073;
+
+  // STATUS fields of release 2.1
+  localparam logic [31:0] STATUS_FIELDS = 32'h000F_FFFF;
+  localparam logic [31:0] STATUS_ACTIVE = 32'h0001_0000;
+  localparam logic [31:0] STATUS_TONE_WAIT = 32'h0008_0000;
 
   localparam bit OKAY = 1'b0;
   localparam bit ERROR = 1'b1;

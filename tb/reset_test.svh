@@ -121,6 +121,7 @@
     wait_tones(20000);
     if (u_report.words != words) complain("report words were accepted from a report that the reset dropped");
     wait_engine_back(1'b1);
+    read_check(STATUS_ADDRESS, STATUS_TONE_WAIT, 32'h0);
     u_report.resync();
     for (int e = 0; e < 4; e++) check_entry(e, mini_entry(2'(e)));
     check_first_slot("first slot after rst_n alone");
@@ -132,9 +133,14 @@
     ahb_transfer ignored;
     ahb_transfer first;
     longint words;
+    bit [31:0] status;
     write_word(IRQ_ENABLE_ADDRESS, 32'h3);
     hclk_cycles(3);
     if (irq !== 1'b1) complain("irq is not raised by the reports before hrst_n");
+
+    // the slot before stalled the tone stream, and hrst_n leaves TONE_WAIT as it is
+    read_word(STATUS_ADDRESS, status);
+    if ((status & STATUS_TONE_WAIT) == 0) complain("STATUS.TONE_WAIT is clear before hrst_n, so the check of its hold is weak");
     push_slot(AMPLITUDE_FIRST, NOISE_FIRST);
     wait_accepted(20);
     words = u_report.words;
@@ -169,7 +175,7 @@
 
     wait_tones();
     expect_no_report(words, 3000, "hrst_n in mid-slot");
-    read_check(STATUS_ADDRESS, 32'h1_0000, 32'h0);
+    read_check(STATUS_ADDRESS, STATUS_ACTIVE | STATUS_TONE_WAIT, status & STATUS_TONE_WAIT);
   endtask
 
   // hrst_n alone once a report is offered and the next is held back: the offered report completes, nothing follows
@@ -225,7 +231,7 @@
     read_check(CTRL_ADDRESS, '1, CTRL_RESET);
     read_check(IRQ_ADDRESS, '1, 32'h0);
     read_check(IRQ_ENABLE_ADDRESS, '1, 32'h0);
-    read_check(STATUS_ADDRESS, 32'h7_FFFF, 32'h0);
+    read_check(STATUS_ADDRESS, STATUS_FIELDS, 32'h0);
     for (int e = 0; e < 4; e++) check_entry(e, mini_entry(2'(e)));
     for (int k = 0; k < 256; k += 51) read_check(SINE_ADDRESS + 16'(4 * k), '1, sine_word(k));
     read_check(TWIDDLE_ADDRESS + 16'h0100, '1, twiddle_part(16));
@@ -376,4 +382,7 @@
     reset_view_edges();
     reset_clk_domain_in_overflow();
     reset_hclk_domain_in_overflow();
+    reset_clk_domain_with_irq_set();
+    reset_hclk_domain_with_irq_set();
+    reset_clk_domain_in_tone_wait();
   endtask
