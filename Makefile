@@ -167,28 +167,6 @@ views: $(LEVEL_A)/views $(LEVEL_B)/views
 
 final: gds views
 
-# release 2.1: a copy of the RTL and testbench with the patches of eco/ applied in name order; the
-# release 2.0 sources stay as they are
-ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_TB_FILES := $(sort $(wildcard tb/*.sv tb/*.svh))
-ECO_BASE_RTL := $(sort $(wildcard rtl/*.sv))
-
-$(ECO_SRC)/source.stamp: FORCE | $(BUILD)/eco/src/
-	@$(STAMP) $@ $(ECO_BASE_RTL) $(ECO_TB_FILES) $(ECO_PATCHES)
-
-$(ECO_SRC)/applied: $(ECO_SRC)/source.stamp
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && cp -r rtl tb $(ECO_SRC)/
-	@for patch_file in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch_file || exit 1; done
-	@touch $@
-
-# the ECO levels' design description: design.json with its RTL and bench files taken from the patched copy
-eco/design.json: design.json scripts/eco_design.py
-	$(PYTHON) scripts/eco_design.py --design design.json --source build/eco/src -o $@
-
-.PHONY: eco-source
-eco-source: $(ECO_SRC)/applied
-
 # continuous integration: synthesis through global placement of the first revision, which fails on
 # an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply
 ci-flow: $(LEVEL_A)/3_3_global_place.odb
@@ -258,9 +236,8 @@ drop-picture:
 model-test:
 	$(PYTHON) model/test_model.py
 
-ci: model-test ci-flow equivalence early check-floorplan eco-source
+ci: model-test ci-flow equivalence early check-floorplan
 	signoff run signoff/greenockite.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
-	signoff run signoff/greenockite_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_eco
 
 clean:
 	rm -rf $(LEVEL_A) $(LEVEL_B) $(BUILD)/greenockite_lanes*
@@ -418,12 +395,12 @@ check-pins:
 pin-tables:
 	$(PYTHON) scripts/pin_table.py --level greenockite=$(LEVEL_A)/final.def --level greenockite_b=$(LEVEL_B)/final.def --folder doc
 
-# sign-off of every level from its final layout, one whole run at a time: both revisions of release 2.0 and
-# their ECO levels of release 2.1; then both revision pairs are proved equal and the project checks run on
-# both releases' layouts. Every step runs and the target fails at the end if any of them failed
+# sign-off of both revisions from their final layouts, one whole run at a time; then the revisions are proved
+# equal and the project checks run on both layouts. Every step runs and the target fails at the end if any
+# of them failed
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := greenockite greenockite_b greenockite_eco greenockite_b_eco
-signoff: final eco-final
+SIGNOFF_LEVELS := greenockite greenockite_b
+signoff: final
 	@mkdir -p $(BUILD)/signoff; failed=""; open=""; \
 	  for level in $(SIGNOFF_LEVELS); do \
 	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$level.out 2>&1; status=$$?; \
@@ -431,13 +408,10 @@ signoff: final eco-final
 	    if [ $$status -ne 0 ]; then failed="$$failed $$level"; \
 	    elif ! tail -n 1 $(BUILD)/signoff/$$level.out | grep -q '^SIGNOFF PASS '; then open="$$open $$level"; fi; done; \
 	  $(MAKE) --no-print-directory revision-equivalence || failed="$$failed revision-equivalence"; \
-	  $(MAKE) --no-print-directory revision-equivalence-eco || failed="$$failed revision-equivalence-eco"; \
-	  for checks in project-checks eco-checks; do \
+	  for checks in project-checks; do \
 	    $(MAKE) --no-print-directory $$checks > $(BUILD)/signoff/$$checks.out 2>&1; status=$$?; cat $(BUILD)/signoff/$$checks.out; \
 	    if [ $$status -ne 0 ]; then failed="$$failed $$checks"; \
 	    elif ! tail -n 1 $(BUILD)/signoff/$$checks.out | grep -q ': PASS$$'; then open="$$open $$checks"; fi; done; \
 	  if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	  if [ -n "$$open" ]; then echo "make signoff: OPEN:$$open (each miss listed in signoff/pending)"; exit 0; fi; \
 	  echo "make signoff: PASS"
-# release 2.1: the ECO levels, built on the stages and checks above
-include eco.mk

@@ -31,8 +31,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 0.9042,
-   "target_ns": 0.9042
+   "period_ns": 0.8138,
+   "target_ns": 0.8138
   },
   {
    "port": "hclk",
@@ -67,7 +67,8 @@
   ],
   "data": [
    "tests/cases",
-   "tests/cases_1_1"
+   "tests/cases_1_1",
+   "tests/cases_2_1"
   ],
   "seconds": 40,
   "plusargs": [
@@ -82,7 +83,7 @@
    "+test=edges +case=tests/cases/edges.hex +seed=5 +tone_gap=30 +report_stall=50",
    "+test=overdrive +case=tests/cases/overdrive.hex +seed=6 +tone_gap=15 +report_stall=40",
    "+test=ahb +case=tests/cases_1_1/overflow.hex",
-   "+test=resets"
+   "+test=resets +case=tests/cases_2_1/set_and_wait.hex"
   ]
  },
  "spec": "doc/specification.rst",

@@ -2,7 +2,7 @@
 set_cmd_units -time ps -capacitance fF
 
 # clocks
-create_clock -name clk -period 904.2 [get_ports clk]
+create_clock -name clk -period 813.8 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -16,7 +16,7 @@ if {![info exists ::scan_ports_free] || !$::scan_ports_free} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
   # the implementation flow leaves them free, so that placement and repair also see the shift paths; they
-  # only change for shift mode, whose 10 ns period spans 11 functional cycles, and are timed as such
+  # only change for shift mode, whose 10 ns period spans more than 12 functional cycles, and are timed with 11
   set_multicycle_path -setup 11 -from [get_ports {scan_en test_mode}]
   # hold is kept at the same launch edge as for a single cycle
   set_multicycle_path -hold 10 -from [get_ports {scan_en test_mode}]
@@ -82,7 +82,7 @@ set_input_delay {*}$hclk_outside -min 0 -add_delay $test_inputs
 # resets
 # rst_n and hrst_n are asynchronous to both clocks: they are asserted asynchronously and released
 # through two-stage reset synchronizers, so only the wire delay to those is bounded, and hold has no meaning
-set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n hrst_n}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n hrst_n}]
 set_false_path -hold -from [get_ports {rst_n hrst_n}]
 
 # clock crossings
@@ -90,8 +90,8 @@ set_false_path -hold -from [get_ports {rst_n hrst_n}]
 # beside them is held stable until the acknowledge, so a crossing needs a bounded delay, not a capture edge
 set clk_registers [all_registers -clock clk]
 set hclk_registers [all_registers -clock hclk]
-set_max_delay 900 -ignore_clock_latency -from $clk_registers -to $hclk_registers
-set_max_delay 900 -ignore_clock_latency -from $hclk_registers -to $clk_registers
+set_max_delay 800 -ignore_clock_latency -from $clk_registers -to $hclk_registers
+set_max_delay 800 -ignore_clock_latency -from $hclk_registers -to $clk_registers
 # the same paths have no hold relation between asynchronous clocks
 set_false_path -hold -from $clk_registers -to $hclk_registers
 set_false_path -hold -from $hclk_registers -to $clk_registers

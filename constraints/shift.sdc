@@ -55,7 +55,7 @@ set_input_delay {*}$hclk_outside -min 0 -add_delay $test_inputs
 # resets
 # rst_n and hrst_n are asynchronous to both clocks; with test_mode they reach the registers' synchronous
 # resets directly, so the wire delay is bounded and hold has no meaning
-set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n hrst_n}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n hrst_n}]
 set_false_path -hold -from [get_ports {rst_n hrst_n}]
 
 # clock crossings
@@ -63,8 +63,8 @@ set_false_path -hold -from [get_ports {rst_n hrst_n}]
 # functional crossings pass the synchronizers, so a crossing needs a bounded delay, not a capture edge
 set clk_registers [all_registers -clock clk]
 set hclk_registers [all_registers -clock hclk]
-set_max_delay 900 -ignore_clock_latency -from $clk_registers -to $hclk_registers
-set_max_delay 900 -ignore_clock_latency -from $hclk_registers -to $clk_registers
+set_max_delay 800 -ignore_clock_latency -from $clk_registers -to $hclk_registers
+set_max_delay 800 -ignore_clock_latency -from $hclk_registers -to $clk_registers
 # the same paths have no hold relation between unrelated clocks
 set_false_path -hold -from $clk_registers -to $hclk_registers
 set_false_path -hold -from $hclk_registers -to $clk_registers

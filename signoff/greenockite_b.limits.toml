@@ -9,21 +9,23 @@ ir_drop_pct = 3.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# the specification's drop basis: 2.5 mW for each 256x128 macro and 1.0 mW for each smaller one. The
-# sign-off adds macro_mw to each macro's own Liberty power at the workload, so the drop is judged at no
-# less than the basis once the macros' clocks are gated and their Liberty power falls below it.
+# the specification's drop basis, 2.5 mW for each 256x128 macro and 1.0 mW for each smaller one at
+# 1,105.92 MHz, scaled by 10/9 to the 1,228.8 MHz speed grade of release 3.0. The sign-off adds macro_mw
+# to each macro's own Liberty power at the workload, so the drop is judged at no less than the basis.
 [power]
-macro_mw.fakeram_256x128 = 2.5
-macro_mw.fakeram7_256x32 = 1.0
-macro_mw.fakeram_32x46 = 1.0
+macro_mw.fakeram_256x128 = 2.78
+macro_mw.fakeram7_256x32 = 1.11
+macro_mw.fakeram_32x46 = 1.11
 
+# crossings are bounded by one period of the faster clk
 [timing]
-max_delay_ns = 0.9
+max_delay_ns = 0.8
 
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.9042
+# release 3.0 speed grade: ten times the 122.88 MHz sample rate, 1,228.8 MHz
+period_ns = 0.8138
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
@@ -95,7 +97,8 @@ load_ff = 4
 figure = "bench_group_cycles"
 max = 2700
 
-# outline at the specification's starting utilization, derived at the RTL freeze of release 2.0
+# outline at the specification's starting utilization, derived at the RTL freeze of release 2.0; release 3.0
+# derives its own at its RTL freeze
 [[goal]]
 figure = "die_area_um2"
 max = 71209

@@ -146,9 +146,10 @@ from = ["u_ahb.ctrl_last_tone", "u_ahb.ctrl_branches", "u_ahb.ctrl_avg_shift"]
 reason = "the configuration fields change only while the engine is disabled, and clk captures them on the rise of the synchronized enable"
 
 
-# the workload's own power, without the specification's drop basis that the sign-off adds to each macro
-# (21 x 2.5 mW + 3 x 1.0 mW = 55.5 mW); release 2.0 bounds it at 50 mW once the macro clocks are gated
+# the workload's own power, without the drop basis that the sign-off adds to each macro (21 x 2.78 mW +
+# 3 x 1.11 mW = 61.71 mW, the specification's basis scaled with the clock); bounded at 50 mW with the
+# macro clocks gated
 [[goal]]
 figure = "workload_power_mw"
-value = "power_mw - 55.5"
+value = "power_mw - 61.71"
 max = 50
