@@ -415,3 +415,17 @@ signoff: final
 	  if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	  if [ -n "$$open" ]; then echo "make signoff: OPEN:$$open (each miss listed in signoff/pending)"; exit 0; fi; \
 	  echo "make signoff: PASS"
+
+# every failing setup endpoint of a placed stage of each revision, and every one within 100 ps, sorted by
+# family (start and end register groups) with worst slack and endpoint count; STAGES names the stages
+STAGES ?= 3_3_global_place 3_place
+.PHONY: timing-families
+timing-families: $(foreach level,$(LEVEL_A) $(LEVEL_B),$(foreach stage,$(STAGES),$(level)/$(stage).odb))
+	@$(foreach level,$(LEVEL_A) $(LEVEL_B),$(foreach stage,$(STAGES),echo "$(level): failing endpoints of $(stage)" && \
+	  ( $(call run_stage,$(level),flow/failing_endpoints.tcl,$(stage).failing.log,RESULTS=. REV=$(if $(filter $(LEVEL_B),$(level)),b,a) \
+	  SDC=$(abspath $(FUNC_SDC)) STAGE_IN=$(stage).odb STAGE_OUT=$(stage).failing) ) && \
+	  $(PYTHON) scripts/timing_families.py $(level)/$(stage).failing.txt --title "$(notdir $(level)) $(stage), failing" \
+	  > $(level)/$(stage).families.txt && \
+	  $(PYTHON) scripts/timing_families.py $(level)/$(stage).failing.margin.txt \
+	  --title "$(notdir $(level)) $(stage), within 100 ps" >> $(level)/$(stage).families.txt && \
+	  cat $(level)/$(stage).families.txt && )) true

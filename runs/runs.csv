@@ -69,3 +69,7 @@ closing-10,greenockite_eco,42d1b5f+eco/rtl.patch,make signoff --record,34.0,0,11
 closing-10,greenockite_b_eco,42d1b5f+eco/rtl.patch,make signoff --record,40.0,0,11.9,,0,10030.7,"commit 624f872; SIGNOFF OPEN on frozen layer/M1 (tool item, listed); EQUIVALENT (strict) with greenockite_eco"
 release-8,greenockite_eco,42d1b5f+eco/rtl.patch,sign-off --release,34.0,0,11.4,,0,9979.5,"commit 624f872 (closing-10 clone); SIGNOFF FAIL on frozen alone (layer/M1, the listed tool item); faults 8/8; record 17/17; DRC draws --seed 2 and 3 PASS"
 release-8,greenockite_b_eco,42d1b5f+eco/rtl.patch,sign-off --release,40.0,0,11.9,,0,10030.7,"commit 624f872 (closing-10 clone); SIGNOFF FAIL on frozen alone (layer/M1, the listed tool item); record 17/17; DRC draws --seed 2 and 3 PASS"
+trial-3-0,greenockite,42d1b5f+release 2.1 patch,global placement,-40.0,-562.2,,,,9053.4,"clk 813.8 ps; 53057 cells; 25 failing endpoints in 7 families (sequencer ds_first_tone and group_gap, power sum, butterfly, twiddle, descrambler)"
+trial-3-0,greenockite,42d1b5f+release 2.1 patch,detailed placement,-151.5,-1684.2,,,,9616.2,"clk 813.8 ps; 24 failing endpoints in 3 families: tone writer address into the tone banks (legalized repair buffers), transform read select"
+trial-3-0,greenockite_b,42d1b5f+release 2.1 patch,global placement,-45.5,-327.8,,,,9053.4,"clk 813.8 ps; 20 failing endpoints in 10 families"
+trial-3-0,greenockite_b,42d1b5f+release 2.1 patch,detailed placement,-313.9,-3899.5,,,,9634.8,"clk 813.8 ps; 20 failing endpoints, all tone writer wr_half into the tone banks"
