@@ -98,6 +98,7 @@ BENCH_FOLDER ?= $(BUILD)/bench_four_state
 bench_field = $(shell $(PYTHON) -c "import json; design = json.load(open('$(BENCH_DESIGN)')); print(' '.join($(1)))")
 BENCH_FILES = $(call bench_field,design['files']) $(wildcard models/*.v) \
   $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(call bench_field,design['bench']['files'])
+BENCH_PERIOD = $(call bench_field,[str(clock['period_ns']) for clock in design['clocks'] if clock['port'] == 'clk'])
 .PHONY: bench-four-state
 bench-four-state:
 	@mkdir -p $(BENCH_FOLDER)
@@ -106,7 +107,7 @@ bench-four-state:
 	@failed=0; index=0; while read -r run; do index=$$((index + 1)); \
 	  log=$(BENCH_FOLDER)/run$$index.log; \
 	  $(POPPY) sim --timescale 1ns/1ps $(addprefix -I,$(call bench_field,design['bench']['inc'])) --top greenockite_tb \
-	    --threads $(SIMULATION_THREADS) $(BENCH_FILES) $$run +period_ns=0.9042 > $$log 2>&1; \
+	    --threads $(SIMULATION_THREADS) $(BENCH_FILES) $$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -n 1); \
 	  echo "$$run: $${verdict:-no verdict}"; [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	  done < $(BENCH_FOLDER)/runs.txt; exit $$failed
@@ -121,7 +122,7 @@ access-duty:
 	@mkdir -p $(ACCESS_DUTY_FOLDER)
 	$(POPPY) sim --timescale 1ns/1ps $(addprefix -I,$(call bench_field,design['bench']['inc'])) --top greenockite_tb \
 	  --threads $(SIMULATION_THREADS) $(BENCH_FILES) tests/access_duty/access_duty.sv \
-	  +test=workload +case=tests/cases/workload.hex +period_ns=0.9042 > $(ACCESS_DUTY_FOLDER)/workload.log 2>&1
+	  +test=workload +case=tests/cases/workload.hex +period_ns=$(BENCH_PERIOD) > $(ACCESS_DUTY_FOLDER)/workload.log 2>&1
 	@grep -E "^TONE_PREMISE" $(ACCESS_DUTY_FOLDER)/workload.log
 	$(PYTHON) scripts/macro_power.py $(ACCESS_DUTY_FOLDER)/workload.log $(RELEASE_POWER) \
 	  > $(ACCESS_DUTY_FOLDER)/macro_power.txt
