@@ -298,12 +298,13 @@ check-scan-shift:
 check-reset-x:
 	@mkdir -p $(CHECK_DIR)/rtl && rm -f $(CHECK_DIR)/rtl/reset_x.log && \
 	  { $(call simulate,$(CHECK_DIR)/rtl/reset_x.log,reset_xcheck_tb,$(CELL_MODELS) $(MACRO_MODELS) $(CHECK_RTL) \
-	  tb/reset_xcheck_tb.sv) || true; }
+	  tb/reset_xcheck_tb.sv +period_ns=$(BENCH_PERIOD)) || true; }
 	@$(foreach name,$(CHECK_NAMES),mkdir -p $(CHECK_DIR)/$(name) && rm -f $(CHECK_DIR)/$(name)/reset_x.log && \
 	  $(PYTHON) scripts/check_reset_x.py models --netlist $(CHECK_BUILD)/$(name)/final.v \
 	  --out $(CHECK_DIR)/$(name)/cell_flavours.v && \
 	  { $(call simulate,$(CHECK_DIR)/$(name)/reset_x.log,reset_xcheck_tb,$(CELL_MODELS) \
-	  $(CHECK_DIR)/$(name)/cell_flavours.v $(MACRO_MODELS) $(CHECK_BUILD)/$(name)/final.v tb/reset_xcheck_tb.sv) || true; }; ) true
+	  $(CHECK_DIR)/$(name)/cell_flavours.v $(MACRO_MODELS) $(CHECK_BUILD)/$(name)/final.v tb/reset_xcheck_tb.sv \
+	  +period_ns=$(BENCH_PERIOD)) || true; }; ) true
 	@$(PYTHON) scripts/check_reset_x.py judge --run rtl=$(CHECK_DIR)/rtl/reset_x.log \
 	  $(foreach name,$(CHECK_NAMES),--run $(name)=$(CHECK_DIR)/$(name)/reset_x.log)
 

@@ -416,6 +416,22 @@
     write_word(CTRL_ADDRESS, CTRL_RESET);
   endtask
 
+  // Where the design's clk period hides the copy's wait or a busy handshake from the bus, both sweeps run once
+  // more at release 2.0's clk period, at which both show, and the design's period returns afterwards.
+  localparam real SECOND_CLK_PERIOD = 0.9042;
+
+  task automatic check_crossings_at_second_period();
+    real design_period;
+    if (copy_wait_shows() && handshake_busy_shows()) return;
+    design_period = clk_period;
+    set_clk_period(SECOND_CLK_PERIOD);
+    if (!copy_wait_shows() || !handshake_busy_shows())
+      complain($sformatf("crossings: clk %0.4f ns does not show both the copy's wait and a busy handshake", clk_period));
+    check_status_timing();
+    check_pipelined_reads();
+    set_clk_period(design_period);
+  endtask
+
   task automatic run_ahb_test();
     check_reset_values();
     check_ctrl_and_irq_registers();
@@ -433,5 +449,6 @@
     run_irq_set_test();
     run_tone_wait_test();
     check_pipelined_reads();
+    check_crossings_at_second_period();
     check_left_out_tones();
   endtask

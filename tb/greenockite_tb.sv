@@ -6,7 +6,7 @@ module greenockite_tb;
   localparam real HCLK_PERIOD = 2.5;
   localparam real HCLK_PHASE = 0.7913;
 
-  real clk_period = 0.9042;
+  real clk_period = 0.8138;
 
   // 16 cycles of the slower clock
   real reset_minimum = 40.0;
@@ -130,7 +130,8 @@ module greenockite_tb;
   // clocks
   initial begin
     real edge_time;
-    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.9042;
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.8138;
+    $display("clk period %0.4f ns, hclk period %0.4f ns", clk_period, HCLK_PERIOD);
     if (clk_period > HCLK_PERIOD) reset_minimum = 16.0 * clk_period;
     edge_time = 0.0;
     forever begin
@@ -149,6 +150,104 @@ module greenockite_tb;
       edge_time = edge_time + HCLK_PERIOD / 2.0;
     end
   end
+
+  // edges ahead, placed from the last rising edge of each clock and the two periods
+  realtime clk_rise = 0.0;
+  realtime hclk_rise = 0.0;
+
+  always @(posedge clk) clk_rise = $realtime;
+  always @(posedge hclk) hclk_rise = $realtime;
+
+  function automatic real next_rise(real last, real period, real after);
+    return last + period * ($floor((after - last) / period) + 1.0);
+  endfunction
+
+  // the first clk edge after a time, as a fraction of the clk period
+  function automatic real clk_phase(real after);
+    return (next_rise(clk_rise, clk_period, after) - after) / clk_period;
+  endfunction
+
+  function automatic real phase_distance(real first, real second);
+    real distance;
+    distance = first - second;
+    distance = distance - $floor(distance);
+    return distance < 1.0 - distance ? distance : 1.0 - distance;
+  endfunction
+
+  // From one hclk edge to the next, the phase of the clk edges moves by hclk's period modulo clk's, so the hclk
+  // edges of one beat reach every phase to within that step. The beat is capped where the periods are nearly
+  // commensurate.
+  function automatic int beat_cycles();
+    real step;
+    step = HCLK_PERIOD - clk_period * $floor(HCLK_PERIOD / clk_period);
+    if (clk_period - step < step) step = clk_period - step;
+    if (step < clk_period / 64.0) return 64;
+    return int'($ceil(clk_period / step)) + 1;
+  endfunction
+
+  // wait for the hclk edge of the next beat whose edge lag cycles later sees the first clk edge after it
+  // nearest a fraction of the clk period
+  task automatic hclk_toward_phase(real fraction, int lag);
+    realtime now;
+    real edge_time;
+    real best;
+    real distance;
+    int chosen;
+    now = $realtime;
+    edge_time = next_rise(hclk_rise, HCLK_PERIOD, now + 0.001);
+    best = 2.0;
+    chosen = 1;
+    for (int k = 1; k <= beat_cycles(); k++) begin
+      distance = phase_distance(clk_phase(edge_time + real'(lag) * HCLK_PERIOD), fraction);
+      if (distance < best) begin
+        best = distance;
+        chosen = k;
+      end
+      edge_time = edge_time + HCLK_PERIOD;
+    end
+    hclk_cycles(chosen);
+  endtask
+
+  // A reference clk edge lead edges from now, and an event lag hclk cycles after the count-th hclk edge that
+  // follows the reference. The pair is chosen so that the event falls in the middle of the clk cycle that ends
+  // at edge target of the reference, a quarter period or more from both edges, where the order of coincident
+  // edges cannot decide which edge takes it. References with an hclk edge near them are passed over.
+  task automatic place_after_reference(int target, int lag, output int lead, output int count);
+    realtime now;
+    real reference;
+    real first_hclk;
+    real position;
+    real best;
+    int limit;
+    int candidate;
+    now = $realtime;
+    best = 2.0;
+    lead = 1;
+    count = 1;
+    limit = (beat_cycles() + 1) * (int'($ceil(HCLK_PERIOD / clk_period)) + 1);
+    for (int l = 1; l <= limit && best > 0.25; l++) begin
+      reference = next_rise(clk_rise, clk_period, now + 0.001) + real'(l - 1) * clk_period;
+      first_hclk = next_rise(hclk_rise, HCLK_PERIOD, reference);
+      if (first_hclk - reference < 0.05 * clk_period || first_hclk - reference > HCLK_PERIOD - 0.05 * clk_period) continue;
+      candidate = int'(((real'(target) - 0.5) * clk_period - (first_hclk - reference)) / HCLK_PERIOD) - lag + 1;
+      if (candidate < 1) continue;
+      position = (first_hclk + real'(candidate - 1 + lag) * HCLK_PERIOD - reference) / clk_period - (real'(target) - 0.5);
+      if (position < 0.0) position = -position;
+      if (position < best) begin
+        best = position;
+        lead = l;
+        count = candidate;
+      end
+    end
+  endtask
+
+  // a new clk period takes effect within one edge; nothing may be in flight on either clock
+  task automatic set_clk_period(real period);
+    @(posedge clk);
+    clk_period = period;
+    repeat (2) @(posedge clk);
+    $display("clk period %0.4f ns from %0.1f ns", clk_period, $realtime);
+  endtask
 
   task automatic complain(string text);
     errors = errors + 1;

@@ -3,7 +3,7 @@
   // Each read's address phase is taken at the edge that ends the read before it, while the handshake may still be
   // returning to idle, so the register file can hold the read's fields for an hclk cycle before the handshake
   // takes them. STATUS and PERF reads in a series are timed against the prompt answer from an idle handshake,
-  // which shows whether the series met a busy one.
+  // which shows whether the series met a busy one. The series start at phases spread evenly over the clk period.
   localparam int PIPELINE_SERIES = 24;
 
   function automatic bit [45:0] pipeline_entry(int entry);
@@ -18,6 +18,12 @@
     items.push_back(item);
     u_ahb.issue(item);
   endtask
+
+  // the clk side drops its acknowledge at most three clk periods after the request falls, so a read issued back
+  // to back can find the handshake still busy only where that exceeds one hclk period
+  function automatic bit handshake_busy_shows();
+    return 3.0 * clk_period > HCLK_PERIOD;
+  endfunction
 
   task automatic check_pipelined_reads();
     ahb_transfer items[$];
@@ -35,6 +41,7 @@
     held = 0;
     quick = 0;
     for (int series = 0; series < PIPELINE_SERIES; series++) begin
+      hclk_toward_phase((real'(series) + 0.5) / real'(PIPELINE_SERIES), 3);
       hclk_ps.delete();
       clk_ps.delete();
       timing_log = 1'b1;
@@ -64,9 +71,14 @@
       end
       timing_log = 1'b0;
       word = (word + 37) % 256;
-      hclk_cycles(1 + series % 5);
     end
     $display("pipelined reads: %0d STATUS and PERF reads answered as from an idle handshake, %0d later", quick, held);
-    if (held == 0 || quick == 0) complain("pipelined reads: the series did not meet both an idle and a busy handshake");
+    if (!handshake_busy_shows()) begin
+      $display("pipelined reads: at clk %0.4f ns the handshake is idle again before the next request", clk_period);
+      if (held != 0) complain("pipelined reads: a read met a busy handshake that the two periods rule out");
+      if (quick == 0) complain("pipelined reads: no read was timed against the handshake");
+    end else if (held == 0 || quick == 0) begin
+      complain("pipelined reads: the series did not meet both an idle and a busy handshake");
+    end
     clear_table();
   endtask

@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 module reset_xcheck_tb;
-  localparam real CLK_PERIOD = 0.9042;
   localparam real HCLK_PERIOD = 2.5;
   localparam real HCLK_PHASE = 0.7913;
   // 16 cycles of hclk, the slower clock
@@ -8,6 +7,8 @@ module reset_xcheck_tb;
   localparam int WATCH_CYCLES = 200;
   localparam int OUTPUTS = 14;
 
+  // the design's clk period unless +period_ns gives another
+  real clk_period = 0.8138;
   logic clk;
   logic hclk;
   logic rst_n = 1'b0;
@@ -60,8 +61,9 @@ module reset_xcheck_tb;
   );
 
   initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
     clk = 1'b0;
-    forever #(CLK_PERIOD / 2) clk = ~clk;
+    forever #(clk_period / 2) clk = ~clk;
   end
 
   initial begin

@@ -7,8 +7,13 @@
   // later. The bench logs the edges of both clocks and predicts each read's last cycle from them.
   localparam int TIMING_QUIET_READS = 24;
   localparam int TIMING_SLOTS = 40;
+  localparam int TIMING_MOST_SLOTS = 120;
   localparam int TIMING_WINDOW = 150;
   localparam int TIMING_GAP = 8;
+
+  // each read's request is placed at a phase of the clk period; successive reads through the copy step by the
+  // golden section of it, so that the phases of any run of reads spread evenly
+  localparam real PHASE_STEP = 0.6180339887;
 
   bit timing_log = 1'b0;
   longint hclk_count = 0;
@@ -96,9 +101,9 @@
     longint later[$];
   } timed_read_t;
 
-  // one read from an idle handshake; port_edge counts clk edges from a logged time to the edge at which the
-  // target sees the request
-  task automatic timed_status_read(int index, bit clear_log, longint mark_ps, output timed_read_t read);
+  // one read from an idle handshake, its request placed at a phase of the clk period; port_edge counts clk edges
+  // from a logged time to the edge at which the target sees the request
+  task automatic timed_status_read(int index, real phase, bit clear_log, longint mark_ps, output timed_read_t read);
     ahb_transfer item;
     bit known[3];
     int first;
@@ -110,6 +115,7 @@
       clk_ps.delete();
     end
     timing_log = 1'b1;
+    hclk_toward_phase(phase, 3);
     item = new(index % 2 == 0 ? STATUS_ADDRESS : PERF_ADDRESS, 1'b0, '0, 3'd2);
     item.mask = '0;
     u_ahb.issue(item);
@@ -180,6 +186,32 @@
     end
   endtask
 
+  // The acknowledge is taken four clk edges after the request rises, or five behind a read of the copy, and
+  // the transfer's last cycle follows the first hclk edge after it (Interface, Registers). One edge more can move
+  // that cycle only where a multiple of hclk's period falls between four and six clk periods after the request.
+  function automatic bit copy_wait_shows();
+    for (int k = 1; real'(k) * HCLK_PERIOD < 6.0 * clk_period; k++)
+      if (real'(k) * HCLK_PERIOD > 4.0 * clk_period) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // the starts of the copy that explain every read so far, and the first of them
+  task automatic count_starts(timed_read_t reads[$], output int starts, output int start);
+    bit explained;
+    int prompt;
+    int late;
+    int telling;
+    starts = 0;
+    start = -1;
+    for (int candidate = 0; candidate < TIMING_WINDOW; candidate++) begin
+      copy_explains(reads, candidate, 1'b0, explained, prompt, late, telling);
+      if (explained) begin
+        starts++;
+        if (start < 0) start = candidate;
+      end
+    end
+  endtask
+
   task automatic check_status_timing();
     bit [32:0] words[$];
     bit [31:0] ctrl;
@@ -193,15 +225,17 @@
     bit explained;
     int telling;
     int index;
+    int visible;
+    int slot;
     longint first;
     longint anchor;
     longint anchor_ps;
 
-    // engine disabled: no copy runs, so every read gets the prompt answer; the gaps move the clocks' phase
+    // engine disabled: no copy runs, so every read gets the prompt answer; the requests spread evenly over
+    // the clk period
     prompt = 0;
     for (int i = 0; i < TIMING_QUIET_READS; i++) begin
-      hclk_cycles(i % 5);
-      timed_status_read(i, 1'b1, 0, read);
+      timed_status_read(i, (real'(i) + 0.5) / real'(TIMING_QUIET_READS), 1'b1, 0, read);
       if (listed(read.end_cycle, read.prompt)) prompt++;
       else complain($sformatf("%s: expected hclk cycle %0d", read.what, read.prompt[0]));
     end
@@ -216,7 +250,11 @@
     skip_reports();
     tag = 2'd0;
     index = 0;
-    for (int slot = 0; slot < TIMING_SLOTS; slot++) begin
+    slot = 0;
+    starts = TIMING_WINDOW;
+
+    // where the copy's wait shows, slots are added after the planned ones until one start explains the reads
+    while (slot < TIMING_SLOTS || (copy_wait_shows() && starts > 1 && slot < TIMING_MOST_SLOTS)) begin
       write_entry(SWEEP_ENTRY, sweep_value(tag, 1'b0));
       hclk_ps.delete();
       clk_ps.delete();
@@ -226,9 +264,9 @@
       while (u_tone.accepted < first + SWEEP_ANCHOR) @(posedge clk);
       anchor = u_tone.cycle;
       anchor_ps = now_ps();
-      clk_cycles(slot);
+      clk_cycles(slot % TIMING_SLOTS);
       while (u_tone.cycle < anchor + TIMING_WINDOW) begin
-        timed_status_read(index, 1'b0, anchor_ps, read);
+        timed_status_read(index, real'(index) * PHASE_STEP, 1'b0, anchor_ps, read);
         read.slot = slot;
         reads.push_back(read);
         index++;
@@ -237,20 +275,37 @@
       take_report(words);
       wait_tones();
       tag = tag + 2'd1;
+      slot++;
+      if (slot >= TIMING_SLOTS && copy_wait_shows()) count_starts(reads, starts, start);
     end
     disable_engine(ctrl);
+    $display("status timing: %0d slots through the copy", slot);
+
+    // at some ratios of the two periods one clk edge more before the acknowledge never moves the last cycle
+    visible = 0;
+    foreach (reads[i]) if (apart(reads[i].prompt, reads[i].late)) visible++;
+    $display("status timing: %0d of %0d reads through the copy would end in another hclk cycle if answered one clk edge late",
+             visible, index);
+    if (!copy_wait_shows()) begin
+      if (visible != 0) complain("status timing: the clock log shows a late answer that the two periods rule out");
+      $display("status timing: at clk %0.4f ns the copy's wait cannot move a transfer's last hclk cycle", clk_period);
+    end else if (visible == 0) begin
+      complain("status timing: no read was placed where a late answer ends in another hclk cycle");
+    end
 
     // The copy reads entry j at clk edge start + 4 j after the anchor, and waits one edge where the port is in
     // its end state after an acknowledge; the start, the same in every slot, is the one that explains every read.
     // A read whose target sees it on an edge of a copy read must end late, every other read promptly.
-    starts = 0;
-    start = -1;
-    for (int candidate = 0; candidate < TIMING_WINDOW; candidate++) begin
-      copy_explains(reads, candidate, 1'b0, explained, prompt, late, telling);
-      if (explained) begin
-        starts++;
-        if (start < 0) start = candidate;
+    count_starts(reads, starts, start);
+    // where the wait is hidden, every start explains the reads exactly when every read ends as predicted
+    if (!copy_wait_shows()) begin
+      if (starts != TIMING_WINDOW) begin
+        complain($sformatf("status timing: %0d of %0d starts of the copy explain the reads' wait states, all expected",
+                           starts, TIMING_WINDOW));
+        copy_explains(reads, 0, 1'b1, explained, prompt, late, telling);
       end
+      $display("status timing, through the copy: %0d reads, each ended as predicted", index);
+      return;
     end
     if (starts != 1) begin
       complain($sformatf("status timing: %0d starts of the copy explain the reads' wait states, one expected", starts));

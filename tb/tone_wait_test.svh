@@ -125,7 +125,7 @@
 
   // one slot from an enable: symbols 0 to 3 apart, so that nothing waits, then symbol 4 and the rest back to
   // back from a logged clk edge, whose tones wait while symbol 4's group runs
-  task automatic wait_slot_start(int noise_seed, string what, output longint reference);
+  task automatic wait_slot_prepare(int noise_seed, string what);
     disable_engine(mini_ctrl(1'b0));
     enable_through_status(mini_ctrl(1'b0), what);
     skip_reports();
@@ -135,15 +135,45 @@
       clk_cycles(WAIT_SETTLE);
     end
     read_check(STATUS_ADDRESS, STATUS_ACTIVE | STATUS_TONE_WAIT, STATUS_ACTIVE);
+  endtask
+
+  // the reference is the lead-th clk edge from here; its number is taken from the log, whichever of the edge's
+  // processes runs first
+  realtime wait_reference_time = 0.0;
+
+  task automatic wait_slot_begin(int noise_seed, int lead, output longint reference);
     start_wait_log();
-    @(posedge clk);
+    repeat (lead) @(posedge clk);
+    wait_reference_time = $realtime;
     reference = wait_clk_edge;
+    if (!wait_clk_ps.exists(reference) || wait_clk_ps[reference] != now_ps()) reference = reference + 1;
     push_wait_symbols(noise_seed, WAIT_SYMBOL, 13);
   endtask
 
-  // a STATUS read swept over the edge that sets TONE_WAIT; the delay is steered towards the edge before it and
-  // the edge itself in turn
+  task automatic wait_slot_start(int noise_seed, string what, output longint reference);
+    wait_slot_prepare(noise_seed, what);
+    wait_slot_begin(noise_seed, 1, reference);
+  endtask
+
+  // clk periods from the reference to a logged hclk edge
+  function automatic real periods_after_reference(longint hclk_edge);
+    if (!wait_hclk_ps.exists(hclk_edge)) return -1.0;
+    return (real'(wait_hclk_ps[hclk_edge]) / 1000.0 - wait_reference_time) / clk_period;
+  endfunction
+
+  // the edge of a slot's reference that a measured distance places an event before, or -1 where the distance
+  // lies within 5% of a period of an edge
+  function automatic int edge_after(real periods);
+    if (periods < 0.0 || periods - $floor(periods) < 0.05 || $ceil(periods) - periods < 0.05) return -1;
+    return int'($ceil(periods));
+  endfunction
+
+  // A STATUS read swept over the edge that sets TONE_WAIT, aimed at the edge before it and the edge itself in
+  // turn. An undisturbed slot gives the set's edge from the reference; the read's request is then placed in the
+  // middle of the clk cycle that makes it take STATUS at the aimed edge, and each read's measured place corrects
+  // the aim of the next.
   longint wait_stall_length = 0;
+  longint wait_set_edge = 0;
 
   task automatic check_tone_wait_set();
     bit [32:0] words[$];
@@ -152,17 +182,41 @@
     longint held;
     longint earliest;
     longint latest;
-    int delay;
     int offset;
     int decisive[int];
     int target;
+    int bias;
+    int lead;
+    int count;
+    int request_edge;
     bit expected;
     string what;
-    delay = 30;
+
+    wait_slot_start(299, "TONE_WAIT set, undisturbed slot", reference);
+    wait_tones();
+    take_report(words);
+    held = first_held(reference);
+    if (held < 0) begin
+      complain("TONE_WAIT set: no tone waited in the undisturbed slot");
+      wait_log = 1'b0;
+      return;
+    end
+    while (wait_held.exists(held + wait_stall_length) && wait_held[held + wait_stall_length]) wait_stall_length++;
+    wait_set_edge = held + 1 - reference;
+    $display("TONE_WAIT: the first tone waited %0d clk cycles from edge %0d after the logged edge", wait_stall_length,
+             held - reference);
+    read_check(STATUS_ADDRESS, STATUS_TONE_WAIT, STATUS_TONE_WAIT);
+
+    // the read takes STATUS two clk edges after the first one that follows its request
+    bias = 2 - int'(wait_set_edge);
     for (int step = 0; step < WAIT_SET_STEPS; step++) begin
       what = $sformatf("TONE_WAIT set, step %0d", step);
-      wait_slot_start(300 + step, what, reference);
-      clk_cycles(delay);
+      target = step % 2 == 0 ? -1 : 0;
+      wait_slot_prepare(300 + step, what);
+      @(posedge clk);
+      place_after_reference(target - bias, 3, lead, count);
+      wait_slot_begin(300 + step, lead, reference);
+      hclk_cycles(count);
       item = new(STATUS_ADDRESS, 1'b0, '0, 3'd2);
       item.checked = 1'b0;
       u_ahb.issue(item);
@@ -193,17 +247,9 @@
       end
       read_check(STATUS_ADDRESS, STATUS_TONE_WAIT, STATUS_TONE_WAIT);
 
-      // the stall of an undisturbed slot, for the log
-      if (wait_stall_length == 0) begin
-        while (wait_held.exists(held + wait_stall_length) && wait_held[held + wait_stall_length]) wait_stall_length++;
-        $display("TONE_WAIT: the first tone waited %0d clk cycles from edge %0d after the logged edge", wait_stall_length,
-                 held - reference);
-      end
-
-      // steer the read to the edge before the set and to the set's own edge in turn
-      target = step % 3 == 2 ? 0 : -1;
-      delay = delay + target - int'(latest - (held + 1));
-      if (delay < 0) delay = 0;
+      // the next aim follows where this read landed
+      request_edge = edge_after(periods_after_reference(item.address_cycle + 2));
+      if (request_edge >= 0 && earliest == latest) bias = int'(earliest - (held + 1)) - request_edge;
     end
     wait_log = 1'b0;
     foreach (decisive[i]) $display("TONE_WAIT set: %0d reads taken %0d clk edges from the set's edge", decisive[i], i);
@@ -214,24 +260,36 @@
 
   // ENABLE written 0 around the first waiting tone. ACTIVE falls at an edge k and tone_ready is 1 from edge k + 1
   // on, so a stall seen for L cycles ended by the disable held the tone while ACTIVE stayed 1 over the next edge
-  // only where L is 3 or more.
+  // only where L is 3 or more. The write's CTRL edge is placed in the middle of a clk cycle, first halfway
+  // through the undisturbed stall and then for stalls of 1 to 4 cycles in turn; each stall that the disable
+  // cut gives the distance from that edge to the fall of ACTIVE for the next aim.
   task automatic check_tone_wait_disable();
     ahb_transfer item;
     longint reference;
     longint held;
     longint length;
-    int delay;
     int target;
+    int bias;
+    int lead;
+    int count;
+    int write_edge;
     int lengths[int];
     bit expected;
     bit [31:0] data;
     string what;
-    delay = 35;
+
+    // first aim: ACTIVE falling at the first clk edge after the write
+    bias = 2 - int'(wait_set_edge);
     for (int step = 0; step < WAIT_DISABLE_STEPS; step++) begin
       what = $sformatf("TONE_WAIT against a disable, step %0d", step);
-      wait_slot_start(400 + step, what, reference);
-      clk_cycles(delay);
-      write_word(CTRL_ADDRESS, mini_ctrl(1'b0));
+      target = step == 0 ? int'(wait_stall_length / 2) : 1 + step % 4;
+      wait_slot_prepare(400 + step, what);
+      @(posedge clk);
+      place_after_reference(target - bias, 2, lead, count);
+      wait_slot_begin(400 + step, lead, reference);
+      hclk_cycles(count);
+      item = new(CTRL_ADDRESS, 1'b1, mini_ctrl(1'b0), 3'd2);
+      ahb_access(item, OKAY, '0, '0);
       poll(STATUS_ADDRESS, STATUS_ACTIVE, 32'h0, 20000);
       wait_tones();
       held = first_held(reference);
@@ -245,13 +303,11 @@
         complain($sformatf("mismatch: %s: STATUS %h after a stall of %0d cycles cut by the disable", what, data, length));
       if (lengths.exists(int'(length))) lengths[int'(length)]++;
       else lengths[int'(length)] = 1;
+      write_edge = edge_after(periods_after_reference(item.address_cycle + 1));
+      if (write_edge >= 0 && length > 0 && length < wait_stall_length) bias = int'(length) - write_edge;
       hclk_cycles(100);
       read_check(STATUS_ADDRESS, STATUS_ACTIVE | STATUS_TONE_WAIT, expected ? STATUS_TONE_WAIT : 32'h0);
       clk_cycles(2000);
-      target = 1 + step % 4;
-      delay = delay + target - int'(length);
-      if (length == 0) delay = delay + 4;
-      if (delay < 0) delay = 0;
     end
     wait_log = 1'b0;
     foreach (lengths[i]) $display("TONE_WAIT against a disable: %0d stalls of %0d cycles", lengths[i], i);
