@@ -50,35 +50,21 @@ first revision's scan-inserted netlist, so its chains are compared with the
 first revision's ``scan_chains.txt`` and its utilization is taken from the
 same ``scan.v``.
 
-ECO levels of release 2.1
--------------------------
+Release 2.1
+-----------
 
-``make eco-checks`` runs the same checks on release 2.1's ECO levels, as the
-check set ``eco-checks``, through a folder of links (``build/eco_checks``)
-that stands in for the build folder: each revision's ECO files under the
-base level's name, release 2.0's outline and scan-inserted netlist (the ECO
-adds no cell and keeps the outline), and the ECO's chain description, one
-flip-flop longer in chain 2. Two checks of its own follow:
-
-========================= ======================= ==================================== ==========================================
-Target                    Check                   Limit                                Reads
-========================= ======================= ==================================== ==========================================
-``check-eco-floorplan``   floorplan of both ECO   as ``check-floorplan``, with used    both ECO ``final.def``, release 2.0's
-                          layouts                 spares counted as logic              ``scan.v``
-``check-eco-masks``       masks against release   V0, M1 and V5 to M9 unchanged as     release 2.0's and 2.1's ``final.gds``
-                          2.0                     masks (merged geometry); the
-                                                  changed layers listed
-========================= ======================= ==================================== ==========================================
-
-``check-eco-masks`` runs ``scripts/gds_layers.py``, which compares the two
-GDS files layer by layer, cell by cell, and judges a frozen layer on its
-merged geometry only where its shapes differ. A new VIA12 adds an M1
-enclosure inside a cell pin, so the M1 shapes differ while the M1 mask does
-not; the sign-off's ``frozen`` check counts those shapes, and this check
-stands in for its M1 item (listed in ``signoff/pending``). It was seen to
-fail on a copy of the first revision's ECO GDS with one M1 rectangle of
-0.2 x 0.018 um added (``FAIL mask M1: 1 polygons and 0.003600 um2
-differ``).
+Release 2.1's ECO levels were checked at commit 624f872 in its closing run
+``closing-10``. The same checks ran on both ECO levels as a check set of
+their own, with two more: a floorplan check that counted used spares as
+logic, and a mask check that compared the GDS of releases 2.0 and 2.1 layer
+by layer on merged geometry. The mask check stood in for the sign-off's
+``frozen`` item ``layer/M1``, because a new VIA12 adds an M1 enclosure
+inside a cell pin, which changes the M1 shapes and not the M1 mask. It was
+seen to fail on a copy of the first revision's ECO GDS with one M1
+rectangle of 0.2 x 0.018 um added (``FAIL mask M1: 1 polygons and 0.003600
+um2 differ``). Both passed in ``closing-10``. The ECO levels, these checks
+and their make targets left the head with release 3.0, and they stay at
+commit 624f872.
 
 Open items
 ----------
@@ -107,8 +93,8 @@ that names a check that does not exist is found by no check.
 The pending lists below were tried in release 1.1, with
 ``check-utilization`` on the ECO layouts of closing-4 (commit b20ff4c,
 ``make check-utilization CHECK_BUILD=build/eco_checks CHECK_SET=eco-checks
-CHECK_PENDING=FILE``) and the lists kept outside the repository. Every bad
-list failed:
+CHECK_PENDING=FILE`` at that commit) and the lists kept outside the
+repository. Every bad list failed:
 
 ======================================================= ==================================================
 Pending list                                            Result

@@ -284,12 +284,14 @@ these cases.
      - Every spare output is an M1 pin that no via reached before, so each
        used spare adds a VIA12 whose M1 enclosure the sign-off counts as an
        M1 change, although it lies inside the cell's pin.
-     - open, listed
+     - open at release 2.1
      - The M1 mask is judged on its merged geometry by ``make
        check-eco-masks``, which compares the two releases' GDS and was seen
        to fail on a copy with one M1 shape added. The sign-off's
-       ``frozen`` item ``layer/M1`` is listed in ``signoff/pending`` as a
-       tool item (run ``eco-2``).
+       ``frozen`` item ``layer/M1`` was listed in ``signoff/pending`` as a
+       tool item (run ``eco-2``). Both stand at commit 624f872; release 3.0
+       takes the registers into its RTL, and the item left the pending list
+       with the ECO levels.
    * - P4
      - A used spare left out of the project checks as a spare would hide a
        register that is unclocked or outside the scan chains.
@@ -297,3 +299,107 @@ these cases.
      - The checks leave out only unused spares (Project checks, section
        Spare cells); each was seen to fail on a layout whose used spare
        flip-flop is left out of its chain or has its clock tied.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1,228.8 MHz speed grade (``clk`` at 813.8 ps) with
+release 2.1's function in the RTL. Its plan was reviewed before the change
+against the built design's RTL, constraints and records, with these cases.
+The first step of the release carries Q2, Q4, Q5, Q6 and Q7; Q1 and Q3 are
+RTL timing changes of the second step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 15 45
+
+   * - Id
+     - Case
+     - Outcome
+     - Fix and test
+   * - Q1
+     - A skid buffer cannot take ``report_ready`` off the report port
+       registers. With the header offered at edge k-1 and ready held at 1
+       into edge k, the port registers' next values must depend on ready in
+       its own cycle, or the header transfers twice or is withdrawn under
+       the stalls that the runs produce. The path used 393.9 ps in release
+       2.0 against 336.8 ps at 813.8 ps, a miss of about 57 ps.
+     - planned for the second step
+     - The exception stays. ``report_tx`` prepares the next valid, last and
+       data a cycle ahead so that ``report_ready`` only selects between
+       holding and the prepared value at each port register, placed at the
+       east pins with its own buffer tree; the interrupt event stays on
+       acceptance at the port and an unoffered report is still dropped when
+       the engine is disabled. Covered by the bench's report checks at every
+       stall rate and the sign-off's port budget on ``report_ready`` at the
+       slow corner. Run ``trial-3-0`` measured +57.2 ps at placement with
+       ideal clocks.
+   * - Q2
+     - Moving the limits to 813.8 ps turns CI red: copying them alone still
+       fails, since the constraints set ``clk`` at 904.2 ps and bounds of
+       0.9 ns over the new ``max_delay_ns`` of 0.8, and the locked bench
+       expected OKAY at 0x0018 from the unpatched RTL. A release 2.0 or 2.1
+       commit can never pass ``lock`` again.
+     - fixed
+     - One landing carries the copied limits, release 2.1's RTL and bench
+       changes in the base, the constraints at 813.8 ps with every bound at
+       0.8 ns and the removal of the ECO levels. Releases 2.0 and 2.1 stand
+       on ``closing-8`` and ``closing-10``; ``signoff run --only lock`` at
+       their commits fails on the two limits files (runs ``lock-2-0`` and
+       ``lock-2-1``), as the release notes say. Covered by CI at that
+       landing.
+   * - Q3
+     - A two-step look-ahead of the Zadoff-Chu recursion doubles its
+       14-cycle group-start setup to 28 cycles; with one transform stage
+       more the period becomes 1,892 + 14 + 5 = 1,911 cycles, over the
+       bench's 1,910.
+     - planned for the second step
+     - Carry-save loops with one registered resolving adder (1 cycle), or
+       the setup overlapped with the previous transform. Covered by the
+       bench's group period bound of 1,910 and the sign-off's
+       ``bench_group_cycles``. Run ``trial-3-0`` measured the recursion at
+       +10.4 ps (first revision) and -28.7 ps (second) before repair.
+   * - Q4
+     - The reset and crossing bounds of both modes stood at 0.9 ns, over
+       the new ``max_delay_ns`` of 0.8.
+     - fixed
+     - Every ``set_max_delay`` of ``func.sdc`` and ``shift.sdc`` is 0.8 ns.
+       The early sign-off of both placed levels passed ``sdc`` with
+       ``max_delays_ns=0.8`` (run ``trial-3-0``).
+   * - Q5
+     - The workload power goal subtracting 55.5 mW reads 6.21 mW high once
+       the drop basis is 61.71 mW.
+     - fixed
+     - Both configurations' goal ``workload_power_mw`` is
+       ``power_mw - 61.71``, at most 50 mW. Judged by the first whole
+       sign-off of release 3.0.
+   * - Q6
+     - The die-area goals hold release 2.0's outline, which a netlist of
+       more cells at 51% cannot meet.
+     - open, listed
+     - Both goals stand in ``signoff/pending`` with their figures from the
+       first floorplan at 813.8 ps (78,420 and 71,418 um2 against 78,216
+       and 71,209 um2, run ``trial-3-0``) until the limits take release
+       3.0's outline at its RTL freeze.
+   * - Q7
+     - Release 2.1's bench does not reach its timing cases at 813.8 ps:
+       with ``+period_ns=0.8138`` every run passes but ``ahb``, which fails
+       four of its own sweep checks (the status timing through the copy,
+       the ``TONE_WAIT`` reads at the set edge, the disable sweep and the
+       pipelined-read series). The sweeps were tuned to the ratio of
+       904.2 ps to 2.5 ns. Found by running the bench.
+     - fixed; two of the cases exist only at a slower clk
+     - The four sweeps are placed from the two clock periods (Verification,
+       The ratio of the two clocks). The ``TONE_WAIT`` set sweep and the
+       disable sweep reach their cases at 813.8 ps and at 904.2 ps. The
+       other two cases do not exist at 813.8 ps for any phase, by the
+       handshake timing of the interface specification: a read behind a
+       copy read ends in the same hclk cycle as a prompt one, and a read
+       issued back to back always finds the handshake idle. At the design's
+       period the ``ahb`` run checks what that timing allows (every read as
+       predicted, 150 of 150 starts explaining them, no busy handshake) and
+       then repeats both sweeps at 904.2 ps with their original checks. Each
+       check was seen to fail on a changed RTL copy. Run ``func-3-0``
+       (``signoff run --only lock,design,bench,coverage,mutants,faults`` at
+       813.8 ps): bench 16 of 16, coverage 98.7% of lines and 98.0% of
+       branches, mutants 28 of 30 and 19 of 20, faults 8 of 8.

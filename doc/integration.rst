@@ -14,7 +14,12 @@ macro's clock and carries spare cells for later metal-only changes. The
 figures below come from the layouts of its closing run ``closing-7``, which
 ``closing-8`` rebuilt byte for byte and signed off, unless a row names
 another run. The section Changes against Release 1.1 lists what changed at
-the boundary, and the section Release 2.1 what its metal-only change brings.
+the boundary, and the section Release 2.1 what its metal-only change brought.
+
+Release 3.0, a speed grade with clk at 1,228.8 MHz (813.8 ps), is in
+progress. It keeps the port budgets in absolute terms, the insertion budget,
+the pin edges and the outline rule, and bounds the crossings and resets at
+0.8 ns. Until its layouts exist, these notes describe Release 2.0.
 
 Floorplan
 ---------
@@ -441,14 +446,20 @@ Release 2.1
 Release 2.1 (levels ``greenockite_eco`` and ``greenockite_b_eco``) adds
 ``IRQ_SET`` at 0x0018 and ``STATUS`` bit 19 ``TONE_WAIT`` (Interface,
 sections Registers and Where requests meet) on Release 2.0's spare cells,
-with only the M2 to M5 and V1 to V4 masks new. Its views replace Release
-2.0's where the new registers are wanted.
+with only the M2 to M5 and V1 to V4 masks new. It is built from commit
+624f872, where its levels, configurations and checks stand and where its
+closing run ``closing-10`` checked it. It is not signed off, because the
+sign-off's ``frozen`` check counts the M1 enclosures of its new vias as M1
+changes, a tool item (Release notes, section Release 2.1). Its views
+replace Release 2.0's where the new registers are wanted and that item is
+accepted. Release 3.0 carries both registers in its RTL.
 
 ========================== ===================================================
 Item                       Change
 ========================== ===================================================
 masks                      M2, M3, M4, M5, V1, V2, V3, V4 new; every other
-                           layer as in Release 2.0 (``make check-eco-masks``)
+                           layer as in Release 2.0 (the mask check of
+                           ``closing-10``)
 outline, pins, supply      unchanged
 sites, clock tree
 cells                      none added, removed, moved or resized; 50 spares

@@ -10,7 +10,7 @@ Ports
 ================== ===== ====== ==== ============================================
 Port               Width Dir    Edge Meaning
 ================== ===== ====== ==== ============================================
-``clk``            1     in     S    engine clock, 1,105.92 MHz
+``clk``            1     in     S    engine clock, 1,228.8 MHz
 ``rst_n``          1     in     S    clk domain reset, active low, asynchronous
 ``hclk``           1     in     S    AHB clock, 400 MHz
 ``hrst_n``         1     in     S    hclk domain reset, active low, asynchronous

@@ -9,11 +9,12 @@ transformed to a delay profile, and per slot the block reports the power found
 in each resource's delay window, less the noise floor and averaged over
 occasions.
 
-The block is one flat top module, ``greenockite``, in ASAP7 at 1,105.92 MHz
-(clk, 904.2 ps) with 24 SRAM macros and about 50,000 cells. The AHB-Lite
-register file runs on hclk (400 MHz), asynchronous to clk. Ports, registers
-and stream formats are in the interface specification; this document states
-the processing, the number formats and the structure.
+The block is one flat top module, ``greenockite``, in ASAP7 at 1,228.8 MHz
+(clk, 813.8 ps, from release 3.0) with 24 SRAM macros and about 50,000
+cells. The AHB-Lite register file runs on hclk (400 MHz), asynchronous to
+clk. Ports, registers and stream formats are in the interface
+specification; this document states the processing, the number formats and
+the structure.
 
 The method follows the correlation approach of *System Identification of Power
 Converters With Digital Control Through Cross-Correlation Methods* (IEEE
@@ -28,13 +29,15 @@ The RTL of release 2.0 was frozen at commit 42d1b5f. The die areas as built
 from it are 78,216 um2 (330.3 x 236.8 um) for the first revision and 71,209
 um2 (300.7 x 236.8 um) for the second. Release 1.0.1, built from the RTL
 frozen at commit 77a5668, had 78,114 um2 (330.3 x 236.5 um) and 71,179 um2
-(300.9 x 236.5 um), which the sign-off limits still hold as goals.
+(300.9 x 236.5 um). The sign-off limits hold release 2.0's die areas as
+goals until release 3.0's outline is derived at its RTL freeze.
 
 Release 2.1 is a metal-only change on the layouts of release 2.0. It adds the
 write-only register ``IRQ_SET``, through which firmware raises each interrupt
 without traffic, and the ``STATUS`` bit ``TONE_WAIT``, which tells the FFT's
 integrators whether the tone stream was ever held. Both are specified in the
-interface specification, and neither adds a clock-domain crossing.
+interface specification, and neither adds a clock-domain crossing. Release
+3.0 carries both in its RTL.
 
 Terms
 -----
@@ -528,7 +531,8 @@ period                                  about
 ======================================= ========= ===========================
 
 The target is 2,700 cycles; 14 groups then take 37,800 cycles, within the
-39,456 cycles (4,384 samples at 122.88 MHz) of a normal 30 kHz symbol. The
+4,384 samples at 122.88 MHz of a normal 30 kHz symbol, which are 43,840 clk
+cycles at 1,228.8 MHz (39,456 at release 2.0's 1,105.92 MHz). The
 sequencer measures the longest interval between consecutive group
 completions in ``PERF``, and the testbench reports it as ``group_cycles``.
 
@@ -539,7 +543,8 @@ Clocks, resets and modes
 Clock   Port    Period           Uncertainty (setup,  Notes
                                  hold)
 ======= ======= ================ ==================== ========================
-clk     clk     904.2 ps         27 ps, 8 ps          nine times 122.88 MHz;
+clk     clk     813.8 ps         27 ps, 8 ps          ten times 122.88 MHz
+                                                      (release 3.0);
                                                       insertion at most 350 ps
 hclk    hclk    2.5 ns           75 ps, 8 ps          asynchronous to clk
 shift   both    10 ns            as above             scan shift at 100 MHz

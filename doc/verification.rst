@@ -5,10 +5,10 @@ The testbench ``greenockite_tb`` checks ``greenockite`` at its ports. It holds
 one instance of the design, ``dut``, with default parameters, and reaches
 nothing inside it. The checks follow the specification and the interface
 specification. Report words are compared with the bit-exact reference model
-through the cases in ``tests/cases`` and ``tests/cases_1_1``, and on release
-2.1 also ``tests/cases_2_1``. A run either executes one case or a directed
-test written in the testbench, and the ``ahb`` run executes a case after its
-directed test, as does the ``resets`` run on release 2.1.
+through the cases in ``tests/cases``, ``tests/cases_1_1`` and
+``tests/cases_2_1``. A run either executes one case or a directed test written
+in the testbench, and the ``ahb`` and ``resets`` runs execute a case after
+their directed tests.
 
 Testbench
 ---------
@@ -36,22 +36,24 @@ File                 Content
 ``reset_test.svh``   directed test of the resets
 ``irq_set_``         ``IRQ_SET`` bit by bit, its errors, a set in the cycle of
 ``test.svh``         an event and each reset alone, part of the ``ahb`` and
-                     ``resets`` runs of release 2.1
+                     ``resets`` runs
 ``tone_wait_``       ``STATUS.TONE_WAIT`` edge by edge under back-pressure,
 ``test.svh``         against a disable, over an enable, with the engine off
                      and through ``rst_n``, part of the ``ahb`` and ``resets``
-                     runs of release 2.1
+                     runs
 ``pipelined_``       clk-domain reads issued back to back, twiddle parts and
 ``read_test.svh``    table words against their contents, part of the ``ahb``
-                     run of release 2.1
+                     run
 ``left_out_``        slots with a tone left out of a staged word against the
-``tone_test.svh``    tone sent as zero, part of the ``ahb`` run of release 2.1
+``tone_test.svh``    tone sent as zero, part of the ``ahb`` run
 ==================== =========================================================
 
-``clk`` runs at ``+period_ns`` (0.9042 ns unless given). Its edges fall on
+``clk`` runs at ``+period_ns`` (0.8138 ns unless given). Its edges fall on
 multiples of half the period, rounded to the picosecond, so the mean period is
-exact. ``hclk`` runs at 2.5 ns with its first edge at 0.7913 ns, so the two
-clocks slide against each other through every run.
+exact. The ``ahb`` run changes the period once and back for a second pass
+(section The ratio of the two clocks). ``hclk`` runs at 2.5 ns with its first
+edge at 0.7913 ns, so the two clocks slide against each other through every
+run.
 
 Every process of the testbench drives its inputs and samples the design's
 outputs at the falling edge of its own clock. A transfer happens at a rising
@@ -183,14 +185,8 @@ without back-pressure, since it measures throughput.
      - case ``overdrive`` with back-pressure
    * - ``+test=ahb +case=tests/cases_1_1/overflow.hex``
      - register file, windows, errors and interrupts, then case ``overflow``
-   * - ``+test=resets``
-     - resets of each domain alone and of both
-
-On release 2.1 the ECO levels take the same twelve runs from their own
-design description, written from ``design.json`` by ``scripts/eco_design.py``
-with the patched testbench. There the ``resets`` run reads
-``+test=resets +case=tests/cases_2_1/set_and_wait.hex`` and plays that case
-after its directed test.
+   * - ``+test=resets +case=tests/cases_2_1/set_and_wait.hex``
+     - resets of each domain alone and of both, then case ``set_and_wait``
 
 The cases themselves are described with the reference model. The directed
 tests load the sine table, the twiddle words they use and all 32 table
@@ -361,27 +357,142 @@ The bench logs the time of every rising edge of both clocks while a read is
 in flight and predicts the hclk cycle in which the read ends, for an answer
 at the prompt clk edge, one edge later and two edges later. Where an edge of
 one clock falls on an edge of the other, either order is allowed. Each read
-starts from an idle handshake, eight hclk cycles after the last one ended.
+starts from an idle handshake, eight hclk cycles after the last one ended,
+at the hclk edge that places its request nearest a chosen phase of the clk
+period (section The ratio of the two clocks).
 
-- 24 reads with the engine disabled, with gaps of 0 to 4 hclk cycles between
-  them so that the clocks' phase moves: each must end at the prompt answer.
+- 24 reads with the engine disabled, their requests spread evenly over the
+  clk period: each must end at the prompt answer.
 - 40 slots set up as in the copy sweep. In each, reads start one clk cycle
   later after the 16th tone of symbol 0 than in the slot before and follow
-  each other until 150 clk cycles after that tone. The bench places each
-  read by the clk edge at which the target sees it, counted from that tone.
+  each other until 150 clk cycles after that tone, their phases stepping by
+  0.618 of the clk period so that any run of reads spreads over it. The
+  bench places each read by the clk edge at which the target sees it,
+  counted from that tone.
 
 The copy reads entry j at a start edge plus 4 j, and a copy read due in the
 cycle after an acknowledge, when the port is in its end state, waits one
 cycle, which moves the later reads of that slot. The bench tries every
 start edge from 0 to 149 with that rule: exactly one must explain every read
 of every slot, with a read that the target sees on the edge of a copy read
-ending one clk edge late and every other read ending promptly. The run must
-also see at least 8 reads on a copy read, and at least one where an answer
-two edges late would end in another hclk cycle than one edge late, since
-only there does the timing tell a lost cycle apart. In a local run of the
-``ahb`` test on the testbench of commit 8608e6c (``runs/status-timing.rst``),
-start edge 26 explained all 120 reads: 66 prompt, 54 on a copy read, 29 of
-them where two edges late would show.
+ending one clk edge late and every other read ending promptly. Where more
+than one start explains the reads after the 40 slots, slots are added, up to
+120, until one remains. The run must also see at least 8 reads on a copy
+read, and at least one where an answer two edges late would end in another
+hclk cycle than one edge late, since only there does the timing tell a lost
+cycle apart. In a local run of the ``ahb`` test on the testbench of commit
+8608e6c (``runs/status-timing.rst``), start edge 26 explained all 120 reads:
+66 prompt, 54 on a copy read, 29 of them where two edges late would show.
+
+At 813.8 ps the copy's wait cannot be seen in a transfer's wait states, and
+the rule above is checked in a second pass at 904.2 ps (section The ratio of
+the two clocks).
+
+The ratio of the two clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four sweeps of the ``ahb`` run aim at cases that depend on where the edges
+of the two clocks fall against each other: the ``STATUS`` reads at the edge
+before the ``TONE_WAIT`` set and at the set's edge, the stalls cut by a
+disable after 2 and after 3 cycles, the reads through the copy, and the
+pipelined reads that meet a busy handshake. Their gaps and counts were
+first set in whole cycles for clk at 904.2 ps and hclk at 2.5 ns. They are
+now placed from the two periods, and the same testbench reaches its cases at
+both periods of clk. From one hclk edge to the next, the phase of the clk
+edges moves by 2.5 ns modulo the clk period, 58.6 ps at 813.8 ps and
+0.41 ns at 904.2 ps, so the hclk edges of one beat (15 and 6 edges) reach
+every phase. The bench knows the time of the last rising edge of each clock
+and places each request or write from them:
+
+- the ``TONE_WAIT`` set sweep first measures the set's edge in an
+  undisturbed slot, then aims each read at the edge before the set and at
+  the set's edge in turn, placing the request in the middle of the clk
+  cycle that makes it take ``STATUS`` at the aimed edge, and corrects the
+  aim of each read by where the one before landed;
+- the disable sweep places the ``CTRL`` write in the middle of a clk cycle,
+  first halfway through the undisturbed stall, then for stalls of 1 to 4
+  cycles in turn, and corrects its aim by each stall that the disable cut;
+- the register reads against the copy spread their phases as above;
+- the 24 pipelined series start at phases spread evenly over the clk
+  period.
+
+Two of the four cases do not exist at 813.8 ps, by the handshake timing of
+the interface specification (Registers), for any phase:
+
+- The acknowledge is taken four clk edges after the request rises, or five
+  behind a read of the copy, and the transfer's last cycle follows the first
+  hclk edge after it. With the request at hclk edge 0 and the first clk edge
+  after it at d (0 < d <= T), one edge more moves the last cycle only where
+  an hclk edge falls between d + 4 T and d + 5 T, so only where some k H
+  lies between 4 T and 6 T (T is clk's period, H hclk's). At 813.8 ps that
+  range is 3.26 to 4.88 ns and holds no multiple of 2.5 ns, so a read behind
+  a copy read ends in the same hclk cycle as a prompt one.
+- The clk side drops its acknowledge at most three clk periods after the
+  request falls, 2.44 ns at 813.8 ps, before the next hclk edge, so a read
+  issued back to back always finds the handshake idle. A busy handshake
+  needs 3 T > H, clk slower than 833.3 ps.
+
+At the design's period the bench therefore checks what the timing allows:
+every read through the copy must end as predicted, no read may be placed
+where a late answer would show, and every start of the copy then explains
+the reads, 150 of 150; every pipelined read must be answered as from an idle
+handshake. Then, with the engine disabled and both handshakes idle, the run
+changes clk to 904.2 ps, where both cases exist, runs the register reads
+against the copy and the pipelined reads again with their original checks
+(one start exactly, at least 8 reads on a copy read, both an idle and a busy
+handshake), and returns clk to the design's period for the rest of the run
+and its case. The second pass is part of the ``ahb`` run because the sign-off
+runs every bench run at the design's period and allows twelve runs. Where
+the design's period shows both cases, as at 904.2 ps, no second pass is
+made.
+
+Every changed check was seen to fail once. Each sweep's reach check failed
+on a copy of the testbench that aimed it at one case only (the set sweep at
+the edge before the set, the disable sweep at stalls of 1 and 4 cycles,
+every read at phase 0.25 at 904.2 ps, every pipelined series at phase 0.05
+at 904.2 ps). At 813.8 ps, a copy of the RTL whose handshake drops busy one
+clk edge later failed with ``pipelined reads: a read met a busy handshake
+that the two periods rule out``, and a copy whose ``STATUS`` answer waits
+for the whole copy read failed with ``status timing: 0 of 150 starts of the
+copy explain the reads' wait states, all expected``. Copies of the RTL that
+set ``TONE_WAIT`` one edge late or take ``ACTIVE`` a cycle old failed the
+set and disable sweeps at both periods.
+
+========================== =======================================================
+Run                        Result
+========================== =======================================================
+``func-3-0``, 813.8 ps     sign-off ``--only
+                           lock,design,bench,coverage,mutants,faults``: lock 2 of
+                           2, design 14 of 14, bench 16 of 16, coverage 3 of 3,
+                           mutants 2 of 2, faults 8 of 8, each PASS;
+                           ``bench_group_cycles`` 1,892, ``rtl_simulation_s`` 7.8
+twelve runs at 904.2 ps    12 BENCH PASS, no error, built as the sign-off builds
+                           them, with ``+period_ns=0.9042``
+``ahb`` at 813.8 ps        set sweep 18 reads at the edge before the set and 18
+                           at its edge; stalls of 1, 2, 3, 4 and 30 cycles cut 5,
+                           6, 6, 6 and 1 times; 87 reads through the copy, none
+                           where a late answer shows; 48 pipelined reads, all
+                           from an idle handshake; second pass at 904.2 ps: copy
+                           from clk edge 26 after 43 slots (119 reads, 20 one
+                           edge late), 43 idle and 5 busy; BENCH PASS
+``ahb`` at 904.2 ps        copy from clk edge 26 after 40 slots (109 reads, 22
+                           one edge late), 43 idle and 5 busy, no second pass;
+                           BENCH PASS
+========================== =======================================================
+
+In ``func-3-0`` coverage reached 98.7% of lines (1,651 of 1,672) and 98.0%
+of branches (735 of 750). The mutant draw caught 28 of 30 over all modules
+(bar 26) and 19 of 20 in control logic (bar 14), with the three survivors of
+release 2.0 (section Survivors without a difference at the ports). The four
+four-state runs and the gate-level runs were not made at 813.8 ps.
+
+The placement rests on the interface's handshake timing, and the bench
+checks the result of each placement rather than trusting it: a read that
+lands elsewhere is judged by its own logged edges. The second pass runs at a
+fixed 904.2 ps rather than a period derived from the ratio rule, and the
+``IRQ_SET`` sweep against the UNSUPPORTED event was left as it was; it
+reaches its cases at 813.8 and 904.2 ps (4, 2 and 4 writes before, at and
+after the event's edge at 813.8 ps) but not at every period between.
 
 Review findings
 ~~~~~~~~~~~~~~~
@@ -689,14 +800,14 @@ in two states. This is reasoned from the RTL and not proved, and the mutant
 stays a survivor of the two-state runs.
 
 
-IRQ_SET and TONE_WAIT on release 2.1
-------------------------------------
+IRQ_SET and TONE_WAIT
+---------------------
 
-Release 2.1 adds ``IRQ_SET`` and ``STATUS.TONE_WAIT`` as a patch on a copy of
-the release 2.0 RTL, and its testbench is a patch on a copy of the release
-2.0 testbench (``make eco-source`` applies both). The testbench of release
-2.0 stays as it is. The patched testbench keeps every check of release 2.0
-and changes four of them: 0x0018 leaves the list of unlisted addresses
+Release 2.1 added ``IRQ_SET`` and ``STATUS.TONE_WAIT`` as a patch on a copy of
+the release 2.0 RTL, with its testbench as a patch on a copy of the release
+2.0 testbench. Release 3.0 applies both patches in ``rtl/`` and ``tb/``, so
+the tests below are part of the base testbench. The patched testbench keeps
+every check of release 2.0 and changes four of them: 0x0018 leaves the list of unlisted addresses
 (0x0028 takes its place), the transfer held during an ERROR uses 0x001C,
 ``STATUS`` is compared on bits 19:0 wherever bits 18:0 were, and ``IRQ`` is
 read back as 0 after the ``HSIZE`` and unlisted-address errors. The new checks
@@ -807,9 +918,9 @@ planted and not caught (Faults planted under the sign-off, below).
 Runs
 ~~~~
 
-Every run below was made on the working tree, with the patched sources that
-``make eco-source`` writes and the ECO design description. The sign-off runs
-are ``signoff run signoff/greenockite_eco.toml --only
+Every run below was made at release 2.1, on the working tree, with the
+patched sources and the ECO design description of that release (commit
+624f872 holds them). The sign-off runs are ``signoff run signoff/greenockite_eco.toml --only
 lock,design,bench,coverage,mutants``, and the review draws ``signoff run
 signoff/greenockite_eco.toml --only mutants --seed 2``, each into its own
 folder.
@@ -930,12 +1041,14 @@ The faults written into the RTL above stand in for mutants of the new logic.
 Faults planted under the sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Eight of those faults are also listed under the sign-off's ``faults`` check
-in the configuration of ``greenockite_eco``, each as a patch on the patched
-sources that ``make eco-source`` writes (``tests/faults_2_1``). The check
-plants each in a copy of the project and requires the bench to go from pass
-to fail, so every whole sign-off run of that level repeats them. The second
-ECO level takes the same RTL and bench and does not list them again.
+Eight of those faults are also listed under the sign-off's ``faults`` check,
+each as a patch in ``tests/faults_2_1``. In release 2.1 they stood in the
+configuration of ``greenockite_eco`` as patches on the patched sources; from
+release 3.0 they stand in the configuration of ``greenockite`` as patches on
+``rtl/``. The check plants each in a copy of the project and requires the
+bench to go from pass to fail, so every whole sign-off run of that level
+repeats them. The second revision takes the same RTL and bench and does not
+list them again.
 
 =============================== ================================================
 Fault                           Caught by (``ahb`` run, first error)
@@ -963,7 +1076,12 @@ by every tone, held or not
 In a trial before they were listed (run ``faults-trial``, ``signoff run
 signoff/greenockite_eco.toml --only faults`` on a copy of commit 0a3e623 with
 the eight entries added), the check gave ``PASS faults 8 of 8 items passed``
-with the first errors above. The closing run ``closing-10`` (commit 624f872) and its
+with the first errors above. In release 3.0 the run ``func-3-0``, on ``rtl/`` at
+813.8 ps with the testbench of section The ratio of the two clocks, gave
+``PASS faults 8 of 8 items passed`` with the same first errors, but for
+``irq_set_drops_event`` at step 4 of the sweep and
+``tone_wait_kept_at_enable`` in the set sweep's undisturbed slot. The ninth
+fault was not tried again at 813.8 ps. The closing run ``closing-10`` (commit 624f872) and its
 release run ``release-8`` of ``greenockite_eco`` gave ``PASS faults 8 of 8
 items passed`` as well.
 

@@ -73,3 +73,6 @@ trial-3-0,greenockite,42d1b5f+release 2.1 patch,global placement,-40.0,-562.2,,,
 trial-3-0,greenockite,42d1b5f+release 2.1 patch,detailed placement,-151.5,-1684.2,,,,9616.2,"clk 813.8 ps; 24 failing endpoints in 3 families: tone writer address into the tone banks (legalized repair buffers), transform read select"
 trial-3-0,greenockite_b,42d1b5f+release 2.1 patch,global placement,-45.5,-327.8,,,,9053.4,"clk 813.8 ps; 20 failing endpoints in 10 families"
 trial-3-0,greenockite_b,42d1b5f+release 2.1 patch,detailed placement,-313.9,-3899.5,,,,9634.8,"clk 813.8 ps; 20 failing endpoints, all tone writer wr_half into the tone banks"
+lock-2-0,greenockite,42d1b5f,sign-off --only lock,,,,,,,"commit a771786 against release 3.0's lock: FAIL lock, 2 of 2 locked files missing or changed (the limits files)"
+lock-2-1,greenockite,42d1b5f+eco/rtl.patch,sign-off --only lock,,,,,,,"commit 624f872 against release 3.0's lock: FAIL lock on the two limits files, greenockite and greenockite_eco"
+func-3-0,greenockite,42d1b5f+release 2.1 patch,"sign-off --only lock,design,bench,coverage,mutants,faults",,,,,,,"clk 813.8 ps; bench 16/16, bench_group_cycles 1892, coverage 98.7%/98.0%, mutants 28/30 and 19/20, faults 8/8"

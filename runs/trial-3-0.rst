@@ -4,7 +4,7 @@ Trial at 813.8 ps
 Run ``trial-3-0`` synthesized and placed release 3.0's first RTL (release
 2.1's function in the base, no change for timing) with ``clk`` at 813.8 ps,
 to find the paths that the RTL must change before any flow setting is
-tuned. It ran ``make place`` on the sources of this landing, with the constraints
+tuned. It ran ``make place`` on the sources of commit 776469b, with the constraints
 of this release (scan flip-flops swapped and stitched, clock gates in, 27 ps
 setup uncertainty, 5% late and 10% macro derate, slow corner), then
 ``make timing-families``, which lists every failing setup endpoint of
