@@ -39,9 +39,10 @@ Each rebuild runs from a clean checkout of its commit with ``build/`` linked
 to an empty folder.
 
 Releases 2.0 and 2.1 stand on their closing runs ``closing-8`` and
-``closing-10``. Their commits still rebuild the same layouts, but their
-sign-off there now fails ``lock``, because the lock holds release 3.0's
-limits. ``signoff run signoff/greenockite.toml --only lock`` was run at
+``closing-10``, each of which rebuilt its release from a clean checkout;
+their commits are unchanged and rebuild the same layouts, which was not
+repeated since. Their sign-off there now fails ``lock``, because the lock
+holds release 3.0's limits. ``signoff run signoff/greenockite.toml --only lock`` was run at
 a771786 and at 624f872 (runs ``lock-2-0`` and ``lock-2-1``), and each gave
 ``FAIL lock`` with "2 of 2 locked files are missing or changed:
 signoff/greenockite.limits.toml, signoff/greenockite_b.limits.toml". The
