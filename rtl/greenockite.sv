@@ -274,9 +274,9 @@ module greenockite #(
   assign overflow_event = (overflow_toggle_sync != overflow_toggle_seen) && !clk_in_reset;
 
   // tone input
-  logic [7:0]    wr_en;
-  logic          wr_half;
-  logic [7:0]    wr_addr;
+  logic [15:0]      wr_en;
+  logic [15:0]      wr_half;
+  logic [15:0][7:0] wr_addr;
   logic [1023:0] wr_data;
   logic          sym_closed;
   logic [3:0]    sym_number;

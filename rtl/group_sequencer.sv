@@ -159,6 +159,9 @@ module group_sequencer (
   logic [31:0] perf_word;
   logic [15:0] group_total;
   logic [15:0] group_gap;
+  logic        group_gap_full;
+  // the second half's first tone, summed while the group's fields load and taken in the next cycle
+  logic [11:0] first_tone_sum;
   logic [15:0] group_longest;
   logic        group_seen;
 
@@ -387,17 +390,21 @@ module group_sequencer (
     if (reset || enable_rise) begin
       group_total <= 16'd0;
       group_gap <= 16'd0;
+      group_gap_full <= 1'b0;
       group_longest <= 16'd0;
       group_seen <= 1'b0;
     end else if (engine_active) begin
-      if (group_gap != 16'hffff) begin
+      // the saturation flag is set one count ahead, as the count steps to 16'hffff
+      if (!group_gap_full) begin
         group_gap <= group_gap + 16'd1;
+        group_gap_full <= group_gap == 16'hfffe;
       end
       if (search_launch) begin
         group_seen <= 1'b0;
       end else if (acc_busy && acc_done) begin
         group_total <= group_total + 16'd1;
         group_gap <= 16'd1;
+        group_gap_full <= 1'b0;
         group_seen <= 1'b1;
         if (group_seen && group_gap > group_longest) begin
           group_longest <= group_gap;
@@ -672,13 +679,14 @@ module group_sequencer (
         group_half <= 1'b0;
         group_valid <= (remaining_sets != 8'd0);
       end else if (fetched) begin
-        ds_first_tone <= ds_first_tone + {ds_m0, 1'b0};
+        ds_first_tone <= first_tone_sum;
         fetched <= 1'b0;
         prepared <= 1'b1;
       end else if (state == GROUPS && group_valid && !prepared && !ds_busy) begin
         ds_set <= group_set;
         ds_branch <= group_branch;
         ds_first_tone <= record_first_tone;
+        first_tone_sum <= record_first_tone + (group_half ? {record_count, 1'b0} : 12'd0);
         ds_m0 <= group_half ? record_count : 11'd0;
         ds_count <= record_count;
         ds_comb <= record_comb;

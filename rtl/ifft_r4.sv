@@ -181,11 +181,14 @@ module ifft_r4 (
     .read_data  (work_read_data[1])
   );
 
-  logic read_second;
-  logic read_pending;
+  // the read select, one copy for each 32-bit quarter of the read register, loaded in the same cycle
+  logic [3:0] read_second;
+  logic       read_pending;
 
-  always_ff @(posedge clk) begin
-    read_second <= (work_enable[1] && !work_write[1]) || search_select[1];
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_read_select
+    always_ff @(posedge clk) begin
+      read_second[quarter] <= (work_enable[1] && !work_write[1]) || search_select[1];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -272,8 +275,11 @@ module ifft_r4 (
   // read register, shared by the transform and the search
   logic [127:0] read_data;
 
-  always_ff @(posedge datapath_clk) begin
-    read_data <= read_second ? work_read_data[1] : work_read_data[0];
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_read_data
+    always_ff @(posedge datapath_clk) begin
+      read_data[32*quarter +: 32] <= read_second[quarter] ? work_read_data[1][32*quarter +: 32]
+                                                          : work_read_data[0][32*quarter +: 32];
+    end
   end
 
   assign sr_data = read_data;

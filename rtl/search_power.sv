@@ -13,6 +13,8 @@ module search_power (
 
   logic               valid_stage;
   logic               half_stage;
+  logic               valid_term;
+  logic               half_term;
   logic signed [7:0]  high [4];
   logic [7:0]         low [4];
   logic [13:0]        high_square [4];
@@ -21,22 +23,26 @@ module search_power (
   logic [14:0]        high_full [4];
   logic [15:0]        low_full [4];
   logic [31:0]        term [4];
+  logic [31:0]        term_stage [4];
   logic [31:0]        power_sum0;
   logic [31:0]        power_sum1;
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
       valid_stage <= 1'b0;
+      valid_term <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       valid_stage <= in_valid;
-      out_valid <= valid_stage;
+      valid_term <= valid_stage;
+      out_valid <= valid_term;
     end
   end
 
   always_ff @(posedge clk) begin
     half_stage <= in_half;
-    out_half <= half_stage;
+    half_term <= half_stage;
+    out_half <= half_term;
   end
 
   // vr0, vi0, vr1, vi1 split into a signed high and an unsigned low byte
@@ -73,8 +79,15 @@ module search_power (
     end
   end
 
-  assign power_sum0 = term[0] + term[1];
-  assign power_sum1 = term[2] + term[3];
+  // one register stage between each tap's power and the sum of the two taps
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      term_stage[i] <= term[i];
+    end
+  end
+
+  assign power_sum0 = term_stage[0] + term_stage[1];
+  assign power_sum1 = term_stage[2] + term_stage[3];
 
   always_ff @(posedge clk) begin
     out_power0 <= power_sum0[31:4];

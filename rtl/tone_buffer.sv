@@ -1,9 +1,9 @@
 module tone_buffer (
   input  logic          clk,
   input  logic          scan_en,
-  input  logic [7:0]    wr_en,
-  input  logic          wr_half,
-  input  logic [7:0]    wr_addr,
+  input  logic [15:0]       wr_en,
+  input  logic [15:0]       wr_half,
+  input  logic [15:0][7:0]  wr_addr,
   input  logic [1023:0] wr_data,
   input  logic          rd_en,
   input  logic          rd_half,
@@ -33,15 +33,16 @@ module tone_buffer (
     logic filling;
     logic selected;
 
-    assign filling = wr_half == HALF[0];
+    // each bank has its own copy of the write enable, half select and address
+    assign filling = wr_half[bank] == HALF[0];
     assign selected = rd_en && rd_half == HALF[0] && rd_macro == MACRO[2:0];
 
     sram_256x128 u_ram (
       .clk        (clk),
       .test_enable (scan_en),
-      .enable     (filling ? wr_en[MACRO] : selected),
+      .enable     (filling ? wr_en[bank] : selected),
       .write      (filling),
-      .address    (filling ? wr_addr : rd_addr),
+      .address    (filling ? wr_addr[bank] : rd_addr),
       .write_data (wr_data[128*MACRO +: 128]),
       .read_data  (bank_data[bank])
     );

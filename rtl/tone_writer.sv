@@ -10,9 +10,9 @@ module tone_writer (
   input  logic [63:0]   tone_data,
   input  logic [3:0]    tone_symbol,
   input  logic [11:0]   tone_index,
-  output logic [7:0]    wr_en,
-  output logic          wr_half,
-  output logic [7:0]    wr_addr,
+  output logic [15:0]       wr_en,
+  output logic [15:0]       wr_half,
+  output logic [15:0][7:0]  wr_addr,
   output logic [1023:0] wr_data,
   output logic          sym_closed,
   output logic [3:0]    sym_number,
@@ -238,22 +238,23 @@ module tone_writer (
     assign wr_data[128*macro +: 128] = word;
   end
 
-  logic write_pending;
-
-  always_ff @(posedge clk) begin
-    if (reset || !engine_active) begin
-      write_pending <= 1'b0;
-    end else begin
-      write_pending <= flush;
+  // Each of the 16 tone banks takes its write enable, half select and address from a copy of its own,
+  // loaded in the same cycle as the others, so that every bank's pins are driven from beside the bank
+  // and no register drives all 16 banks across the die. The flushed half stays on wr_half for the
+  // write cycle after a swap.
+  for (genvar bank = 0; bank < 16; bank++) begin : g_bank_port
+    always_ff @(posedge clk) begin
+      if (reset || !engine_active) begin
+        wr_en[bank] <= 1'b0;
+      end else begin
+        wr_en[bank] <= flush;
+      end
     end
-  end
 
-  assign wr_en = {8{write_pending}};
-
-  // the flushed half stays on wr_half for the write cycle after a swap
-  always_ff @(posedge clk) begin
-    wr_addr <= stage_word;
-    wr_half <= fill_half;
+    always_ff @(posedge clk) begin
+      wr_addr[bank] <= stage_word;
+      wr_half[bank] <= fill_half;
+    end
   end
 
   // symbol hand-over
