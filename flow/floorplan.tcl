@@ -364,6 +364,63 @@ foreach inst $macros {
 }
 puts "floorplan: [llength $macros] macro clock gates placed, $gate_rows of them in rows of their own"
 
+# placement blockages over every part of the core that holds no row (the macros, their halos and the pin
+# channels between them), so that global placement and the repair buffers placed from it see only the
+# sites that legalization can use. Each band of one row height is cut into the stretches its rows leave
+# free, and equal stretches of neighbouring bands are merged into one blockage.
+set band_free {}
+for {set y [$core_box yMin]} {$y + $row_step <= [$core_box yMax]} {incr y $row_step} {
+  set covered {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == $y} {
+      lappend covered [list [$row_box xMin] [$row_box xMax]]
+    }
+  }
+  set free {}
+  set x [$core_box xMin]
+  foreach span [lsort -integer -index 0 $covered] {
+    lassign $span left right
+    if {$left > $x} {
+      lappend free [list $x $left]
+    }
+    set x [expr {max($x, $right)}]
+  }
+  if {$x < [$core_box xMax]} {
+    lappend free [list $x [$core_box xMax]]
+  }
+  lappend band_free [list $y $free]
+}
+set open_spans {}
+set blockages 0
+proc close_span {left right bottom top} {
+  global block blockages
+  set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
+  incr blockages
+}
+foreach band $band_free {
+  lassign $band y free
+  set still_open {}
+  foreach {span bottom} $open_spans {
+    if {$span in $free} {
+      lappend still_open $span $bottom
+    } else {
+      close_span {*}$span $bottom $y
+    }
+  }
+  foreach span $free {
+    if {![dict exists $still_open $span]} {
+      lappend still_open $span $y
+    }
+  }
+  set open_spans $still_open
+}
+set band_top [expr {[lindex $band_free end 0] + $row_step}]
+foreach {span bottom} $open_spans {
+  close_span {*}$span $bottom $band_top
+}
+puts "floorplan: $blockages placement blockages over the core outside the rows"
+
 # pins
 proc port_order {pattern} {
   set ports {}
@@ -422,6 +479,54 @@ set north_start [expr {$north_end - $north_pin_east_margin - [llength $north_pin
 place_side $north_pins $north_pin_layer north $north_start $north_pin_pitch [list 0.024 $pin_length]
 
 place_side {clk rst_n hclk hrst_n} $clock_pin_layer south $clock_pin_x $clock_pin_pitch [list 0.032 $pin_length]
+
+# report port registers: the registers that drive the report stream's outputs, whose next value
+# report_ready selects, stand in the rows nearest their pins, so that report_ready reaches them over a
+# buffer tree of its own beside the east pins. Each keeps room for the largest scan flip-flop that repair
+# may size it to.
+set port_register_room [[[ord::get_db] findMaster $port_register_room_master] getWidth]
+set port_registers 0
+foreach name [port_order $port_register_pins] {
+  set bterm [$block findBTerm $name]
+  # the flip-flop behind the pin, through the inverter or buffer that synthesis may put after its QN
+  set net [$bterm getNet]
+  set driver ""
+  for {set depth 0} {$depth < 3 && $driver eq ""} {incr depth} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq ""} {
+      break
+    }
+    set master [[$source getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $master]} {
+      set driver $source
+    } elseif {[regexp {^(INV|BUF)} $master]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$driver eq ""} {
+    error "floorplan: $name is not driven by a flip-flop"
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set site_found [nearest_site $port_register_room [expr {[$core_box xMax] - $port_register_room}] $pin_y]
+  if {[lindex $site_found 0] > $port_register_reach * $dbu} {
+    error "floorplan: no site within reach of the pin $name"
+  }
+  lassign $site_found distance x y orientation
+  $driver setOrient $orientation
+  $driver setLocation $x $y
+  $driver setPlacementStatus FIRM
+  dict lappend taken $y [list $x [expr {$x + $port_register_room}]]
+  incr port_registers
+}
+puts "floorplan: $port_registers report port registers placed beside their pins"
 
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

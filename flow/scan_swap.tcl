@@ -16,6 +16,9 @@ foreach inst [$block getInsts] {
     error "scan_swap: no scan twin for [[$inst getMaster] getName]"
   }
   set name [$inst getName]
+  set location [$inst getLocation]
+  set orientation [$inst getOrient]
+  set status [$inst getPlacementStatus]
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -28,6 +31,12 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_inst findITerm SE] connect $scan_enable
+  # a register that the floorplan has placed keeps its site
+  if {$status ne "NONE" && $status ne "UNPLACED"} {
+    $scan_inst setOrient $orientation
+    $scan_inst setLocation {*}$location
+    $scan_inst setPlacementStatus $status
+  }
   incr swapped
 }
 global_connect

@@ -65,6 +65,10 @@ set north_pin_pitch 0.384
 set north_pin_east_margin 4.0
 set clock_pin_x 145.0
 set clock_pin_pitch 1.024
+# the report stream's output registers stand beside their east pins, each with room for SDFHx4
+set port_register_pins {report_valid report_last report_data*}
+set port_register_room_master SDFHx4_ASAP7_75t_R
+set port_register_reach 30.0
 
 # routing layers: signals up to M7, M8 and M9 carry only the supply
 set signal_layers M2-M7
