@@ -13,8 +13,6 @@ module search_power (
 
   logic               valid_stage;
   logic               half_stage;
-  logic               valid_term;
-  logic               half_term;
   logic signed [7:0]  high [4];
   logic [7:0]         low [4];
   logic [13:0]        high_square [4];
@@ -22,27 +20,24 @@ module search_power (
   logic [13:0]        low_square [4];
   logic [14:0]        high_full [4];
   logic [15:0]        low_full [4];
-  logic [31:0]        term [4];
-  logic [31:0]        term_stage [4];
+  logic [31:0]        squares [4];
+  logic [31:0]        cross_term [4];
   logic [31:0]        power_sum0;
   logic [31:0]        power_sum1;
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
       valid_stage <= 1'b0;
-      valid_term <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       valid_stage <= in_valid;
-      valid_term <= valid_stage;
-      out_valid <= valid_term;
+      out_valid <= valid_stage;
     end
   end
 
   always_ff @(posedge clk) begin
     half_stage <= in_half;
-    half_term <= half_stage;
-    out_half <= half_term;
+    out_half <= half_stage;
   end
 
   // vr0, vi0, vr1, vi1 split into a signed high and an unsigned low byte
@@ -70,24 +65,18 @@ module search_power (
     end
   end
 
-  // The cross term is signed, so the sum is taken modulo 2^32. The true
-  // sum lies between 0 and 2^31.
+  // Each tap's two squares lie side by side in one word, and its signed cross term is shifted into
+  // place. The power of two taps is then one sum of four words, which needs a single carry chain; it is
+  // taken modulo 2^32, since the cross terms are signed, and the true sum lies between 0 and 2^31.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      term[i] = {1'b0, high_square[i][13:1], 1'b0, high_square[i][0], 16'd0} + {{7{cross_product[i][15]}}, cross_product[i], 9'd0}
-                + {16'd0, low_square[i], 2'd0};
+      squares[i] = {1'b0, high_square[i][13:1], 1'b0, high_square[i][0], low_square[i], 2'd0};
+      cross_term[i] = {{7{cross_product[i][15]}}, cross_product[i], 9'd0};
     end
   end
 
-  // one register stage between each tap's power and the sum of the two taps
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      term_stage[i] <= term[i];
-    end
-  end
-
-  assign power_sum0 = term_stage[0] + term_stage[1];
-  assign power_sum1 = term_stage[2] + term_stage[3];
+  assign power_sum0 = squares[0] + squares[1] + cross_term[0] + cross_term[1];
+  assign power_sum1 = squares[2] + squares[3] + cross_term[2] + cross_term[3];
 
   always_ff @(posedge clk) begin
     out_power0 <= power_sum0[31:4];
