@@ -420,7 +420,13 @@ signoff: final
 # every failing setup endpoint of a placed stage of each revision, and every one within 100 ps, sorted by
 # family (start and end register groups) with worst slack and endpoint count; STAGES names the stages
 STAGES ?= 3_3_global_place 3_place
-.PHONY: timing-families
+.PHONY: timing-families macro-gate-enables
+# the setup slack at each memory macro clock gate's enable after the clock tree, both revisions
+macro-gate-enables: $(LEVEL_A)/4_cts.odb $(LEVEL_B)/4_cts.odb
+	@$(foreach level,$(LEVEL_A) $(LEVEL_B),echo "$(level): macro clock-gate enables after the clock tree" && \
+	  ( $(call run_stage,$(level),flow/macro_gate_enables.tcl,4_cts.enables.log,RESULTS=. REV=$(if $(filter $(LEVEL_B),$(level)),b,a) \
+	  SDC=$(abspath $(FUNC_SDC)) STAGE_IN=4_cts.odb STAGE_OUT=4_cts.enables) ) && cat $(level)/4_cts.enables.txt && ) true
+
 timing-families: $(foreach level,$(LEVEL_A) $(LEVEL_B),$(foreach stage,$(STAGES),$(level)/$(stage).odb))
 	@$(foreach level,$(LEVEL_A) $(LEVEL_B),$(foreach stage,$(STAGES),echo "$(level): failing endpoints of $(stage)" && \
 	  ( $(call run_stage,$(level),flow/failing_endpoints.tcl,$(stage).failing.log,RESULTS=. REV=$(if $(filter $(LEVEL_B),$(level)),b,a) \

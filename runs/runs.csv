@@ -76,3 +76,12 @@ trial-3-0,greenockite_b,42d1b5f+release 2.1 patch,detailed placement,-313.9,-389
 lock-2-0,greenockite,42d1b5f,sign-off --only lock,,,,,,,"commit a771786 against release 3.0's lock: FAIL lock, 2 of 2 locked files missing or changed (the limits files)"
 lock-2-1,greenockite,42d1b5f+eco/rtl.patch,sign-off --only lock,,,,,,,"commit 624f872 against release 3.0's lock: FAIL lock on the two limits files, greenockite and greenockite_eco"
 func-3-0,greenockite,42d1b5f+release 2.1 patch,"sign-off --only lock,design,bench,coverage,mutants,faults",,,,,,,"clk 813.8 ps; bench 16/16, bench_group_cycles 1892, coverage 98.7%/98.0%, mutants 28/30 and 19/20, faults 8/8"
+timing-3-0,greenockite,47cab60,global placement,-37.8,,,,,,"clk 813.8 ps; 53589 cells; 44 failing endpoints in 7 families (twiddle into the multipliers, power sum, phase loop); from -40.0 in trial-3-0"
+timing-3-0,greenockite,47cab60,detailed placement,30.7,0,,,,,"no failing endpoint; tone-bank address paths gone (trial -151.5)"
+timing-3-0,greenockite,47cab60,clock tree,3.4,0,10.0,,,,"flow's figures after the tree's repair; macro clock-gate enables at least +126.1 ps"
+timing-3-0,greenockite,47cab60,final,18.5,0,10.7,,0,,"flow's figures after the ECO stage; hold is the fast corner's"
+timing-3-0,greenockite_b,47cab60,global placement,-24.9,,,,,,"clk 813.8 ps; 8 failing endpoints in 4 families (power sum, twiddle, descrambler); from -45.5 in trial-3-0"
+timing-3-0,greenockite_b,47cab60,detailed placement,23.1,0,,,,,"no failing endpoint; tone-bank address paths gone (trial -313.9)"
+timing-3-0,greenockite_b,47cab60,clock tree,15.0,0,9.9,,,,"flow's figures after the tree's repair; macro clock-gate enables at least +95.7 ps"
+timing-3-0,greenockite_b,47cab60,final,28.6,0,12.3,,0,,"flow's figures after the ECO stage; hold is the fast corner's"
+freeze-3-0,greenockite,47cab60,"sign-off --only lock,design,bench,coverage,mutants,faults",,,,,,,"RTL freeze of release 3.0: bench 16/16, bench_group_cycles 1892, coverage 98.9%/98.1%, mutants 28/30 and 19/20, faults 8/8"
