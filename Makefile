@@ -211,16 +211,20 @@ doc-pictures: $(LEVEL_A)/final.def $(LEVEL_B)/final.def
 	  --title "greenockite spare cells, $(LEVEL_A)/final.def" --spares spare_ -o doc/images/greenockite_spares.png
 
 # power tables of the documents, from the power reports of the sign-off's last whole runs; BEFORE_SIGNOFF
-# names the sign-off folder of an earlier release's run (BEFORE_RUN) for a column of its figures
+# names the sign-off folder of an earlier release's run (BEFORE_RUN) for a column of its figures, and
+# BEFORE_LIMITS a folder with that release's limits files where its sign-off added a macro power basis
 POWER_RUN ?= the last whole sign-off run
 BEFORE_RUN ?= an earlier release
 BEFORE_SIGNOFF ?=
+BEFORE_LIMITS ?=
 .PHONY: power-tables
 power-tables:
 	$(foreach name,greenockite greenockite_b,$(PYTHON) scripts/power_table.py --level $(name) --run "$(POWER_RUN)" \
 	  --report $(BUILD)/signoff/$(name)/report.json $(BUILD)/signoff/$(name)/power/instances.tsv \
+	  --limits signoff/$(name).limits.toml \
 	  $(if $(BEFORE_SIGNOFF),--before-run "$(BEFORE_RUN)" --before-report $(BEFORE_SIGNOFF)/$(name)/report.json \
-	  --before-instances $(BEFORE_SIGNOFF)/$(name)/power/instances.tsv) -o doc/power_$(name).rst || exit 1;)
+	  --before-instances $(BEFORE_SIGNOFF)/$(name)/power/instances.tsv \
+	  $(if $(BEFORE_LIMITS),--before-limits $(BEFORE_LIMITS)/$(name).limits.toml)) -o doc/power_$(name).rst || exit 1;)
 
 # static drop map of the first revision from the sign-off's last whole run, both supply nets
 DROP_RUN ?= $(BUILD)/signoff/greenockite/ir
