@@ -229,6 +229,16 @@ The netlist must hold exactly 24 macros on 24 distinct gates. A statement
 that the netlist reader passes over, and a cell without a LEF, fail the
 check.
 
+The timing of the gates' enables is the sign-off's to judge (setup at the
+slow corner, with the gates' clock-gating checks). ``make
+macro-gate-enables`` is a report beside it, not a check, and judges nothing.
+It times each layout after the clock tree with propagated clocks and
+placement parasitics at the slow corner, and lists the setup slack at the
+enable of each of the 24 gates in ``build/LEVEL/4_cts.enables.txt``. It
+stops with an error where it finds another number of gates. In run
+``timing-3-0`` at 813.8 ps the worst enable had +126.1 ps (tone bank 8) in
+the first revision and +95.7 ps (tone bank 9) in the second.
+
 SLVT share
 ----------
 
@@ -402,10 +412,10 @@ The model leaves out the following, which the top has to take from elsewhere:
   functional relations only. Shift mode is timed on the block itself with
   ``constraints/shift.sdc``.
 - The crossings between ``clk`` and ``hclk``. They run from register to
-  register inside the block under a maximum delay of 900 ps, touch no port,
-  and are signed off with the block.
+  register inside the block under a maximum delay of 800 ps (900 ps before
+  release 3.0), touch no port, and are signed off with the block.
 - The resets. ``rst_n`` and ``hrst_n`` appear as setup arcs to the clocks
-  that their synchronizers use, derived from their maximum delay of 900 ps
+  that their synchronizers use, derived from their maximum delay of 800 ps
   and with the capture clock's arrival counted in, which that constraint
   ignores. They have no hold arc. The top constrains its resets itself.
 - The SRAMs' corners. The macros have a typical view only, with a derate of
@@ -416,9 +426,9 @@ The model leaves out the following, which the top has to take from elsewhere:
   ``ahb_htrans[0]`` reach no register and have no arcs.
 
 Run ``handoff-1`` read the layouts of run ``checks-4`` (``final.def``
-prefixes ``6ad0dbe9e4a1`` and ``17487e07f9a8``) and the views written from
-them, and passed with 54 items. Each view has 237 pins and 453 arcs for the
-453 relations of 225 functional ports. Model minus layout, in ps:
+prefixes ``6ad0dbe9e4a1`` and ``17487e07f9a8``, ``clk`` at 904.2 ps) and the
+views written from them, and passed with 54 items. Each view has 237 pins
+and 453 arcs for the 453 relations of 225 functional ports. Model minus layout, in ps:
 
 =========== ======== ============ ============ =============== ===============
 Revision    Corner   Setup        Hold         Clock to output Clock pins
@@ -502,6 +512,7 @@ sign-off run      a whole run, of this ``final.def``
 read              no pattern that matches nothing, no message, every clock
                   propagated
 periods           functional clocks at the sign-off's periods, within 0.01 ps
+                  (``clk`` at 813.8 ps from release 3.0)
 setup, hold       worst slack from 15 ps below to 3 ps above the sign-off's
 ================= ===========================================================
 
@@ -576,6 +587,10 @@ closing run ``closing-3``.
 
 Results
 -------
+
+The runs of this section up to ``closing-3`` read layouts built up to
+release 1.0.1, with ``clk`` at 904.2 ps. Release 3.0's closing run follows
+them.
 
 Run ``checks-2`` read the final files whose ``final.def`` has the SHA-256
 prefix ``bc799499ffeb`` (first revision) and ``ab4f4c07e16b`` (second), with
@@ -652,6 +667,38 @@ The closing run ``closing-3`` (commit bc7fb49, Release 1.0.1) built layouts
 equal to those of ``closing-2`` byte for byte and ran the project checks
 without the drop check, which the sign-off's ``ir`` check had taken over:
 ``project checks: PASS`` with the figures and item counts of ``closing-2``.
+
+The closing run ``closing-11`` of release 3.0 (commit e43443d, RTL frozen at
+47cab60) ran every project check as the last step of ``make signoff`` on the
+layouts it had built with ``clk`` at 813.8 ps, and gave
+PASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - ``closing-11``, both revisions
+   * - scan shift
+     - PASS, 20 items: 8 chains and 12,873 scan flip-flops on each level
+   * - control outputs after reset
+     - PASS, 21 items
+   * - clk insertion delay
+     - 279.2 ps and 285.4 ps
+   * - macro clock gates
+     - PASS, 52 items
+   * - SLVT share
+     - 11.48% (7,261 of 63,245 cells) and 13.11% (8,256 of 62,962)
+   * - utilization
+     - 50.97% and 56.00%
+   * - clock-path slew
+     - PASS, 2 items (the SDCs set no maximum transition on clock paths, so there is no limit to measure against)
+   * - pins and LEF abstracts
+     - PASS, 13 items
+   * - timing model
+     - PASS, 54 items
+   * - constraints read back
+     - PASS, 44 items
 
 Faults seen
 -----------

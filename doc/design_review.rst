@@ -306,8 +306,8 @@ Release 3.0
 Release 3.0 is the 1,228.8 MHz speed grade (``clk`` at 813.8 ps) with
 release 2.1's function in the RTL. Its plan was reviewed before the change
 against the built design's RTL, constraints and records, with these cases.
-The first step of the release carries Q2, Q4, Q5, Q6 and Q7; Q1 and Q3 are
-RTL timing changes of the second step.
+The first step of the release carries Q2, Q4, Q5, Q6 and Q7. Q1 and Q3
+belong to the RTL timing work of the second step, and Q8 was found in it.
 
 .. list-table::
    :header-rows: 1
@@ -324,16 +324,23 @@ RTL timing changes of the second step.
        its own cycle, or the header transfers twice or is withdrawn under
        the stalls that the runs produce. The path used 393.9 ps in release
        2.0 against 336.8 ps at 813.8 ps, a miss of about 57 ps.
-     - planned for the second step
-     - The exception stays. ``report_tx`` prepares the next valid, last and
-       data a cycle ahead so that ``report_ready`` only selects between
-       holding and the prepared value at each port register, placed at the
-       east pins with its own buffer tree; the interrupt event stays on
-       acceptance at the port and an unoffered report is still dropped when
-       the engine is disabled. Covered by the bench's report checks at every
-       stall rate and the sign-off's port budget on ``report_ready`` at the
-       slow corner. Run ``trial-3-0`` measured +57.2 ps at placement with
-       ideal clocks.
+     - fixed
+     - The interface's exception for ``report_ready`` stays. ``report_tx``
+       holds the two words that follow the one on offer as prepared entries
+       and advances them one cycle after an acceptance, from a registered
+       copy of it, so that ``report_ready`` only selects between holding and
+       the prepared word at each of the 34 port registers. The registers are
+       fixed by the floorplan beside their east pins, and ``report_ready``
+       reaches them through a buffer tree of its own. The interrupt event
+       stays on acceptance at the port, and an unoffered report is still
+       dropped when the engine is disabled. 0 cycles. In run
+       ``timing-3-0`` the path from the pin takes 197.7 ps at detailed
+       placement (ideal clocks), with slack of +116.1 and +118.9 ps, against
+       +57.2 ps in run ``trial-3-0``. Covered by the testbench's report
+       checks at every stall rate (run ``freeze-3-0``) and by the sign-off's
+       port budget on ``report_ready`` at the slow corner in the closing run
+       ``closing-11``
+       (+47.9 ps and +37.5 ps).
    * - Q2
      - Moving the limits to 813.8 ps turns CI red: copying them alone still
        fails, since the constraints set ``clk`` at 904.2 ps and bounds of
@@ -353,12 +360,17 @@ RTL timing changes of the second step.
        14-cycle group-start setup to 28 cycles; with one transform stage
        more the period becomes 1,892 + 14 + 5 = 1,911 cycles, over the
        bench's 1,910.
-     - planned for the second step
-     - Carry-save loops with one registered resolving adder (1 cycle), or
-       the setup overlapped with the previous transform. Covered by the
-       bench's group period bound of 1,910 and the sign-off's
-       ``bench_group_cycles``. Run ``trial-3-0`` measured the recursion at
-       +10.4 ps (first revision) and -28.7 ps (second) before repair.
+     - ruled out; loop not changed
+     - The two-step look-ahead stays ruled out. The phase loop was not
+       changed, and the carry-save loop with a resolving adder not taken,
+       because in run ``timing-3-0`` its slack at global placement on the
+       second revision moved from -28.7 ps (run ``trial-3-0``) to +28.4 ps
+       with no change to it, and its one failing endpoint on the first
+       revision (-5.7 ps) closes at repair with +57.4 ps. Covered by the
+       bench's group period bound of 1,910 (``bench_group_cycles`` 1,892,
+       run ``freeze-3-0``) and by the sign-off's setup at the slow corner in
+       the closing run ``closing-11``
+       (+25.5 ps and +37.5 ps).
    * - Q4
      - The reset and crossing bounds of both modes stood at 0.9 ns, over
        the new ``max_delay_ns`` of 0.8.
@@ -377,10 +389,11 @@ RTL timing changes of the second step.
      - The die-area goals hold release 2.0's outline, which a netlist of
        more cells at 51% cannot meet.
      - open, listed
-     - Both goals stand in ``signoff/pending`` with their figures from the
-       first floorplan at 813.8 ps (78,420 and 71,418 um2 against 78,216
-       and 71,209 um2, run ``trial-3-0``) until the limits take release
-       3.0's outline at its RTL freeze.
+     - Both goals stand in ``signoff/pending``. The first floorplan at
+       813.8 ps gave 78,420 and 71,418 um2 (run ``trial-3-0``); the outline
+       derived from the frozen netlist gives 78,612 and 71,602 um2 against
+       78,216 and 71,209 um2 (run ``closing-11``). The rows stay until the
+       limits take release 3.0's outline, after its second step.
    * - Q7
      - Release 2.1's bench does not reach its timing cases at 813.8 ps:
        with ``+period_ns=0.8138`` every run passes but ``ahb``, which fails
@@ -403,3 +416,19 @@ RTL timing changes of the second step.
        (``signoff run --only lock,design,bench,coverage,mutants,faults`` at
        813.8 ps): bench 16 of 16, coverage 98.7% of lines and 98.0% of
        branches, mutants 28 of 30 and 19 of 20, faults 8 of 8.
+   * - Q8
+     - The locked testbench's ``IRQ_SET`` sweep aims writes at the hclk
+       edge of the UNSUPPORTED event from a reference taken in one slot, but
+       that edge lies 68 or 69 hclk cycles after the sweep's anchor, by the
+       phase of the two clocks in each slot. With the register stage in the
+       search's power sum (tried, not kept) the event came one clk cycle
+       later, no write landed at the edge, and the ``ahb`` run failed at
+       813.8 ps. Found by running the bench.
+     - listed, not fixed (locked bench)
+     - The power sum was changed to a single carry chain with no register
+       instead. With the frozen RTL the sweep reaches the edge at 813.8 ps
+       (runs ``freeze-3-0`` and ``closing-11``) and at 904.2 ps (a run
+       outside the sign-off), and the bench passes 16 of 16
+       (run ``freeze-3-0``). The weakness is listed in Verification
+       (Known weaknesses): any RTL change that moves the end of a slot's
+       search can make the sweep miss again.

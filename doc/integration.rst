@@ -7,19 +7,26 @@ first revision (level ``greenockite``) is the planned outline. The second
 the channel estimator and is built from the same scan-inserted netlist, so
 the two revisions are logically equal and differ only in outline, east pin
 positions, placement and the sizes and buffers that timing repair chose.
-The levels to integrate are those of Release 2.0, ``greenockite`` and
-``greenockite_b``. Release 2.0 is a full-layer revision: it holds the
-table-overflow interrupt (``IRQ`` bit 2) in its RTL, gates each memory
-macro's clock and carries spare cells for later metal-only changes. The
-figures below come from the layouts of its closing run ``closing-7``, which
-``closing-8`` rebuilt byte for byte and signed off, unless a row names
-another run. The section Changes against Release 1.1 lists what changed at
-the boundary, and the section Release 2.1 what its metal-only change brought.
 
-Release 3.0, a speed grade with clk at 1,228.8 MHz (813.8 ps), is in
-progress. It keeps the port budgets in absolute terms, the insertion budget,
+These notes describe Release 3.0, the speed grade with clk at 1,228.8 MHz
+(813.8 ps), built from commit e43443d with its RTL frozen at commit
+47cab60. It keeps the port budgets in absolute terms, the insertion budget,
 the pin edges and the outline rule, and bounds the crossings and resets at
-0.8 ns. Until its layouts exist, these notes describe Release 2.0.
+0.8 ns. Flow figures come from run ``timing-3-0``, which ran the same flow
+as the closing run, and sign-off figures from the closing run
+``closing-11``. A figure that is still Release 2.0's names its run
+(``closing-7``). Release 3.0's sign-off verdict is
+OPEN on the two die-area goals alone (section Release 3.0).
+
+Release 2.0 (commit a771786, closing run ``closing-8``) stays the
+signed-off release, with clk at 1,105.92 MHz, and is the one to integrate
+at that clock. Its figures are those of these notes at commit a771786
+(Release notes, section Release 2.0). Release 3.0 is the one to integrate
+for clk at 1,228.8 MHz. Every check of its sign-off passes but the two
+die-area goals, whose limits still hold release 2.0's outline, so its
+outline of 78,612 um2 (first revision) and 71,602 um2 (second) is larger
+than the floorplan slots that release 2.0 took, and it is not SIGNOFF PASS
+until the limits take that outline.
 
 Floorplan
 ---------
@@ -36,17 +43,21 @@ Quantity            First revision               Second revision
 =================== ============================ ============================
 rule                51%, core 1.4:1              56%, the first revision's
                                                  core height
-standard-cell area  8,962.9 um2 (52,025 cells)     the same netlist
+utilization         50.97%                       56.00%
+standard-cell area  9,181.4 um2 (53,589 cells)   the same netlist
 macro area          30,264 um2 (21 x 1,404.5,    the same
                     2 x 351.1, 1 x 68.1)
-core                328.158 x 234.630 um         298.566 x 234.630 um
-die                 330.318 x 236.790 um         300.726 x 236.790 um
-die area            78,216 um2                   71,209 um2
-east strip          none                         29.592 um
+core                329.076 x 235.170 um         299.538 x 235.170 um
+die                 331.236 x 237.330 um         301.698 x 237.330 um
+die area            78,612 um2                   71,602 um2
+east strip          none                         29.538 um
 =================== ============================ ============================
 
-The specification's limits hold these die areas as the bound ``die_area_um2``
-of each revision, taken at the RTL freeze of Release 2.0.
+The outline was derived from the scan-inserted netlist of the frozen RTL
+(run ``freeze-3-0``).
+The specification's limits still hold Release 2.0's die areas (78,216 and
+71,209 um2) as the goal ``die_area_um2`` of each revision, so both goals
+are listed as pending until the limits take this outline.
 
 Macros
 ~~~~~~
@@ -72,18 +83,23 @@ south            tone half 0 (banks 0 to 7), the stacked sine pair, the   257
 ================ ======================================================== ====
 
 Both rows are anchored to the west edge and end before the second
-revision's east edge (299.6 um), so only the east logic zone narrows.
+revision's east core edge, so only the east logic zone narrows. Every part
+of the core that holds no row carries a placement blockage, 26 in all over
+the macro rows, their halos and the pin channels. Global placement does not
+hold its cells to them, so detailed placement legalizes the cells before
+repair, and repair builds its buffer trees from legal sites.
 
 Each macro's clock gate (``macro_clock_gate``, an ICGx8DC cell) stands at
 the macro's clock pin, which lies at the outer end of the pin edge next to
 the core edge. Where no row is within 10 um of the pin, the floorplan cuts a
 short row across the channel on the row nearest the pin, 2 um from both
 macros, and fills it with a tap at each end, the gate and decap cells, all
-fixed (``macro_gate_row_N``). 22 gates stand in such rows, 2.5 to 2.7 um
-from their pins, and the two sine macros' gates in the rows of the sine
-channel, 6.6 um away. The macros are found by master and instance name in
-``flow/floorplan.tcl``. The floorplan pictures (``make doc-pictures``) show
-the macros by unit and the cells coloured by unit:
+fixed (``macro_gate_row_N``). In Release 2.0's layouts (``closing-7``) 22
+gates stand in such rows, 2.5 to 2.7 um from their pins, and the two sine
+macros' gates in the rows of the sine channel, 6.6 um away. The macros are
+found by master and instance name in ``flow/floorplan.tcl``. The floorplan
+pictures, drawn from the final layouts by ``make doc-pictures``, show the
+macros by unit and the cells coloured by unit:
 
 .. image:: images/greenockite_floorplan.png
    :width: 600
@@ -100,7 +116,9 @@ Logic band
 The tone writer sits at the west end of the band next to the tone pins, the
 transform under its three north-row macros, the search between the profile
 macros and the east edge, and the register file under the resource table at
-the north edge. The placer is free within the band.
+the north edge. The placer is free within the band, except for the 34
+report port registers, which the floorplan fixes beside their east pins
+(section Pins).
 
 Spare cells
 ~~~~~~~~~~~
@@ -114,10 +132,11 @@ NAND or NOR with an inverter, or an AO21 or OA21 with one input tied, and a
 multiplexer an AO22 with an inverted select. A cluster holds 12 gates (3
 INVx1, 2 NAND2x1, 2 NOR2x1, AO21x1, OA21x2, AO22x1, XOR2x1, BUFx2), 3 SDFHx1
 and a TIELOx1, so three clusters hold a change of that size with 9
-flip-flops. The grid is 11 by 2 clusters over the band (a pitch of 29.8 um in the
-first revision and 27.1 um in the second), 2 by 3 over each east region
-beside the macro rows and 1 by 3 in the sine stack's channel: 592 cells and
-80.9 um2, 1.1% of the cells.
+flip-flops. The grid is 11 by 2 clusters over the band, 2 by 3 over each
+east region beside the macro rows and 1 by 3 in the sine stack's channel:
+592 cells and 80.9 um2, 1.1% of the cells. In Release 2.0's layouts
+(``closing-7``) the band's pitch is 29.8 um in the first revision and 27.1
+um in the second, and the reach is:
 
 =============================================== ============== ==============
 Reach (``scripts/spare_reach.py``)              First revision Second revision
@@ -145,21 +164,26 @@ Pins
 ===== ========================================= ======= ======================
 Edge  Ports                                     Layer   Placement
 ===== ========================================= ======= ======================
-west  ``tone_*``                                M4      band, y 94.9 to 141.5
-north ``ahb_*``, ``irq``                        M5      x 229.6 to 266.8
-east  ``report_*``, ``scan_*``                  M4      band, y 103.2 to 133.2
+west  ``tone_*``                                M4      middle of the band
+north ``ahb_*``, ``irq``                        M5      east end of the north
+                                                        row
+east  ``report_*``, ``scan_*``                  M4      middle of the band
 south ``clk``, ``rst_n``, ``hclk``, ``hrst_n``  M7      x 145.0 to 148.0
 ===== ========================================= ======= ======================
 
 North, south and west pins lie inside the second revision's width and have
 the same coordinates in both revisions. The north pins lie on the die's top
-edge, at y 236.540 um in Release 2.0, and the east pins on each revision's
-east edge. East pins keep their order on each
-revision's east edge. ``make check-pins`` compares them on the final layouts
-and on both LEF abstracts. The full pin tables, with every bus's first and
-last bit and the supply straps, are generated from the final layouts by
-``make pin-tables`` into `pins_greenockite.rst <pins_greenockite.rst>`_ and
-`pins_greenockite_b.rst <pins_greenockite_b.rst>`_.
+edge and the east pins on each revision's east edge, in the same order.
+``make check-pins`` compares them on the final layouts and on both LEF
+abstracts. The full pin tables, with every bus's first and last bit and the
+supply straps, are generated from the final layouts by ``make pin-tables``
+(Pins of the first revision, Pins of the second revision).
+
+The 34 report port registers (``report_valid``, ``report_last`` and
+``report_data``) are fixed by the floorplan in the rows beside their east
+pins, each with room for a scan flip-flop up to SDFHx4, and keep their
+sites through the scan swap. ``report_ready`` reaches them through a buffer
+tree of its own.
 
 Power grid
 ----------
@@ -209,27 +233,23 @@ Static drop
 The sign-off's ``ir`` check solves the static drop of each rail with the
 power of the simulated workload, each macro counted at its own Liberty power
 plus the specification's basis (section Macro power), fed at the sites
-above. The figures are those of the closing run ``closing-7``, with
-locations in um:
+above. The figures are those of the closing run ``closing-11``:
 
-=========== ========================================== ==========================================
-Revision    VDD, worst drop and where                  VSS, worst rise and where
-=========== ========================================== ==========================================
-first       6.28 mV (0.90%), clock buffer              5.46 mV (0.78%), clock buffer
-            ``clkbuf_leaf_10__015499_`` at             ``clkbuf_leaf_8__015499_`` at
-            (231.77, 144.45)                           (225.45, 144.72)
-second      6.93 mV (0.99%), clock buffer              6.02 mV (0.86%), clock buffer
-            ``clkbuf_1_0__f_clk`` at (187.27, 105.03)  ``clkbuf_1_0__f_clk`` at (187.27, 105.30)
-=========== ========================================== ==========================================
+=========== ============================================= =============================================
+Revision    VDD, worst drop and where                     VSS, worst rise and where
+=========== ============================================= =============================================
+first       1.01% (7.05 mV)       0.86% (6.04 mV)
+second      1.62% (11.4 mV)      1.33% (9.28 mV)
+=========== ============================================= =============================================
 
 The figures are estimates, because the SRAM views are typical-only and the
 workload's activity comes from a simulation without cell delays, so it
 carries no glitches.
 
-The limit is 3% of 0.7 V per rail for this block alone, so each rail keeps
-more than two thirds of it. In a hierarchy the
+The limit is 3% of 0.7 V per rail for this block alone. In a hierarchy the
 chip's own drop down to the block's M9 comes on top, so the plan must keep
-its share within the chip's budget. The drop map of the first revision:
+its share within the chip's budget. The drop map of the first revision, of
+Release 2.0's layout (``closing-7``):
 
 .. image:: images/greenockite_drop.png
    :width: 600
@@ -237,13 +257,15 @@ its share within the chip's budget. The drop map of the first revision:
 Macro power
 ~~~~~~~~~~~
 
-The specification budgets 2.5 mW per 256x128 macro and 1.0 mW per smaller
-macro for the static drop. With gated clocks the macros' own Liberty power
-at the workload lies below that basis (0.13 to 1.95 mW), so the sign-off
-adds the basis to each macro's own power (``[power] macro_mw`` of the
-limits) and judges the drop at no less than the basis: 55.5 mW in all
-(21 x 2.5 + 3 x 1.0 mW). The sign-off's ``power_mw`` holds the basis; the
-workload's own power, without it, is given beside it in the section Power.
+The specification budgets 2.78 mW per 256x128 macro and 1.11 mW per smaller
+macro for the static drop, Release 2.0's basis of 2.5 and 1.0 mW scaled by
+10/9 with the clock. With gated clocks the macros' own Liberty power at the
+workload lies below that basis (0.13 to 1.95 mW in Release 2.0,
+``closing-7``), so the sign-off adds the basis to each macro's own power
+(``[power] macro_mw`` of the limits) and judges the drop at no less than the
+basis: 61.71 mW in all (21 x 2.78 + 3 x 1.11 mW). The sign-off's
+``power_mw`` holds the basis, and the workload's own power, without it, is
+given beside it in the section Power.
 
 Clocking
 --------
@@ -260,34 +282,53 @@ register. hclk has its own small tree to the register file at the north
 edge.
 
 The insertion delay budget is 350 ps to every sink at the slow corner. The
-FFT and channel-estimator trees can be balanced to the latest and mean
-arrivals below (``make check-clock-insertion``, functional mode, with each
-corner's SPEF):
+flow's clock report gives at most 279.2 ps (first revision) and 285.4 ps
+(second) at the slow corner on the final layouts of ``timing-3-0``. The FFT
+and channel-estimator trees can be balanced to the latest and mean arrivals
+below, from run ``closing-11``. clk gives the latest, mean and earliest
+arrival over all its sinks, the spare flip-flops and the 24 macros behind
+their gates included (``make check-clock-insertion``, functional mode, with
+each corner's SPEF). hclk gives the latest and earliest arrival over its 338
+sinks as the layout's timing reads them in the timing-model check, without
+derates.
 
-======== ====== ================ ================ ================
-Revision Clock  Slow (ps)        Typical (ps)     Fast (ps)
-======== ====== ================ ================ ================
-first    clk    285.5 / 267.6 /  214.9 / 202.6 /  177.6 / 168.4 /
-                190.1            145.9            121.5
-first    hclk   177.9 / 149.5    138.4 / 115.9    118.0 / 97.9
-second   clk    279.0 / 254.3 /  213.1 / 192.4 /  177.4 / 159.9 /
-                187.7            143.9            117.3
-second   hclk   180.3 / 151.2    140.3 / 117.1    119.3 / 98.9
-======== ====== ================ ================ ================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 27 27 26
 
-clk gives the latest, mean and earliest arrival over its 12,438 sinks
-(12,414 flip-flops, of them 111 spares, and 24 macros behind their gates),
-hclk the latest and earliest over its 338 sinks. The macros arrive at 205 to
-253 ps in the first revision and 203 to 258 ps in the second at the slow
-corner, against a mean of 248 and 235 ps over all sinks (the flow's clock
-report of the final layout).
+   * - Revision
+     - Clock
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
+   * - first
+     - clk
+     - 279.2 / 262.9 / 185.3
+     - 211.3 / 199.4 / 141.1
+     - 178.1 / 166.3 / 115.0
+   * - first
+     - hclk
+     - 158.7 / 148.6
+     - 127.0 / 119.5
+     - 110.4 / 102.9
+   * - second
+     - clk
+     - 285.4 / 264.4 / 188.4
+     - 214.4 / 200.0 / 144.8
+     - 176.7 / 166.2 / 120.8
+   * - second
+     - hclk
+     - 157.2 / 145.3
+     - 125.1 / 116.4
+     - 108.4 / 101.6
 
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the registers, so the
-integrator can time each port against the ideal clock at the block's pin
-plus the block's insertion delay.
+The budgets below are the time left outside the block, with clk at 813.8
+ps and hclk at 2.5 ns. They count from the mean clock arrival at the
+registers, so the integrator can time each port against the ideal clock at
+the block's pin plus the block's insertion delay.
 
 =================== ===== ============ ============ =========== ==============
 Ports               Clock Input (ns)   Output (ns)  Driver      Load
@@ -300,9 +341,18 @@ Ports               Clock Input (ns)   Output (ns)  Driver      Load
 ``test_mode``             3.0 (shift)
 =================== ===== ============ ============ =========== ==============
 
-``rst_n`` and ``hrst_n`` are asynchronous and are bounded at 0.9 ns to their
+``rst_n`` and ``hrst_n`` are asynchronous and are bounded at 0.8 ns to their
 synchronizers. In shift mode both clocks run at 10 ns and every port has 3 ns
 outside.
+
+``report_ready`` reaches the report port registers in the cycle in which
+it arrives (Interface, section Ports). It only selects, at each of the 34
+port registers beside the east pins, between holding the word and taking
+the prepared one, so the path inside the block is a buffer tree and one
+select. Of the 813.8 ps period, 336.8 ps less setup remain for it after the
+450 ps outside and the 27 ps of uncertainty. In ``timing-3-0`` the path
+from the pin to a port register took 197.7 ps at detailed placement with
+ideal clocks, a slack of +116.1 ps (first revision) and +118.9 ps (second).
 
 The Liberty views keep the constraints' derates in their setup and hold
 arcs and leave them out of their delay arcs (clock to output and the clock
@@ -320,7 +370,7 @@ Exceptions
 Every exception is written with its reason in the constraints:
 
 - transfers between clk and hclk pass the request and acknowledge handshake
-  and the synchronizers, so they are bounded by ``set_max_delay 0.9 ns
+  and the synchronizers, so they are bounded by ``set_max_delay 0.8 ns
   -ignore_clock_latency`` with hold removed
 - the reset inputs are asynchronous and bounded the same way
 - ``scan_en`` and ``test_mode`` are held by case analysis in each mode
@@ -364,14 +414,13 @@ flip-flop has only an inverted output, so a chain inverts once per
 flip-flop, and ``make check-scan-shift`` shifts every chain of the final
 netlists.
 
-======= ====== ============== ================= ==================
-Chain   Clock  Length         Scan in           Scan out
-======= ====== ============== ================= ==================
-0 to 6  clk    1,757 (chains  ``scan_in[0]`` to ``scan_out[0]`` to
-               3 and 6:       ``scan_in[6]``    ``scan_out[6]``
-               1,758)
-7       hclk   334            ``scan_in[7]``    ``scan_out[7]``
-======= ====== ============== ================= ==================
+======= ====== ========================================= ================= ==================
+Chain   Clock  Length                                    Scan in           Scan out
+======= ====== ========================================= ================= ==================
+0 to 6  clk    1,791 or 1,792 flip-flops (12,539 in all) ``scan_in[0]`` to ``scan_out[0]`` to
+                                                         ``scan_in[6]``    ``scan_out[6]``
+7       hclk   334 flip-flops                            ``scan_in[7]``    ``scan_out[7]``
+======= ====== ========================================= ================= ==================
 
 ================ ============ ============ ===============================
 Control          Functional   Shift        Meaning
@@ -387,28 +436,111 @@ Power
 -----
 
 Power at the sustained workload is the sign-off's ``power`` figure of the
-closing run ``closing-7``, at the typical corner with extracted parasitics
+closing run ``closing-11``, at the typical corner with extracted parasitics
 and the clocks at their signed-off periods. The workload's own power is
-29.14 mW in the first revision and 29.31 mW in the second, of which the
-macros draw 10.31 mW and 10.31 mW. The sign-off's ``power_mw`` adds the
-specification's basis of 55.5 mW on the macros (section Macro power) and
-reads 84.64 mW and 84.81 mW. Release 1.0.1 and 1.1 drew 100.0 mW, 78.9
-mW of it in the macros, whose clocks ran free.
+32.87 mW in the first revision and
+32.92 mW in the second. The
+sign-off's ``power_mw`` adds the specification's basis of 61.71 mW on the
+macros (section Macro power) and reads
+94.58 mW and
+94.63 mW. Release 2.0 drew 29.14 mW and
+29.31 mW without the basis at 1,105.92 MHz (``closing-7``).
 
-The tables below are generated by ``make power-tables`` from the same run,
-with release 1.0.1's figures from its layouts as rebuilt by ``closing-5``
-beside them. The table by kind gives the sign-off's own figures, with and
-without the basis (leakage is part of the other rows), and the tables by
-unit and by macro type sum its power report (``power/instances.tsv``), which
-holds each instance's own power without the basis. Cells that carry no unit
-in their name are synthesized gates, repair buffers and spare cells, which
-the flat netlist does not place in a unit. The figures are estimates,
-because the SRAM views are typical-only and the activity comes from a
-simulation without cell delays, so it carries no glitches.
+The tables below are generated by ``make power-tables`` and hold Release
+2.0's figures of ``closing-7``, with release 1.0.1's from its layouts as
+rebuilt by ``closing-5`` beside them. The table by kind gives the
+sign-off's own figures, with and without the basis (leakage is part of the
+other rows), and the tables by unit and by macro type sum its power report
+(``power/instances.tsv``), which holds each instance's own power without
+the basis. Cells that carry no unit in their name are synthesized gates,
+repair buffers and spare cells, which the flat netlist does not place in a
+unit. The figures are estimates, because the SRAM views are typical-only
+and the activity comes from a simulation without cell delays, so it carries
+no glitches.
 
 .. include:: power_greenockite.rst
 
 .. include:: power_greenockite_b.rst
+
+Release 3.0
+-----------
+
+Release 3.0 runs clk at 1,228.8 MHz with Release 2.1's registers in its
+RTL. Against Release 2.0 it changes at the boundary:
+
+========================== ===================================================
+Item                       Change
+========================== ===================================================
+clock                      clk at 1,228.8 MHz (813.8 ps), was 1,105.92 MHz
+                           (904.2 ps), with hclk and scan shift unchanged
+registers                  ``IRQ_SET`` at 0x0018 and ``STATUS`` bit 19
+                           ``TONE_WAIT`` (Interface, section Registers)
+outline                    derived again from Release 3.0's scan-inserted
+                           netlist: die 331.236 x 237.330 um (first, was
+                           330.318 x 236.790) and 301.698 x 237.330 um
+                           (second, was 300.726 x 236.790)
+pins                       edges, layers and order unchanged, with north,
+                           south and west pins on the same coordinates in
+                           both revisions
+report port                the 34 port registers beside the east pins, with
+                           ``report_ready`` as their last select
+port budgets               unchanged in absolute terms, with crossings and
+                           resets bounded at 0.8 ns (was 0.9 ns)
+drop basis                 2.78 and 1.11 mW per macro, 61.71 mW in all (was
+                           2.5, 1.0 and 55.5 mW)
+timing views               at 813.8 ps
+========================== ===================================================
+
+Its closing run ``closing-11`` is one ``make signoff SIGNOFF_FLAGS=--record``
+in a fresh clone of commit e43443d with ``build/`` linked to an empty
+folder. Its figures stand beside the flow's own from ``timing-3-0``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 28 28
+
+   * - Figure
+     - Target
+     - First revision
+     - Second revision
+   * - setup, slow corner, flow (``timing-3-0``, after the ECO stage)
+     - no negative slack
+     - +18.5 ps
+     - +28.6 ps
+   * - hold, slow / typical / fast, flow (``timing-3-0``)
+     - no negative slack
+     - +28.6 / +19.4 / +10.7 ps
+     - +30.7 / +19.1 / +12.3 ps
+   * - global route overflow, detailed route violations, flow
+       (``timing-3-0``)
+     - none
+     - none, 0
+     - none, 0
+   * - setup, slow corner with 5% OCV, sign-off
+     - no negative slack
+     - +25.5 ps
+     - +37.5 ps
+   * - hold, every corner, sign-off
+     - no negative slack
+     - +9.3 ps
+     - +12.2 ps
+   * - SLVT share of the cells
+     - at most 25%
+     - 11.48%
+     - 13.11%
+   * - DRC
+     - clean
+     - 0 markers of the kit's deck, 0 router markers
+     - 0 markers of the kit's deck, 0 router markers
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF OPEN on ``die_area_um2`` alone
+     - SIGNOFF OPEN on ``die_area_um2`` alone
+
+Clock insertion, static drop and power are in the sections Clocking,
+Static drop and Power. The two revisions are
+EQUIVALENT (mode strict), and the project checks gave
+PASS.
 
 Changes against Release 1.1
 ---------------------------
@@ -475,8 +607,8 @@ timing views               new figures (closing runs ``closing-9`` and
 Hand-off
 --------
 
-Each revision's views are built by ``make views`` into ``build/LEVEL/views``
-from the final layout:
+Each revision's views are built by ``make final`` into ``build/LEVEL/views``
+from the final layout, the timing models with clk at 813.8 ps:
 
 =================================== ============================== ==========================
 View                                Built by                       Checked by
@@ -485,7 +617,7 @@ View                                Built by                       Checked by
                                     layout with the kit's cells
 ``greenockite.lef``                 abstract of the final layout   ``make check-pins``
 ``greenockite_CORNER.lib``          timing model of the routed     ``make check-timing-model``
-(slow, typical, fast)               layout, one corner a session
+(slow, typical, fast)               layout, one run per corner
 ``greenockite.v``                   final netlist                  sign-off ``equiv``,
                                                                    ``gatesim``;
                                                                    ``make check-scan-shift``
@@ -500,4 +632,5 @@ The LEF abstract obstructs M1 to M7 over the whole outline and also M8 and
 M9, where the supply pins lie inside the obstruction; the top joins the
 supply on M9 only at the pins. The macros' Liberty views are typical only,
 so every figure that rests on them, macro timing and power included, is an
-estimate.
+estimate. Release 2.0's views, at 904.2 ps, are built the same way at
+commit a771786.

@@ -53,16 +53,18 @@ stitched.
 =============================== ==============================================
 Inputs                          Logic reached before a flip-flop
 =============================== ==============================================
-``report_ready``                the enable of the report output registers in
-                                the cycle in which it is seen
+``report_ready``                the select between holding and the prepared
+                                word at each of the 34 report port
+                                registers, in the cycle in which it is seen
 ``ahb_hsel``, ``ahb_haddr``,    the address phase decode into the registers
 ``ahb_htrans``, ``ahb_hwrite``, that hold it, and ``ahb_hwdata`` into the
 ``ahb_hsize``, ``ahb_hready``,  register written in the data phase
 ``ahb_hwdata``
 =============================== ==============================================
 
-The list holds for release 2.0 as well, and release 2.1 adds no input to it.
-The decode of ``IRQ_SET`` joins the address phase decode, and
+The same inputs stand in the list for release 2.0, in which
+``report_ready`` drove the enable of the report output registers, and
+release 2.1 adds no input to it. The decode of ``IRQ_SET`` joins the address phase decode, and
 ``STATUS.TONE_WAIT`` is taken from the tone writer's port registers, so
 ``tone_valid`` and ``tone_ready`` still reach no logic before a flip-flop.
 
@@ -120,6 +122,16 @@ Bits    Field
 
 Record word 1: the resource's average (32 bits, unsigned). An unsupported
 resource reports 0 in word 1 and peak 0.
+
+In release 3.0 the port registers of ``report_valid``, ``report_last`` and
+``report_data`` stand beside their east pins. ``report_ready`` is sampled
+in its own cycle and only selects, at each port register, between holding
+the word and taking the next one, which the block prepares a cycle ahead.
+Of the 813.8 ps clk period, 450 ps are left outside the block, for
+``report_ready`` before it reaches the port registers and for the outputs
+after them, counted from the mean clock arrival at the registers
+(integration notes, section Port timing). The transfer rules and the report
+format are those of release 2.0.
 
 Registers
 ---------

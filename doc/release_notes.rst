@@ -5,7 +5,9 @@ Greenockite-CLI is delivered as one flat hard block in ASAP7 in two
 outlines, the first revision (level ``greenockite``) and the second
 (``greenockite_b``), which gives up an east strip to the channel estimator.
 Release 2.0 is the signed-off release, and its levels are the ones to
-integrate. Release 3.0, a speed grade at 1,228.8 MHz, is in progress.
+integrate. Release 3.0, a speed grade at 1,228.8 MHz, has its RTL frozen and
+its layout built, and its closing run ``closing-11`` gave
+SIGNOFF OPEN on the two die-area goals alone.
 
 Release history
 ---------------
@@ -32,7 +34,8 @@ Release Commit                  Closing run            What it is               
                                 2baccce: the same      ``greenockite_eco``, ``greenockite_b_eco``);
                                 layouts)               OPEN on the ``frozen`` item ``layer/M1`` (tool
                                                        item); not signed off
-3.0     in progress             none yet               1,228.8 MHz speed grade; first step landed       none yet
+3.0     e43443d (RTL 47cab60)   ``closing-11``         1,228.8 MHz speed grade of both revisions;       ``git checkout e43443d && make signoff``
+                                                       SIGNOFF OPEN on the two die-area goals alone
 ======= ======================= ====================== ================================================ ========================================
 
 Each rebuild runs from a clean checkout of its commit with ``build/`` linked
@@ -271,8 +274,8 @@ stand in and are caught. A ninth planted fault, the ``TONE_WAIT`` clear one
 clk edge late, is not caught and is argued, not proved, to change nothing
 that a port shows.
 
-Release 3.0 (in progress)
--------------------------
+Release 3.0
+-----------
 
 Release 3.0 is a faster speed grade of the block, a full-layer revision of
 both outlines with clk at ten times the 122.88 MHz sample rate, 1,228.8 MHz
@@ -286,14 +289,16 @@ drop at most 3% per rail and a group period of at most 2,700 cycles, which
 the testbench holds to 1,910. The neighbours' delays at the ports come from
 their own logic, so the port budgets do not scale with the period.
 
-The release goes in two steps. The first step moves the base and the
-testbench to the new clock and measures where timing fails, and it holds no
-RTL change for timing. RTL timing changes, the RTL freeze, the outline,
-layout and sign-off follow in the second step, once the first step's
-testbench is frozen.
+The release went in two steps. The first moved the base and the testbench
+to the new clock and measured where timing failed, with no RTL change for
+timing. The second made the RTL timing changes and the flow changes, froze
+the RTL, derived the outline and built and signed off the layout, with the
+first step's testbench locked.
 
-The first step has landed. It carries the specification's limits for
-release 3.0:
+First step
+~~~~~~~~~~
+
+The first step carries the specification's limits for release 3.0:
 
 ============================ ============================ =============================
 Limit                        Release 2.0                  Release 3.0
@@ -306,8 +311,9 @@ drop basis per macro         2.5 mW (256x128), 1.0 mW     2.78 mW (256x128), 1.1
                                                           scaled by 10/9 with the clock
 workload power goal          ``power_mw - 55.5``, at most ``power_mw - 61.71``, at most
                              50 mW                        50 mW, both configurations
-die area goals               78,216 and 71,209 um2        release 2.0's until release
-                                                          3.0's RTL freeze
+die area goals               78,216 and 71,209 um2        release 2.0's, until the
+                                                          limits take release 3.0's
+                                                          outline
 ============================ ============================ =============================
 
 The constraints time clk at 813.8 ps in functional mode, and every
@@ -335,17 +341,17 @@ repeats those two sweeps at 904.2 ps with their original checks
 (Verification, The ratio of the two clocks). The sign-off run ``func-3-0``
 at 813.8 ps gave bench 16 of 16 with ``bench_group_cycles`` 1,892, coverage
 98.7% of lines and 98.0% of branches, mutants 28 of 30 and 19 of 20, and the
-eight planted faults caught. The testbench stands as this step leaves it for
-the timing work of the second step.
+eight planted faults caught. The testbench was locked as this step left it,
+and the second step did not change it.
 
 ``make ci`` runs the model self-tests, synthesis through global placement,
 the equivalence of that netlist with the RTL, the early sign-off of both
 levels, the floorplan check and one sign-off run (``signoff run
 signoff/greenockite.toml --only lock,design,bench,coverage,mutants``).
 ``make signoff`` builds both revisions to GDS and views, signs off both
-levels, proves the two revisions equal and runs the project checks. It is
-not expected to pass in this step, because timing at 813.8 ps fails until
-the second step.
+levels, proves the two revisions equal and runs the project checks. It was
+not expected to pass after the first step, because timing at 813.8 ps
+failed until the RTL timing changes of the second.
 
 The trial ``trial-3-0`` synthesized and placed this step's RTL at 813.8 ps
 (`runs/trial-3-0.rst <../runs/trial-3-0.rst>`_). Synthesis gives 53,057
@@ -357,3 +363,237 @@ each family's planned RTL fix and its cost, 7 group cycles at most against
 the 18 that the testbench's bound of 1,910 leaves. The first floorplan's
 die areas, 78,420 and 71,418 um2, exceed release 2.0's outline, which the
 limits still hold, so both die-area goals are listed as pending.
+
+RTL timing changes
+~~~~~~~~~~~~~~~~~~
+
+The second step fixed the trial's failing paths in the RTL (commits abd90d9
+and 47cab60), family by family, each at a cost of 0 cycles. The group period
+stays at 1,892 cycles, as in release 2.0. The run record ``timing-3-0``
+gives each family's worst slack and endpoint count before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Change
+   * - Tone writer into the address pins of the tone banks
+     - A copy of the write enable, half select and address for each of the
+       16 tone banks (``wr_en``, ``wr_half`` and ``wr_addr`` between
+       ``tone_writer`` and ``tone_buffer``), loaded in the same cycle from
+       the same sources. The 160 flip-flops stay apart, because synthesis
+       joins no equal registers.
+   * - Transform read select
+     - ``read_second`` has one copy for each 32-bit quarter of the read
+       register (4 flip-flops).
+   * - Search power sum
+     - The two byte squares of each part of a tap (real or imaginary) stand
+       side by side in one word, with the part's signed cross term shifted
+       into place, so that a tap's power is one sum of four words with a
+       single carry chain in place of two chained sums. No register is
+       added.
+   * - Sequencer
+     - The second half's first tone (``first_tone_sum``) is summed while the
+       group's fields load and taken in the next cycle, in which the old
+       design formed the sum. The group gap counter's saturation flag
+       (``group_gap_full``) is set one count ahead.
+   * - ``report_ready`` into the report port
+     - ``report_tx`` holds the two words that follow the one on offer as
+       prepared entries and advances them one cycle after an acceptance,
+       from a registered copy of it (``accepted_last``). At each of the 34
+       port registers (``report_valid``, ``report_last``,
+       ``report_data[31:0]``) ``report_ready`` only selects between holding
+       and the prepared word. The stream's rules at the port are unchanged.
+   * - Not changed
+     - The Zadoff-Chu phase loop, whose slack at global placement moves
+       within the spread of the placer and closes at repair; the twiddle and
+       transpose register stages (5 cycles each), since both families pass
+       from detailed placement on; the macro clock-gate enables, at worst
+       +126.1 ps (first revision) and +95.7 ps (second) after the clock tree.
+
+A register stage between the squares and the power sum was tried first and
+not kept. It delayed the end of each slot's search by one clk cycle, and
+with it the next slot's UNSUPPORTED event. The locked testbench's
+``IRQ_SET`` sweep then missed its case at the event's edge, and the ``ahb``
+run failed at 813.8 ps. The single carry chain removes the same cause, two
+carry chains in one cycle, with no added latency. The sweep's dependence on
+the clocks' phase is listed as a weakness of the testbench (Verification,
+Known weaknesses).
+
+Flow changes
+~~~~~~~~~~~~
+
+Commit 0c3cd49 changes the flow:
+
+- The floorplan puts a placement blockage over every part of the core that
+  holds no row (26 blockages over the macro rows, their halos and the pin
+  channels).
+- Detailed placement legalizes the global placement before repair. Global
+  placement leaves cells over the macros, up to about 90 um from the nearest
+  row (1,039 cells inside the blockages of the first revision, 506 of them
+  timing buffers), so repair now builds on legal sites, and the
+  legalization after it moves none of its buffers. In the trial, whose flow
+  repaired first, buffers on the tone-bank nets were legalized up to 83 um
+  away after repair.
+- The report stream's 34 output registers are fixed beside their east pins,
+  each with room for a scan flip-flop up to SDFHx4, and ``report_ready``
+  reaches them through a buffer tree of its own. Flip-flops keep their
+  sites through the scan swap.
+- ``make macro-gate-enables`` reports the setup slack at each macro clock
+  gate's enable after the clock tree (Project checks, Macro clock gates).
+
+Run ``timing-3-0`` built both revisions with the frozen RTL and this flow,
+the flow of the closing run. Its own figures at the slow corner:
+
+=============================== ================ ================
+Stage                           First revision   Second revision
+=============================== ================ ================
+global placement (ideal clocks) -37.8 ps (44)    -24.9 ps (8)
+detailed placement              +30.7 ps         +23.1 ps
+clock tree                      +3.4 ps          +15.0 ps
+global route                    +19.3 ps         +23.3 ps
+detailed route and final        +18.5 ps         +28.6 ps
+=============================== ================ ================
+
+Hold after the ECO stage was +28.6, +19.4 and +10.7 ps (slow, typical,
+fast) in the first revision and +30.7, +19.1 and +12.3 ps in the second.
+The flow's clk insertion at the slow corner reached 279.2 ps (first
+revision) and 285.4 ps (second) at the final stage. Global routing had no overflow, and detailed routing left
+no violation. The ``report_ready`` path from the pin to a port register
+took 197.7 ps at detailed placement with ideal clocks, with slack of +116.1
+and +118.9 ps. Both revisions meet the freeze's bar of -41 ps at global
+placement, but not the aim of no failing endpoint there, which the power
+family (5 and 2 endpoints), the phase loop (1, first revision) and the
+descrambler (1, second revision) miss before repair.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 47cab60. A later RTL change needs a reason from
+a report or a failing test. The freeze run ``freeze-3-0`` (``signoff run
+signoff/greenockite.toml --only lock,design,bench,coverage,mutants,faults``
+on a clean clone of that commit) gave bench 16 of 16 at 813.8 ps with
+``bench_group_cycles`` 1,892, coverage of 98.9% of lines and 98.1% of
+branches, mutants 28 of 30 and 19 of 20 with the three survivors of release
+2.0, and the eight planted faults caught.
+
+Synthesis at LANES = 2 gives 53,589 standard cells (12,879 flip-flops, 135
+clock gates) and 24 macros, with 9,181.4 um2 of standard cells in the
+scan-inserted netlist (release 2.0: 52,025 cells and 8,962.5 um2) and 11.4%
+SLVT cells. The outline is derived from that netlist by the specification's
+rule:
+
+=================== ========================= ========================= ==========
+Revision            Core                      Die                       Die area
+=================== ========================= ========================= ==========
+first, 50.97%       329.076 x 235.170 um      331.236 x 237.330 um      78,612 um2
+second, 56.00%      299.538 x 235.170 um      301.698 x 237.330 um      71,602 um2
+=================== ========================= ========================= ==========
+
+The second revision keeps the first one's core height. North, south and
+west pins stand on the same coordinates in both revisions, as
+``check-pins`` requires. Both die-area goals stay in ``signoff/pending``,
+because the limits still hold release 2.0's 78,216 and 71,209 um2 and take
+release 3.0's outline only after this step.
+
+Closing run
+~~~~~~~~~~~
+
+The closing run ``closing-11`` is one ``make signoff SIGNOFF_FLAGS=--record``
+in a fresh clone of commit e43443d, with ``build/`` linked to an empty
+folder. The release runs ``release-9`` and the further DRC draws followed
+in the same clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Level
+     - ``make signoff`` (``closing-11``)
+     - ``signoff run --release`` (``release-9``)
+   * - ``greenockite``
+     - SIGNOFF OPEN, 28 passed, open: goals (``die_area_um2``)
+     - SIGNOFF FAIL on goals (``die_area_um2``) alone, 29 passed, ``record`` 17 of 17
+   * - ``greenockite_b``
+     - SIGNOFF OPEN, 28 passed, open: goals (``die_area_um2``)
+     - SIGNOFF FAIL on goals (``die_area_um2``) alone, 29 passed, ``record`` 17 of 17
+   * - revisions
+     - EQUIVALENT (mode strict)
+     -
+   * - project checks
+     - PASS
+     -
+   * - further DRC draws
+     -
+     - [[closing-11: further DRC draws and verdicts]]
+   * - ``make signoff``
+     - OPEN on the two die-area goals alone
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Release 3.0 figure
+     - Target
+     - First revision
+     - Second revision
+   * - setup, slow corner, func (clk 813.8 ps)
+     - no negative slack
+     - +25.5 ps
+     - +37.5 ps
+   * - hold, every corner and mode
+     - no negative slack
+     - +9.3 ps
+     - +12.2 ps
+   * - setup, slow corner, shift
+     - no negative slack
+     - +241.9 ps
+     - +223.5 ps
+   * - clk insertion delay, slow corner
+     - at most 350 ps
+     - 279.2 ps
+     - 285.4 ps
+   * - SLVT share
+     - at most 25% of cells
+     - 11.48%
+     - 13.11%
+   * - utilization of the scan-inserted netlist
+     - 51% / 56%
+     - 50.97%
+     - 56.00%
+   * - die area (goal ``die_area_um2``, pending)
+     - release 2.0's 78,216 / 71,209 um2
+     - 78,612 um2 (pending)
+     - 71,602 um2 (pending)
+   * - workload power, without the basis
+     - at most 50 mW
+     - 32.87 mW
+     - 32.92 mW
+   * - static drop, basis of 61.71 mW
+     - at most 3% per rail
+     - 1.01%, 0.86%
+     - 1.62%, 1.33%
+   * - DRC, router markers
+     - none
+     - 0, 0
+     - 0, 0
+   * - LVS
+     - pass
+     - pass
+     - pass
+   * - gate-level runs (``gatesim``)
+     - every run passes
+     - 24 of 24
+     - 24 of 24
+
+Open in release 3.0:
+
+- Both die-area goals stand in ``signoff/pending`` with release 3.0's
+  outline, 78,612 and 71,602 um2 against release 2.0's 78,216 and
+  71,209 um2, until the limits take that outline.
+- The ``ahb`` run's ``IRQ_SET`` sweep reaches the UNSUPPORTED event's edge by
+  the phase of the two clocks, so an RTL change that moves the end of a
+  slot's search can make it miss. The testbench is locked, and the weakness
+  is listed with the others in Verification (Known weaknesses).

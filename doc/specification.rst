@@ -25,20 +25,6 @@ the resource's Zadoff-Chu sequence, the repeated periods are branches, repeated
 symbols and occasions, and the noise that remains is measured on taps that
 carry no signal and subtracted.
 
-The RTL of release 2.0 was frozen at commit 42d1b5f. The die areas as built
-from it are 78,216 um2 (330.3 x 236.8 um) for the first revision and 71,209
-um2 (300.7 x 236.8 um) for the second. Release 1.0.1, built from the RTL
-frozen at commit 77a5668, had 78,114 um2 (330.3 x 236.5 um) and 71,179 um2
-(300.9 x 236.5 um). The sign-off limits hold release 2.0's die areas as
-goals until release 3.0's outline is derived at its RTL freeze.
-
-Release 2.1 is a metal-only change on the layouts of release 2.0. It adds the
-write-only register ``IRQ_SET``, through which firmware raises each interrupt
-without traffic, and the ``STATUS`` bit ``TONE_WAIT``, which tells the FFT's
-integrators whether the tone stream was ever held. Both are specified in the
-interface specification, and neither adds a clock-domain crossing. Release
-3.0 carries both in its RTL.
-
 Terms
 -----
 
@@ -234,6 +220,14 @@ Tap power and profiles
 
 The power of a tap ``(vr, vi)`` is ``p = (vr*vr + vi*vi) >> 4`` (28 bits,
 since both parts at -32,768 give exactly 2^27).
+
+The search splits each part into a signed high and an unsigned low byte.
+The squares of the two bytes lie side by side in one word and the signed
+cross term, shifted into place, in another, so the power of a tap is one
+sum of four words with a single carry chain, taken modulo 2^32 (the true sum
+lies between 0 and 2^31). No register stands between the squares and the
+sum.
+
 Each resource ``r`` of the set with cyclic shift ``n_cs`` owns the window of
 ``W`` taps ``t = (A_r + e) mod N``, ``e`` = 0 to ``W-1``, where::
 
@@ -287,6 +281,26 @@ its average unchanged (0 before its first occasion) and leaves it unchanged. Eve
 posts one report (format in the interface specification), with the records in
 shadow order, unsupported resources included.
 
+Report unit
+~~~~~~~~~~~
+
+The report unit sends the search's header and records as the report of the
+interface specification, one word per transfer. Its 34 port registers
+(``report_valid``, ``report_last`` and ``report_data[31:0]``) hold the word
+on offer, and two prepared entries hold the two words that follow it. The
+entries advance one cycle after an acceptance, from a registered copy of
+the acceptance (``accepted_last``), and never from ``report_ready`` in its
+own cycle. ``report_ready`` is therefore the last select at each port
+register, between holding its value and taking the prepared word. While no
+word is offered the port registers hold the header of the waiting report,
+which is offered once the engine is active. The floorplan places the port
+registers beside their east pins (integration notes, section Pins).
+
+The stream's rules are those of release 2.0. A report is dropped only
+before its header is offered, when the engine is disabled. The REPORT event
+follows the acceptance of the last word at the port, and ``report_done``
+and ``rep_taken`` are set one cycle after that acceptance.
+
 Number ranges
 ~~~~~~~~~~~~~
 
@@ -318,7 +332,8 @@ Unit                Module                Clock  Contents
 =================== ===================== ====== =============================
 tone writer         ``tone_writer``       clk    input skid buffer, staging
                                                  words, symbol close and half
-                                                 swap
+                                                 swap, a write port copy per
+                                                 bank
 tone buffer         ``tone_buffer``       clk    16 macros, 16-way read select
 sequencer           ``group_sequencer``   clk    table macro, shadow, sets,
                                                  prime search and divider,
@@ -333,7 +348,8 @@ transform           ``ifft_r4``           clk    working buffers, twiddle
 search              ``search``            clk    tap power, profile macros,
                                                  noise, span search, divider,
                                                  averages
-report              ``report_tx``         clk    report stream
+report              ``report_tx``         clk    report stream, two prepared
+                                                 words, port registers
 register file       ``ahb_regs``          hclk   AHB-Lite slave, registers,
                                                  IRQ
 crossings           ``cdc_handshake``,           request and acknowledge,
@@ -391,9 +407,9 @@ Tone writer to tone buffer and sequencer:
 =========================== === ==============================================
 Signal                      Dir Meaning
 =========================== === ==============================================
-``wr_en[7:0]``               o  write macro ``m`` of the filling half
-``wr_half``                  o  the filling half
-``wr_addr[7:0]``             o  word index
+``wr_en[15:0]``              o  write pulse, one copy per tone bank
+``wr_half[15:0]``            o  the filling half, one copy per bank
+``wr_addr[15:0][7:0]``       o  word index, one copy per bank
 ``wr_data[8][127:0]``        o  one word per macro
 ``sym_closed``               o  pulse: the filling half closed, with
                                 ``sym_number[3:0]`` and ``sym_slot_start``
@@ -402,6 +418,13 @@ Signal                      Dir Meaning
                                 done with its half
 ``tone_wait``                o  level, ``STATUS.TONE_WAIT`` (release 2.1)
 =========================== === ==============================================
+
+The writer loads the 16 copies of ``wr_en``, ``wr_half`` and ``wr_addr``
+in the same cycle from the same sources, so that each bank's pins are
+driven from registers of its own and no register drives all 16 banks. Bank
+``i`` is written when its ``wr_en`` copy is set and its ``wr_half`` copy
+names its half (``i div 8``). Synthesis joins no equal registers, so the 160
+flip-flops stay apart.
 
 ``tone_wait`` is taken from the writer's port registers, so that every port
 input still goes first to a flip-flop. It is set one cycle behind the port,
@@ -445,7 +468,10 @@ only when the search is not reading the buffer that stage 0 writes.
 
 Search read port into ``u_ifft``: ``sr_en``, ``sr_buffer``, ``sr_addr[7:0]``
 in, ``sr_data[127:0]`` out exactly 2 cycles after ``sr_en`` (macro, then a
-register).
+register). The read register, shared with the transform, takes each 32-bit
+quarter from one of the two working buffers through its own copy of the
+buffer select (``read_second[3:0]``), and the four copies load in the same
+cycle.
 
 Sequencer to search, per group:
 
@@ -526,14 +552,16 @@ transform, 5 stages                     5 x 276   a stage drains before the
                                                   next reads
 accumulate into the profiles            512       overlaps the next descramble
 group start                             40        overlaps the transform
-period                                  about
-                                        1,910
+period                                  1,892     measured at 813.8 ps
 ======================================= ========= ===========================
 
-The target is 2,700 cycles; 14 groups then take 37,800 cycles, within the
-4,384 samples at 122.88 MHz of a normal 30 kHz symbol, which are 43,840 clk
-cycles at 1,228.8 MHz (39,456 at release 2.0's 1,105.92 MHz). The
-sequencer measures the longest interval between consecutive group
+The steps add up to about 1,910 cycles, which the testbench takes as its
+bound on the measured period. The locked testbench measures 1,892 cycles
+at 813.8 ps (run ``freeze-3-0``), as in release 2.0, because release 3.0's
+timing changes add no cycle. The target is 2,700 cycles; 14 groups then
+take 37,800 cycles, within the 4,384 samples at 122.88 MHz of a normal 30
+kHz symbol, which are 43,840 clk cycles at 1,228.8 MHz (39,456 at release
+2.0's 1,105.92 MHz). The sequencer measures the longest interval between consecutive group
 completions in ``PERF``, and the testbench reports it as ``group_cycles``.
 
 Clocks, resets and modes
@@ -602,3 +630,52 @@ Floorplan and clocking
 
 The floorplan, power grid and clock tree are described in the integration
 notes.
+
+Releases
+--------
+
+The RTL of release 1.0.1 was frozen at commit 77a5668, and its die areas
+were 78,114 um2 (330.3 x 236.5 um) for the first revision and 71,179 um2
+(300.9 x 236.5 um) for the second. The RTL of release 2.0 was frozen at
+commit 42d1b5f, and the die areas as built from it are 78,216 um2 (330.3 x
+236.8 um) and 71,209 um2 (300.7 x 236.8 um).
+
+Release 2.1 is a metal-only change on the layouts of release 2.0. It adds the
+write-only register ``IRQ_SET``, through which firmware raises each interrupt
+without traffic, and the ``STATUS`` bit ``TONE_WAIT``, which tells the FFT's
+integrators whether the tone stream was ever held. Both are specified in the
+interface specification, and neither adds a clock-domain crossing. Release
+3.0 carries both in its RTL.
+
+Release 3.0 is the 1,228.8 MHz speed grade of both revisions. Its RTL was
+frozen at commit 47cab60 (run ``freeze-3-0``), after its timing changes:
+the tone writer's per-bank copies, the transform's per-quarter read
+selects, the four-word power sum, the report unit's prepared words, and in
+the sequencer the second half's first tone summed while the group's fields
+load and the group gap's saturation flag set one count ahead.
+At ``LANES = 2`` the frozen RTL gives 53,589 standard cells (12,879
+flip-flops and 135 clock gates) and 24 macros, with 9,181.4 um2 of standard-cell area in the
+scan-inserted netlist (release 2.0: 52,025 cells and 8,962.5 um2). The testbench, locked since
+the release's first step, passes 16 of 16 runs at 813.8 ps with a group
+period of 1,892 cycles. Coverage is 98.9% of lines (1,665 of 1,684) and
+98.1% of branches (742 of 756). The two mutant draws give 28 of 30 and 19
+of 20 killed, with the same three survivors as release 2.0, and the eight
+planted faults are all caught.
+
+At the freeze the outline was derived from the scan-inserted netlist by
+the outline rule, 51% at a core aspect of 1.4:1 for the first revision and
+56% at the first revision's core height for the second:
+
+=========== ======================== ========================
+Quantity    First revision           Second revision
+=========== ======================== ========================
+utilization 50.97%                   56.00%
+core        329.076 x 235.170 um     299.538 x 235.170 um
+die         331.236 x 237.330 um     301.698 x 237.330 um
+die area    78,612 um2               71,602 um2
+=========== ======================== ========================
+
+The sign-off limits still hold release 2.0's die areas, so both die-area
+goals stay listed as pending until the limits take release 3.0's outline.
+A change to the RTL after the freeze needs a reason from a report or a
+failing test.

@@ -484,15 +484,70 @@ In ``func-3-0`` coverage reached 98.7% of lines (1,651 of 1,672) and 98.0%
 of branches (735 of 750). The mutant draw caught 28 of 30 over all modules
 (bar 26) and 19 of 20 in control logic (bar 14), with the three survivors of
 release 2.0 (section Survivors without a difference at the ports). The four
-four-state runs and the gate-level runs were not made at 813.8 ps.
+four-state runs were not made at 813.8 ps, and the gate-level runs at that
+period are those of the closing run (section The RTL freeze of release 3.0).
 
 The placement rests on the interface's handshake timing, and the bench
 checks the result of each placement rather than trusting it: a read that
 lands elsewhere is judged by its own logged edges. The second pass runs at a
-fixed 904.2 ps rather than a period derived from the ratio rule, and the
-``IRQ_SET`` sweep against the UNSUPPORTED event was left as it was; it
-reaches its cases at 813.8 and 904.2 ps (4, 2 and 4 writes before, at and
-after the event's edge at 813.8 ps) but not at every period between.
+fixed 904.2 ps rather than a period derived from the ratio rule. The
+``IRQ_SET`` sweep against the UNSUPPORTED event was left as it was. It
+reaches its cases at 813.8 and 904.2 ps with the frozen RTL, but not at
+every period between, and whether it reaches them depends on the RTL as well
+(section Known weaknesses).
+
+The RTL freeze of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench was locked as it stood after run ``func-3-0`` and was not
+edited for the RTL timing changes of release 3.0. The RTL was frozen at
+commit 47cab60, and run ``freeze-3-0`` (``signoff run
+signoff/greenockite.toml --only lock,design,bench,coverage,mutants,faults``
+on a clean clone of that commit) judged it at 813.8 ps:
+
+=============== ==============================================================
+Item            ``freeze-3-0``
+=============== ==============================================================
+bench           16 of 16, ``bench_group_cycles`` 1,892 (bound 1,910)
+coverage        98.9% of lines (1,665 of 1,684) and 98.1% of branches (742
+                of 756)
+mutants         28 of 30 over all modules (bar 26) and 19 of 20 in control
+                logic (bar 14), with the three survivors of release 2.0
+faults          the eight planted faults caught, 8 of 8
+=============== ==============================================================
+
+The RTL diff of release 3.0 was read against the survivors' arguments
+(section Survivors without a difference at the ports), and it leaves the
+logic they rest on as it was.
+
+The report port's new structure (``report_tx`` with two prepared words, and
+``report_ready`` selecting between holding and the prepared word at each
+port register) has no test of its own, since the testbench is locked. The
+report monitor's existing checks judge it in every run: each accepted word
+against the expected one, the framing, valid, data and last held until the
+transfer, and the outputs at 0 in reset. Five runs stall the report stream
+at random:
+
+================================================ ====================
+Run                                              ``+report_stall``
+================================================ ====================
+``combs``, ``+seed=2``                           30%
+``sizes``, ``+seed=4``                           30%
+``overdrive``, ``+seed=6``                       40%
+``edges``, ``+seed=5``                           50%
+``table``, ``+seed=3``                           85%
+================================================ ====================
+
+In the other seven runs ``report_ready`` is 1 except where a directed test
+holds it low. The ``resets`` run holds a report on offer through a reset of
+either domain, and the ``ahb`` run holds the last word of each report of the
+``IRQ.REPORT`` clear sweep before it takes it. Every run passed in
+``freeze-3-0``.
+
+The closing run ``closing-11`` runs the twelve runs on each level's
+synthesized and final netlists, with no delays, from three random starts
+and from all ones (sign-off check ``gatesim``):
+PASS on both levels, 24 of 24 items each (the twelve runs on the synthesized and on the final netlist, from three random starts and from all ones).
 
 Review findings
 ~~~~~~~~~~~~~~~
@@ -1080,7 +1135,8 @@ with the first errors above. In release 3.0 the run ``func-3-0``, on ``rtl/`` at
 813.8 ps with the testbench of section The ratio of the two clocks, gave
 ``PASS faults 8 of 8 items passed`` with the same first errors, but for
 ``irq_set_drops_event`` at step 4 of the sweep and
-``tone_wait_kept_at_enable`` in the set sweep's undisturbed slot. The ninth
+``tone_wait_kept_at_enable`` in the set sweep's undisturbed slot. The
+freeze run ``freeze-3-0`` on the frozen RTL caught all eight again. The ninth
 fault was not tried again at 813.8 ps. The closing run ``closing-10`` (commit 624f872) and its
 release run ``release-8`` of ``greenockite_eco`` gave ``PASS faults 8 of 8
 items passed`` as well.
@@ -1316,3 +1372,46 @@ clk cycles above the 1,892 that the design gives, so a change that lengthens
 a 1,024-point group by more than that fails the workload run even within the
 target of 2,700. The four-state and gate-level runs were not made with the
 added tests.
+
+Known weaknesses
+----------------
+
+The testbench has these known weaknesses. None of them is fixed in release
+3.0, whose testbench is locked.
+
+- The ``ahb`` run's ``IRQ_SET`` sweep against the UNSUPPORTED event reaches
+  the event's edge by the phase of the two clocks, not by design. It takes
+  its reference from one slot and aims writes at offsets of -2 to +2 hclk
+  cycles around it, but the event's hclk edge lies 68 or 69 hclk cycles after
+  the sweep's anchor, by the phase of clk and hclk in each slot. Whether a
+  write aimed at offset 0 lands on the edge is therefore a matter of phase.
+  With a register stage between the search's squares and its power sum
+  (tried in release 3.0 and not kept), the event came one clk cycle later,
+  both writes aimed at the edge fell on slots with the earlier edge, and the
+  sweep counted 4 writes before the edge, 0 at it and 6 after, so the
+  ``ahb`` run failed at 813.8 ps. Each step's anchor, target and ``irq`` edge
+  were printed by a diagnostic copy of the testbench, which was not
+  committed. With the frozen RTL the sweep counts 4, 2 and 4 at 813.8 ps (the
+  ``ahb`` run's log in ``freeze-3-0`` and ``closing-11``) and 3, 2 and 5 at
+  904.2 ps (a run of the same testbench with ``+period_ns=0.9042`` outside
+  the sign-off). Any RTL change
+  that moves the end of a slot's search can make it miss again.
+- Two cases of the ``ahb`` run's sweeps, a read delayed by the slot-start
+  copy and a pipelined read that meets a busy handshake, cannot occur at
+  813.8 ps and are checked only in the run's second pass at 904.2 ps
+  (section The ratio of the two clocks).
+- The report port of release 3.0 has no test of its own and is judged by
+  the report checks that the testbench already had (section The RTL freeze
+  of release 3.0).
+- The three survivors of the sign-off's mutant draw and the three of the
+  review draw are argued equivalent by hand from the RTL and not proved
+  (sections Survivors without a difference at the ports
+  and Survivors of the review draw without a difference at the ports).
+- The ninth planted fault, ``tone_wait_clear_late``, is not caught, and is
+  argued, not proved, to change nothing at the ports (section Faults planted
+  under the sign-off).
+- The hand-written mutant of the OVERFLOW toggle without reset survives the
+  two-state runs (section Mutants of the interrupt logic).
+- The third-edge latency of OVERFLOW that the interface specification gives
+  is not measured, only its equality with UNSUPPORTED (section Runs).
+- The four-state runs were not made at 813.8 ps.

@@ -55,9 +55,11 @@ positive. First revision (``greenockite``) and second (``greenockite_b``).
      - GP -20.7 ps (10), second revision -45.5 ps (10); DP +50.1 ps
      - GP -32.5 ps (5 failing), second revision -24.9 ps (2); DP +47.2 ps,
        second revision +31.1 ps
-     - The two taps' power is one sum of four words (each tap's two squares
-       side by side, and its shifted cross term), so that one carry chain
-       takes the place of two; 0 cycles, no register. See "The register
+     - A tap's power is one sum of four words (for its real and its
+       imaginary part, the two byte squares side by side in one word and
+       the shifted cross term in another), so that one carry chain takes
+       the place of two; 0 cycles, no register. The comment in the RTL
+       calls each part a tap. See "The register
        stage that was not kept" below.
    * - 4. Zadoff-Chu phase recursion (``u_phase``)
      - GP +10.4 ps, second revision -28.7 ps (12); DP +39.0 ps

@@ -7,40 +7,42 @@ base sequence, transforms the product into a delay profile with a
 memory-based radix-4 inverse transform, and reports per slot the power in
 each resource's delay window, less the noise floor and averaged over
 occasions. It is one flat block in ASAP7 with 24 SRAM macros and about
-52,000 standard cells, built at 1,105.92 MHz in release 2.0, the signed-off
-release. Release 3.0, a speed grade at 1,228.8 MHz, is in progress. The
-block is delivered in two outlines: the first revision (`greenockite`) and
-the second (`greenockite_b`), which gives up an east strip to the channel
-estimator.
+54,000 standard cells. Release 3.0, the 1,228.8 MHz speed grade (`clk` at
+813.8 ps), is laid out and passes every sign-off check but its two die-area
+goals; release 2.0 at 1,105.92 MHz is the signed-off release. The block is delivered in two outlines: the
+first revision (`greenockite`) and the second (`greenockite_b`), which gives
+up an east strip to the channel estimator.
 
-<img src="doc/images/greenockite_floorplan.png" alt="floorplan of the first revision of release 2.0" width="420">
+<img src="doc/images/greenockite_floorplan.png" alt="floorplan of the first revision of release 3.0" width="420">
 
 ## Targets and results
 
-The figures are those of release 2.0, from its closing run `closing-8`
-(commit a771786; figures also in `runs/signoff.csv`, written by its
-`--record`, and equal to `closing-7`'s).
+The figures are those of release 3.0, from its closing run `closing-11`
+(commit e43443d, RTL frozen at 47cab60; figures also in `runs/signoff.csv`,
+written by its `--record`), unless a row names another run.
 
 | Target | Limit | First revision | Second revision | Source |
 |---|---|---|---|---|
 | group period (`bench_group_cycles`) | at most 2,700 cycles | 1,892 | same RTL | sign-off bench |
-| standard cells | about 50,000 | 52,025 synthesized, LANES = 2 | same netlist | sign-off |
+| standard cells | about 50,000 | 53,589 synthesized, LANES = 2 | same netlist | sign-off |
 | macros | 24 | 24, each on its own clock gate | 24, each on its own clock gate | sign-off, `check-macro-clock` |
-| outline (goal `die_area_um2`) | 1.4:1, wider than tall; at most 78,216 / 71,209 um2 | core 328.2 x 234.6 um, die 78,216 um2 | core 298.6 x 234.6 um, die 71,209 um2 | sign-off |
-| utilization of the scan-inserted netlist | 51% / 56% | 50.95% | 56.00% | project checks |
-| setup, SS, func (clk 904.2 ps) | no negative slack | +33.3 ps | +40.1 ps | sign-off |
-| hold, all corners and modes | no negative slack | +11.4 ps | +11.9 ps | sign-off |
-| setup, SS, shift | no negative slack | +261.4 ps | +215.8 ps | sign-off |
-| clk insertion delay, SS, macros behind their gates | at most 350 ps | 285.5 ps | 279.0 ps | project checks |
-| SLVT share | at most 25% of cells | 7.91% | 10.37% | project checks |
-| workload power, without the basis | at most 50 mW | 29.14 mW (macros 10.31 mW) | 29.31 mW (macros 10.31 mW) | sign-off `power` less the basis (goal `workload_power_mw`) |
-| static IR drop, Liberty power plus the basis of 55.5 mW | at most 3% per rail | 0.90% (VDD), 0.78% (VSS) | 0.99% (VDD), 0.86% (VSS) | sign-off `ir` |
+| outline (goal `die_area_um2`) | 1.4:1, wider than tall; the limits hold release 2.0's 78,216 / 71,209 um2 | core 329.1 x 235.2 um, die 78,612 um2 (pending) | core 299.5 x 235.2 um, die 71,602 um2 (pending) | sign-off |
+| utilization of the scan-inserted netlist | 51% / 56% | 50.97% | 56.00% | project checks |
+| setup, SS, func (clk 813.8 ps) | no negative slack | +25.5 ps | +37.5 ps | sign-off |
+| `report_ready` into the port registers, SS | no negative slack | +47.9 ps | +37.5 ps | sign-off timing |
+| hold, all corners and modes | no negative slack | +9.3 ps | +12.2 ps | sign-off |
+| setup, SS, shift | no negative slack | +241.9 ps | +223.5 ps | sign-off |
+| clk insertion delay, SS, macros behind their gates | at most 350 ps | 279.2 ps | 285.4 ps | project checks |
+| SLVT share | at most 25% of cells | 11.48% | 13.11% | project checks |
+| workload power, without the basis | at most 50 mW | 32.87 mW | 32.92 mW | sign-off `power` less the basis (goal `workload_power_mw`) |
+| static IR drop, Liberty power plus the basis of 61.71 mW | at most 3% per rail | 1.01% (VDD), 0.86% (VSS) | 1.62% (VDD), 1.33% (VSS) | sign-off `ir` |
 | DRC, router markers | none | 0, 0 | 0, 0 | sign-off |
 | LVS | pass | pass | pass | sign-off |
+| gate-level simulation | every run passes | 24 of 24 | 24 of 24 | sign-off `gatesim` |
 | mutants | 85% of 30, 70% of 20 | 93.3%, 95% | same RTL | sign-off |
-| coverage, lines and branches | 90% | 98.7%, 98.0% | same RTL | sign-off |
+| coverage, lines and branches | 90% | 98.9%, 98.1% | same RTL | sign-off |
 | second revision equal to the first | proved | | EQUIVALENT (strict) | `make revision-equivalence` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (`--release` too) | SIGNOFF PASS (`--release` too) | sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN on `die_area_um2` alone | SIGNOFF OPEN on `die_area_um2` alone | sign-off |
 
 ## Status
 
@@ -48,39 +50,29 @@ Closed:
 
 - Release 2.0 is signed off at commit a771786 (`closing-8`): both levels
   SIGNOFF PASS, the revisions equivalent and every project check passed.
-- Release 2.1 (commit 624f872, `closing-10`) is not signed off. Every check
-  passes but one tool item, the sign-off's `frozen` item `layer/M1`.
-- The first step of release 3.0 has landed. The base RTL and testbench carry
-  release 2.1's `IRQ_SET` and `STATUS.TONE_WAIT`, and the limits and
-  constraints are those of 1,228.8 MHz (clk 813.8 ps). The testbench places
-  its timing sweeps from the two clock periods and passes 16 of 16 at
-  813.8 ps, with coverage of 98.7% of lines and 98.0% of branches, mutants
-  28 of 30 and 19 of 20 and the eight planted faults caught (sign-off run
-  `func-3-0`); it stands as it is for the second step. Two of its cases, a
-  read delayed by the slot-start copy and a read that meets a busy
-  handshake, cannot occur at 813.8 ps and are reached in a second pass of
-  the `ahb` run at 904.2 ps ([verification](doc/verification.rst)).
+- Release 3.0's second step: the RTL timing changes at 813.8 ps (no cycle
+  added; [runs/timing-3-0.rst](runs/timing-3-0.rst)), the RTL freeze at
+  commit 47cab60 (`freeze-3-0`: bench 16 of 16, coverage 98.9%/98.1%,
+  mutants 28 of 30 and 19 of 20, faults 8 of 8), the outline derived from the
+  frozen netlist, both revisions laid out, and the closing run `closing-11`
+  ([runs/closing-11.rst](runs/closing-11.rst)) with both levels SIGNOFF OPEN on their `die_area_um2` goals alone, the revisions equivalent and every project check passed.
 
 Open:
 
-- Release 3.0 at 1,228.8 MHz. The RTL timing changes, the RTL freeze, the
-  outline, layout and sign-off follow in its second step.
-- The die area goals hold release 2.0's outline until release 3.0's outline
-  is derived at its RTL freeze. Both stand in `signoff/pending` with the
-  first floorplan's 78,420 and 71,418 um2.
-- Timing at 813.8 ps fails until then, so `make signoff` at the head is not
-  expected to pass. No closing run has been made at the head. The targets
-  table comes from commit a771786; the release 3.0 figures come from the
-  runs `trial-3-0` (the sources of commit 776469b) and `func-3-0` (those of
-  commit 516dc03).
-
-The trial `trial-3-0` ([runs/trial-3-0.rst](runs/trial-3-0.rst))
-synthesized and placed the first step's RTL at 813.8 ps: 53,057 cells,
-worst setup slack -40.0 ps at global placement and, after repair and
-legalization, -151.5 ps (first revision) and -313.9 ps (second), both on the
-tone writer's address into the tone-bank macros. It sorts the failing paths
-into families and plans each one's RTL fix, at 7 group cycles at most of the
-18 that the testbench's bound leaves.
+- Both `die_area_um2` goals stand in `signoff/pending`: release 3.0's outline
+  (78,612 and 71,602 um2) is larger than release 2.0's, which the limits still
+  hold. Release 3.0 is therefore not SIGNOFF PASS; its release runs fail on
+  those two goals alone (`release-9`: both levels SIGNOFF FAIL on `goals` alone, 29 checks passed, `record` 17 of 17).
+- Release 2.1 (commit 624f872, `closing-10`) is not signed off: every check
+  passes but the sign-off's `frozen` item `layer/M1`, a tool item.
+- The testbench is locked. Its `IRQ_SET` sweep against the `UNSUPPORTED`
+  event reaches the event's edge only by the phase of the two clocks in each
+  slot; a register stage in the search's power sum, tried in this release,
+  made it miss (listed in [verification](doc/verification.rst), "Known
+  weaknesses").
+- Not met: the aim of no failing endpoint at global placement where the fix
+  costs no cycles (the power sum, the phase loop and a descrambler path
+  still fail there before repair; none fails from detailed placement on).
 
 ## Releases
 
@@ -91,7 +83,7 @@ into families and plans each one's RTL fix, at 7 group cycles at most of the
 | 1.1 | 8975666, recorded at b0ed70e | `closing-5` | SIGNOFF PASS, all four levels |
 | 2.0 | a771786 | `closing-8` | SIGNOFF PASS, both levels; the release to integrate |
 | 2.1 | 624f872 | `closing-10` | SIGNOFF OPEN on a tool item; not signed off |
-| 3.0 | in progress | none yet | first step landed |
+| 3.0 | e43443d (RTL 47cab60) | `closing-11` | SIGNOFF OPEN on the two die-area goals alone; not signed off until the limits take its outline |
 
 Each release is rebuilt with `git checkout COMMIT && make signoff` from a
 clean checkout. The [release notes](doc/release_notes.rst) give each
@@ -111,7 +103,8 @@ the sign-off's `lock` at their own commits.
 | `make project-checks` | the project's own checks on both final layouts ([doc/checks.rst](doc/checks.rst)) |
 | `make access-duty RELEASE_POWER=FOLDER` | each macro's access duty in the workload and the macro power it gives with gated clocks ([runs/power-1.rst](runs/power-1.rst)) |
 | `make doc-pictures`, `make drop-picture` | the layout, floorplan, spare cluster and drop pictures in `doc/images` |
-| `make timing-families` | every failing setup endpoint of both placed revisions, and every one within 100 ps, by start and end register group ([runs/trial-3-0.rst](runs/trial-3-0.rst)) |
+| `make timing-families` | every failing setup endpoint of both placed revisions, and every one within 100 ps, by start and end register group ([runs/timing-3-0.rst](runs/timing-3-0.rst)) |
+| `make macro-gate-enables` | the setup slack at each macro clock gate's enable after the clock tree, both revisions |
 | `make pin-tables`, `make power-tables` | the generated pin and power tables of the integration notes (`BEFORE_SIGNOFF=FOLDER` adds an earlier release's column) |
 | `python3 model/make_cases.py` | regenerates `tests/cases`, `tests/cases_1_1` and `tests/cases_2_1` from the reference model |
 
