@@ -526,7 +526,7 @@ in the same clone.
      -
    * - further DRC draws
      -
-     - [[closing-11: further DRC draws and verdicts]]
+     - ``signoff run --only drc --seed 2`` and ``--seed 3`` on each level, each with its own output folder: PASS on all four draws, no marker beyond the rules that stock blocks break (164 and 149 windows a draw)
    * - ``make signoff``
      - OPEN on the two die-area goals alone
      -

@@ -120,7 +120,17 @@ the figures with the ``runs/signoff.csv`` that the closing run wrote::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF FAIL greenockite_b (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
 
-@@DRC@@
+Two further DRC draws of each level, ``signoff run signoff/LEVEL.toml
+--only drc --seed 2`` and ``--seed 3`` (``-j 3`` each, four side by side,
+each with its own output folder), all passed::
+
+    greenockite   --seed 2  PASS  drc  3 of 3 items passed  164 of 816 windows
+    greenockite   --seed 3  PASS  drc  3 of 3 items passed  164 of 816 windows
+    greenockite_b --seed 2  PASS  drc  3 of 3 items passed  149 of 744 windows
+    greenockite_b --seed 3  PASS  drc  3 of 3 items passed  149 of 744 windows
+
+Each found markers only in the rules that stock blocks break too, which the
+sign-off does not judge.
 
 What was not checked here
 -------------------------

@@ -87,5 +87,5 @@ timing-3-0,greenockite_b,47cab60,final,28.6,0,12.3,,0,,"flow's figures after the
 freeze-3-0,greenockite,47cab60,"sign-off --only lock,design,bench,coverage,mutants,faults",,,,,,,"RTL freeze of release 3.0: bench 16/16, bench_group_cycles 1892, coverage 98.9%/98.1%, mutants 28/30 and 19/20, faults 8/8"
 closing-11,greenockite,47cab60,make signoff --record,25.5,0,9.3,0,0,10189.5,"commit e43443d; SIGNOFF OPEN on goals (die_area_um2 78612 against 78216) alone; project checks PASS; make signoff OPEN; layouts equal to timing-3-0"
 closing-11,greenockite_b,47cab60,make signoff --record,37.5,0,12.2,0,0,10192.2,"commit e43443d; SIGNOFF OPEN on goals (die_area_um2 71602 against 71209) alone; EQUIVALENT (strict)"
-release-9,greenockite,47cab60,sign-off --release,25.5,0,9.3,0,0,10189.5,"commit e43443d (closing-11 clone); SIGNOFF FAIL on goals (die_area_um2) alone, 29 passed, record 17/17"
-release-9,greenockite_b,47cab60,sign-off --release,37.5,0,12.2,0,0,10192.2,"commit e43443d (closing-11 clone); SIGNOFF FAIL on goals (die_area_um2) alone, 29 passed, record 17/17"
+release-9,greenockite,47cab60,sign-off --release,25.5,0,9.3,0,0,10189.5,"commit e43443d (closing-11 clone); SIGNOFF FAIL on goals (die_area_um2) alone, 29 passed, record 17/17; DRC draws --seed 2 and 3 PASS"
+release-9,greenockite_b,47cab60,sign-off --release,37.5,0,12.2,0,0,10192.2,"commit e43443d (closing-11 clone); SIGNOFF FAIL on goals (die_area_um2) alone, 29 passed, record 17/17; DRC draws --seed 2 and 3 PASS"
