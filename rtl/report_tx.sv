@@ -47,10 +47,14 @@ module report_tx (
   assign idle_word = '{valid: begin_report && engine_active, last: begin_report && engine_active && rep_count == 4'd0,
                        data: rep_header};
 
-  // the word after the second entry
+  // the word after the second entry; word j is record word j - 1, taken in four bits so that word 16 reads
+  // record word 15 rather than a select below the vector
+  logic [3:0] following_record;
+
   assign following_index = second_index + 6'd1;
+  assign following_record = following_index[3:0] - 4'd1;
   assign following = '{valid: following_index <= word_count, last: following_index == word_count,
-                       data: rep_records[32*(following_index[3:0] - 4'd1) +: 32]};
+                       data: rep_records[32*following_record +: 32]};
 
   // port registers: report_ready is the last select
   word_t port_word;
