@@ -471,7 +471,11 @@ RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL is frozen at commit 47cab60. A later RTL change needs a reason from
-a report or a failing test. The freeze run ``freeze-3-0`` (``signoff run
+a report or a failing test. One followed the closing run: the report unit's
+record index for a report's last word is taken in four bits (commit
+01a692a), because six four-state runs of the testbench found that word
+unknown; both final netlists of ``closing-11`` are proved equal to the
+corrected RTL (run record ``closing-11``). The freeze run ``freeze-3-0`` (``signoff run
 signoff/greenockite.toml --only lock,design,bench,coverage,mutants,faults``
 on a clean clone of that commit) gave bench 16 of 16 at 813.8 ps with
 ``bench_group_cycles`` 1,892, coverage of 98.9% of lines and 98.1% of

@@ -678,4 +678,8 @@ die area    78,612 um2               71,602 um2
 The sign-off limits still hold release 2.0's die areas, so both die-area
 goals stay listed as pending until the limits take release 3.0's outline.
 A change to the RTL after the freeze needs a reason from a report or a
-failing test.
+failing test. One was made: the report unit takes the record index of a
+report's last word in four bits (commit 01a692a), because the
+four-state runs of the testbench found that word unknown. The final
+netlists of the closing run ``closing-11`` are proved equal to the corrected
+RTL.

@@ -483,9 +483,10 @@ twelve runs at 904.2 ps    12 BENCH PASS, no error, built as the sign-off builds
 In ``func-3-0`` coverage reached 98.7% of lines (1,651 of 1,672) and 98.0%
 of branches (735 of 750). The mutant draw caught 28 of 30 over all modules
 (bar 26) and 19 of 20 in control logic (bar 14), with the three survivors of
-release 2.0 (section Survivors without a difference at the ports). The four
-four-state runs were not made at 813.8 ps, and the gate-level runs at that
-period are those of the closing run (section The RTL freeze of release 3.0).
+release 2.0 (section Survivors without a difference at the ports). The
+four-state runs at 813.8 ps are described in section Four-state runs, and
+the gate-level runs at that period are those of the closing run (section The
+RTL freeze of release 3.0).
 
 The placement rests on the interface's handshake timing, and the bench
 checks the result of each placement rather than trusting it: a read that
@@ -614,6 +615,15 @@ four-state simulator, with the kit's cell model for the clock gate and the
 own macro models. Every run ended with BENCH PASS at commit 77a5668 and the
 testbench of that time, and again with the RTL of that commit and the
 testbench of commit 8608e6c.
+
+At 813.8 ps, on release 3.0's frozen RTL (commit 47cab60), six of the twelve
+runs failed: the last word of every report of 8 records was offered unknown
+(``combs``, ``table``, ``ahb``, ``resets``). ``report_tx`` selected that
+word with an index evaluated at 32 bits, which word 16 took below the
+vector; the two-state simulator masks such a select into the vector, and so
+passed. After the index was taken in four bits (closing record
+``closing-11``, section After the closing run), all twelve four-state runs
+pass at 813.8 ps.
 
 The macro models invert their output in every cycle without a read, since
 the macros leave it undefined there. In two states a design that used such an
@@ -1414,4 +1424,7 @@ The testbench has these known weaknesses. None of them is fixed in release
   two-state runs (section Mutants of the interrupt logic).
 - The third-edge latency of OVERFLOW that the interface specification gives
   is not measured, only its equality with UNSUPPORTED (section Runs).
-- The four-state runs were not made at 813.8 ps.
+- The sign-off's two-state bench did not see a select below a vector in the
+  report unit, which only the four-state runs showed (section Four-state
+  runs). The four-state runs are not part of the sign-off or the project
+  checks.

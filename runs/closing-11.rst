@@ -132,6 +132,37 @@ each with its own output folder), all passed::
 Each found markers only in the rules that stock blocks break too, which the
 sign-off does not judge.
 
+After the closing run: the report unit's last record word
+---------------------------------------------------------
+
+The testbench's twelve runs in the four-state simulator (``make
+bench-four-state`` at 813.8 ps, on the frozen RTL of commit 47cab60) then
+failed six runs (``combs`` twice, ``table`` twice, ``ahb``, ``resets``)::
+
+    ERROR 24842.9 ns: report stream: offered word unknown: xxxxxxxx last 1
+    ERROR 30133.4 ns: report stream: mismatch at word 33: expected 0001fd91 last 1, seen 00000000 last 1
+
+The unknown word is the last one of a report of 8 records, word 16, whose
+prepared entry ``report_tx`` read as ``rep_records[32*(following_index[3:0]
+- 4'd1) +: 32]``. The subtraction is evaluated at 32 bits, so word 16 gives a
+select at -32, below the vector, which is unknown in four-state simulation.
+Verilator, which the sign-off's bench, coverage and mutants use, masks the
+select into the vector and reads record word 15, as intended, and the
+synthesized netlist does the same: the gate-level runs of this run passed,
+the exact report compares of ``combs`` and ``table`` included.
+
+The RTL now takes the record index in four bits (``following_record``),
+commit 01a692a, a change made for the failing four-state runs. With
+it all twelve four-state runs pass, and the twelve two-state runs pass at
+813.8 ps. The final netlists of both revisions of this run were proved equal
+to the corrected RTL by the project's equivalence check (the checker's mode
+replace, ``scan_en`` held at 0, scan outputs taken off, an unknown in the
+RTL taken as any value): EQUIVALENT for ``greenockite`` and
+``greenockite_b``. The layouts of ``closing-11`` therefore implement the
+corrected RTL; the sign-off itself has not been run on it, and its
+function checks (bench, coverage, mutants, faults) judged the RTL before the
+change.
+
 What was not checked here
 -------------------------
 
@@ -140,4 +171,4 @@ What was not checked here
 - Antenna rules: the kit has none (N/A).
 - The DRC deck ran on a drawn share of the die's windows (164 of 816 on the
   first revision); the release runs and the further draws cover others.
-- Four-state simulation of the testbench at 813.8 ps was not run.
+- A whole sign-off of the corrected RTL (see above) was not run.

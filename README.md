@@ -70,6 +70,14 @@ Open:
   slot; a register stage in the search's power sum, tried in this release,
   made it miss (listed in [verification](doc/verification.rst), "Known
   weaknesses").
+- The RTL was changed once after the closing run, for a failing test: the
+  four-state runs of the testbench (`make bench-four-state`, not part of the
+  sign-off) found the last word of an 8-record report unknown, from a select
+  below a vector in `report_tx`, which the two-state sign-off bench reads as
+  intended. With the index taken in four bits (commit 01a692a) all
+  twelve four-state and two-state runs pass, and both final netlists of
+  `closing-11` are proved equal to the corrected RTL; no whole sign-off has
+  run on the corrected RTL ([runs/closing-11.rst](runs/closing-11.rst)).
 - Not met: the aim of no failing endpoint at global placement where the fix
   costs no cycles (the power sum, the phase loop and a descrambler path
   still fail there before repair; none fails from detailed placement on).
