@@ -11,7 +11,8 @@ set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # test controls
-# shift mode: scan enable on and the reset synchronizers bypassed
+# shift mode: scan enable on, and test_mode holding the reset synchronizers' asynchronous clear off, so
+# that rst_n and hrst_n reach no register and each domain's reset comes from its scan-loaded plain stages
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 # variation
@@ -53,8 +54,9 @@ set_input_delay {*}$hclk_outside -max 3000 -add_delay $test_inputs
 set_input_delay {*}$hclk_outside -min 0 -add_delay $test_inputs
 
 # resets
-# rst_n and hrst_n are asynchronous to both clocks; with test_mode they reach the registers' synchronous
-# resets directly, so the wire delay is bounded and hold has no meaning
+# rst_n and hrst_n are asynchronous to both clocks; with test_mode at 1 they reach no register, since the
+# reset synchronizers' asynchronous clear is held off; the bound and the hold exception are those of the
+# functional constraints, kept as they are
 set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n hrst_n}]
 set_false_path -hold -from [get_ports {rst_n hrst_n}]
 
