@@ -393,9 +393,10 @@ Reset       First access
             reset (4 hclk cycles after ``hrst_n`` rises); during the reset
             the slave keeps ``HREADYOUT`` at 1 and ignores transfers
 ``rst_n``   a tone once ``tone_ready`` is 1; an AHB access to a clk-domain
-            target once ``HSTATUS`` bit 0 reads 0, which it does from the
-            fourth hclk edge after ``rst_n`` rises, after the clk domain has
-            left reset; until then such an access gets ERROR
+            target once ``HSTATUS`` bit 0 reads 0, which it does for a
+            transfer whose address phase is taken at the fifth hclk edge
+            after ``rst_n`` rises or later; until then such an access gets
+            ERROR
 =========== ====================================================================
 
 The interface specification (section Resets) gives the full outcome of each

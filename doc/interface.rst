@@ -140,9 +140,13 @@ All registers are 32 bits wide and word aligned. An access with ``HSIZE`` other
 than 2, to an address not listed, or to a window while it is not available,
 gets an ERROR response (two cycles, the first with ``HREADYOUT`` low) and
 changes nothing. Registers in the hclk domain answer with no wait state.
-Accesses to clk-domain targets (``STATUS``, ``PERF`` and the three windows) pass
-through a request and acknowledge handshake and hold ``HREADYOUT`` low until
-the acknowledge returns, typically 8 to 12 hclk cycles.
+Reads of ``STATUS`` and ``PERF``, and the window accesses that read or write a
+macro, pass through a request and acknowledge handshake and hold
+``HREADYOUT`` low until the acknowledge returns, typically 8 to 12 hclk
+cycles. Where no ERROR rule applies, a write to ``HSTATUS``, ``STATUS`` or
+``PERF`` is ignored and answered OKAY with no wait state, and so are writes
+to the staging registers (``TABLE`` ``+0``, ``TWIDDLE`` parts 0 and 1) and
+accesses to ``TWIDDLE`` part 3.
 
 Edge by edge, from an idle handshake: the request rises at the second hclk
 edge after the address phase, passes two clk flops and is taken at the next
@@ -184,6 +188,7 @@ Bits    Field      Meaning
 27:16   LAST_TONE  tone index that closes a symbol
 ======= ========== ==========================================================
 
+Other bits read 0 and ignore writes.
 A write while ``ENABLE`` is 1 changes only ``ENABLE``. The clk domain takes
 the other fields when it sees ``ENABLE`` rise.
 
@@ -211,22 +216,28 @@ the same cycle both set the bit. IRQ_SET was added in release 2.1. Until then
 0x0018 gave ERROR, and 0x001C still does.
 
 UNSUPPORTED and OVERFLOW are found at the end of the slot copy, in the same
-clk cycle, and cross into hclk in the same way. The bit is set, and ``irq``
+clk cycle, and cross into hclk in the same way. The REPORT toggle flips at
+the clk edge after the one that accepts the last word of a report. The bit
+is set, and ``irq``
 changes, at the third hclk edge after the event's toggle flips in the clk
 domain, as the specification gives it (Clocks, resets and modes). A write to
 IRQ, IRQ_EN or IRQ_SET takes effect, on the register and on ``irq``, at the
 hclk edge that ends its data phase, and a read returns the bits as they stand
 after the edge of its address phase.
 
-HSTATUS: bit 0 is 1 while the clk domain is in reset, as seen in hclk.
+HSTATUS: bit 0 is 1 while the clk domain is in reset, as seen in hclk. A
+read returns the bit as it stood before the edge of its address phase,
+whereas ``CTRL``, ``IRQ`` and ``IRQ_EN`` are read as they stand after that
+edge.
 
 STATUS:
 
 ======= ============ ========================================================
 Bits    Field        Meaning
 ======= ============ ========================================================
-7:0     SLOT         slot count since enable, modulo 256; it steps when
-                     the copy for a new slot starts
+7:0     SLOT         slot count since enable, modulo 256: 0 from enable
+                     through the first slot; it steps when the copy of each
+                     later slot starts
 15:8    UNSUPPORTED  unsupported resources counted since enable, saturating
 16      ACTIVE       the engine is enabled in the clk domain
 17      COPIED       set when the shadow is loaded for a slot, cleared
@@ -254,9 +265,9 @@ group period whenever groups follow each other without a wait for tones.
 
 TABLE entry ``e`` lies at ``0x1000 + 8*e``. The word at ``+0`` holds bits
 31:0 of the entry and the word at ``+4`` bits 45:32. A write to ``+0`` is held
-in a staging register; a write to ``+4`` writes all 46 bits, from the staging
-register and the written word, in one access. Firmware must therefore write
-``+0`` first. Reads of either word return the entry as stored, with bits 31:14 of the
+in a staging register, one for all 32 entries; a write to ``+4`` writes all 46
+bits, from the word last written to ``+0`` of any entry and the written word,
+in one access. Firmware must therefore write ``+0`` first. Reads of either word return the entry as stored, with bits 31:14 of the
 ``+4`` word at 0.
 
 =========== =============== =================================================
@@ -277,7 +288,10 @@ SINE word ``k`` lies at ``0x2000 + 4*k``. A write goes to the sine table of
 every lane; a read returns lane 0's. TWIDDLE word ``k`` lies at ``0x4000 +
 16*k``, part ``i`` (0 to 2) at ``+4*i``. Writes to parts 0 and 1 are held in
 staging registers; a write to part 2 writes the whole word. Part 3 reads 0
-and ignores writes. Both windows give ERROR while ``CTRL.ENABLE`` is 1.
+and ignores writes. Both windows give ERROR while ``CTRL.ENABLE`` is 1. An
+access whose address phase is taken at the hclk edge that ends a ``CTRL``
+write sees the ``ENABLE`` that the write sets: it is served right after a
+disable and gets ERROR right after an enable.
 
 Where requests meet
 -------------------
@@ -309,7 +323,7 @@ Report back-pressure against the next      The next report waits. The search
 slot                                       and then the sequencer wait, and
                                            ``tone_ready`` falls once both
                                            halves are full.
-Two writes to one entry's ``+0``           The later one is staged.
+Two writes to ``+0``                       The later one is staged.
 ``IRQ`` set and clear in one cycle         The bit stays set.
 ``CTRL.ENABLE`` falls around the end of    An UNSUPPORTED or OVERFLOW event
 a slot copy                                that the copy found still sets its
@@ -344,8 +358,8 @@ alone      ``report_valid`` and ``report_last`` are 0 and a report in
            ``HSTATUS`` bit 0 rises within 4 hclk cycles, every access to
            a clk-domain target then gets ERROR, and an access waiting for
            its acknowledge is ended with ERROR. Macro contents are kept.
-           Once both the clk domain and its hclk view have left reset,
-           the engine starts again if ``CTRL.ENABLE`` is 1, as after any
+           Three clk cycles after the clk domain has left reset, the
+           engine starts again if ``CTRL.ENABLE`` is 1, as after any
            enable, with a new slot count and new averages.
            ``STATUS.TONE_WAIT`` is 0. IRQ and IRQ_EN keep their values and
            the reset sets no IRQ bit. ``IRQ_SET`` is served as before. An

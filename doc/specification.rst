@@ -262,7 +262,9 @@ resource ``r`` with profile ``p[0..W-1]``:
   (sums saturate at 2^32-1)
 - the guarded range is ``e`` from ``max(0, s*-2)`` to ``min(W, s*+6)-1``
 - the window's remainder, the total over the window less the guarded range,
-  is added to the set's noise sum, and its tap count to the set's noise count
+  is added to the set's noise sum, and its tap count to the set's noise count;
+  the remainder is exact, even where the window's total exceeds 2^32-1, and
+  only the noise sum saturates
 
 The set's noise count starts at ``N - (sum of W over the set's resources)``,
 the taps in no window. Once every resource of a set has been searched, the
@@ -276,8 +278,12 @@ no-noise flag where the count is 0. Then for each resource of the set::
 ``avg`` is kept per entry, 32 bits, and is reported. A resource whose groups
 did not all run (the slot ended early) carries the incomplete flag and is
 still computed from what was accumulated. A resource of which no group ran
-carries the incomplete flag, adds nothing to the noise of its set, reports
-its average unchanged (0 before its first occasion) and leaves it unchanged. Every slot started after enable
+adds nothing to the noise of its set and reports its average unchanged (0
+before its first occasion); its record carries peak 0 and no flag but
+incomplete. An occasion on which a resource is unsupported, or on which no
+group of it ran, leaves the entry's average and its first-occasion state
+unchanged, so the next measured occasion is the first (``avg = v``) if none
+was measured since enable. Every slot started after enable
 posts one report (format in the interface specification), with the records in
 shadow order, unsupported resources included.
 
@@ -527,7 +533,10 @@ copied or, for the sine and twiddle targets, while the engine is active.
 Engine enable
 ~~~~~~~~~~~~~
 
-``CTRL.ENABLE`` reaches the clk domain through a two-stage synchronizer. The
+``CTRL.ENABLE`` reaches the clk domain through a two-stage synchronizer.
+``STATUS.ACTIVE`` is a register after it, so it changes at the third clk edge
+after the hclk edge that ends the ``CTRL`` write; the ``TONE_WAIT`` rules are
+stated against ``ACTIVE``. The
 clk domain captures the other ``CTRL`` fields on the synchronized enable's
 rising edge, and firmware changes them only while the engine is disabled. When
 the synchronized enable falls, the tone writer, sequencer, descrambler,
@@ -556,7 +565,8 @@ period                                  1,892     measured at 813.8 ps
 ======================================= ========= ===========================
 
 The steps add up to about 1,910 cycles, which the testbench takes as its
-bound on the measured period. The locked testbench measures 1,892 cycles
+bound on the measured period. The budget and that bound are for ``LANES`` =
+2; ``LANES`` = 3 is held to the target of 2,700 cycles. The locked testbench measures 1,892 cycles
 at 813.8 ps (run ``freeze-3-0``), as in release 2.0, because release 3.0's
 timing changes add no cycle. The target is 2,700 cycles; 14 groups then
 take 37,800 cycles, within the 4,384 samples at 122.88 MHz of a normal 30
