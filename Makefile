@@ -240,7 +240,7 @@ drop-picture:
 model-test:
 	$(PYTHON) model/test_model.py
 
-ci: model-test ci-flow equivalence early check-floorplan
+ci: model-test bench-four-state ci-flow equivalence early check-floorplan
 	signoff run signoff/greenockite.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 clean:

@@ -623,7 +623,8 @@ word with an index evaluated at 32 bits, which word 16 took below the
 vector; the two-state simulator masks such a select into the vector, and so
 passed. After the index was taken in four bits (closing record
 ``closing-11``, section After the closing run), all twelve four-state runs
-pass at 813.8 ps.
+pass at 813.8 ps. Since then ``make ci``, the test command, runs them as its
+second step and fails if any run ends without BENCH PASS.
 
 The macro models invert their output in every cycle without a read, since
 the macros leave it undefined there. In two states a design that used such an
@@ -1426,5 +1427,5 @@ The testbench has these known weaknesses. None of them is fixed in release
   is not measured, only its equality with UNSUPPORTED (section Runs).
 - The sign-off's two-state bench did not see a select below a vector in the
   report unit, which only the four-state runs showed (section Four-state
-  runs). The four-state runs are not part of the sign-off or the project
-  checks.
+  runs). The four-state runs are part of ``make ci``, not of the sign-off or
+  the project checks.

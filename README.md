@@ -71,8 +71,8 @@ Open:
   made it miss (listed in [verification](doc/verification.rst), "Known
   weaknesses").
 - The RTL was changed once after the closing run, for a failing test: the
-  four-state runs of the testbench (`make bench-four-state`, not part of the
-  sign-off) found the last word of an 8-record report unknown, from a select
+  four-state runs of the testbench (`make bench-four-state`, part of `make ci`
+  but not of the sign-off) found the last word of an 8-record report unknown, from a select
   below a vector in `report_tx`, which the two-state sign-off bench reads as
   intended. With the index taken in four bits (commit 01a692a) all
   twelve four-state and two-state runs pass, and both final netlists of
@@ -103,7 +103,7 @@ the sign-off's `lock` at their own commits.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses, then `make ci` |
-| `make ci` | model self-tests, synthesis through global placement with the flow's own checks, equivalence of that netlist with the RTL, the early sign-off of both levels on their placed layouts, the floorplan check, and one sign-off run, `signoff run signoff/greenockite.toml --only lock,design,bench,coverage,mutants` |
+| `make ci` | model self-tests, the testbench's twelve runs in four states (`make bench-four-state`), synthesis through global placement with the flow's own checks, equivalence of that netlist with the RTL, the early sign-off of both levels on their placed layouts, the floorplan check, and one sign-off run, `signoff run signoff/greenockite.toml --only lock,design,bench,coverage,mutants` |
 | `make synth LANES=n` | synthesis and cell count |
 | `make place` | both revisions through detailed placement |
 | `make final` | both revisions to GDS and hand-off views (`build/LEVEL/views`) |
