@@ -127,3 +127,20 @@ access-duty:
 	$(PYTHON) scripts/macro_power.py $(ACCESS_DUTY_FOLDER)/workload.log $(RELEASE_POWER) \
 	  > $(ACCESS_DUTY_FOLDER)/macro_power.txt
 	@cat $(ACCESS_DUTY_FOLDER)/macro_power.txt
+
+# the report unit's unit test in four states, under the report_ready patterns of tests/report_tx/run.py
+# (stall percentage and seed); the simulator exits 0 after REPORT_TX FAIL, so each log's verdict is read
+REPORT_FOUR_STATE_FOLDER ?= $(BUILD)/report_tx_four_state
+REPORT_RTL ?= rtl/report_tx.sv
+REPORT_PATTERNS := 0:1 30:31 50:51 85:86 101:102
+.PHONY: report-test-four-state
+report-test-four-state:
+	@mkdir -p $(REPORT_FOUR_STATE_FOLDER)
+	@failed=0; for pattern in $(REPORT_PATTERNS); do stall=$${pattern%%:*}; seed=$${pattern##*:}; \
+	  log=$(REPORT_FOUR_STATE_FOLDER)/stall$$stall.log; \
+	  $(POPPY) sim --timescale 1ns/1ps --top report_tx_tb --threads $(SIMULATION_THREADS) $(REPORT_RTL) \
+	    tests/report_tx/report_tx_tb.sv +stall=$$stall +seed=$$seed > $$log 2>&1; \
+	  verdict=$$(grep -E "^REPORT_TX (PASS|FAIL)" $$log | tail -n 1); \
+	  echo "report_tx four states, stall $$stall: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "REPORT_TX PASS") ;; *) failed=1 ;; esac; \
+	  done; exit $$failed
