@@ -240,7 +240,13 @@ drop-picture:
 model-test:
 	$(PYTHON) model/test_model.py
 
-ci: model-test bench-four-state ci-flow equivalence early check-floorplan
+# the report unit's unit test in two states under five report_ready patterns, and its ten mutants, each of
+# which must fail a pattern
+.PHONY: report-test
+report-test:
+	$(PYTHON) tests/report_tx/run.py --build $(BUILD)/report_tx --mutants
+
+ci: model-test bench-four-state report-test report-test-four-state ci-flow equivalence early check-floorplan
 	signoff run signoff/greenockite.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 clean:

@@ -523,8 +523,9 @@ logic they rest on as it was.
 
 The report port's new structure (``report_tx`` with two prepared words, and
 ``report_ready`` selecting between holding and the prepared word at each
-port register) has no test of its own, since the testbench is locked. The
-report monitor's existing checks judge it in every run: each accepted word
+port register) had no test of its own at the freeze, since the testbench is
+locked; it has since got a unit test (section Unit test of the report
+unit). The report monitor's existing checks judge it in every run: each accepted word
 against the expected one, the framing, valid, data and last held until the
 transfer, and the outputs at 0 in reset. Five runs stall the report stream
 at random:
@@ -629,6 +630,38 @@ second step and fails if any run ends without BENCH PASS.
 The macro models invert their output in every cycle without a read, since
 the macros leave it undefined there. In two states a design that used such an
 output would otherwise see the last word read, and pass.
+
+Unit test of the report unit
+----------------------------
+
+``tests/report_tx/report_tx_tb.sv`` drives ``report_tx`` alone. A producer
+hands off 400 reports of 0 to 8 records with random header and record
+words, keeps each until ``rep_taken`` and leaves 1 to 6 cycles between them;
+the engine enable drops for 1 to 12 cycles every 20 to 300 cycles; and
+``report_ready`` is held low at random in 0, 30, 50 or 85% of cycles, or
+alternates every cycle (``+stall=101``). Each cycle it checks every accepted
+word and its ``report_last`` against the handed-off report, that a word on
+offer and not taken holds, that no header is offered after a cycle with the
+engine inactive, that a waiting report is dropped in the next cycle while
+the engine is inactive and its header offered in the next cycle while it is
+active, that a report streams without a gap while ``report_ready`` is 1,
+that ``report_done`` follows the last word's acceptance by one cycle, and
+that no control bit or offered word is unknown. Each run ends with
+``REPORT_TX PASS`` or ``REPORT_TX FAIL``.
+
+``make report-test`` runs the five patterns in Verilator and then ten
+mutants of ``rtl/report_tx.sv``, each a one-line change (the prepared entry
+taken without the registered acceptance, the record index one off, data
+taken without ``report_ready``, no drop, the last record word invalid, an
+acceptance without valid, a header while inactive, ``report_done`` without
+``report_ready``, a header that waits for ``report_ready``, and a report of
+one record with no last word), and fails unless every mutant fails at least
+one pattern. ``make report-test-four-state`` runs the five patterns in the
+four-state simulator. Both are part of ``make ci``. On the report unit of
+commit 01a692a, unchanged since, the five patterns passed in both
+simulators and all ten mutants were killed, each at one pattern or more;
+the report unit of commit 47cab60 failed all five patterns in four states
+(word 16 of 8-record reports unknown) and passed them in Verilator.
 
 Mutants
 -------
@@ -1411,9 +1444,11 @@ The testbench has these known weaknesses. None of them is fixed in release
   copy and a pipelined read that meets a busy handshake, cannot occur at
   813.8 ps and are checked only in the run's second pass at 904.2 ps
   (section The ratio of the two clocks).
-- The report port of release 3.0 has no test of its own and is judged by
-  the report checks that the testbench already had (section The RTL freeze
-  of release 3.0).
+- The report unit's unit test drives the hand-off from its own producer,
+  which keeps the records stable while a report waits, as the search does;
+  the report unit together with the search is judged only by the
+  testbench's report checks (sections The RTL freeze of release 3.0 and
+  Unit test of the report unit).
 - The three survivors of the sign-off's mutant draw and the three of the
   review draw are argued equivalent by hand from the RTL and not proved
   (sections Survivors without a difference at the ports

@@ -103,7 +103,7 @@ the sign-off's `lock` at their own commits.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses, then `make ci` |
-| `make ci` | model self-tests, the testbench's twelve runs in four states (`make bench-four-state`), synthesis through global placement with the flow's own checks, equivalence of that netlist with the RTL, the early sign-off of both levels on their placed layouts, the floorplan check, and one sign-off run, `signoff run signoff/greenockite.toml --only lock,design,bench,coverage,mutants` |
+| `make ci` | model self-tests, the testbench's twelve runs in four states (`make bench-four-state`), the report unit's unit test in two and four states with its ten mutants (`make report-test`, `make report-test-four-state`), synthesis through global placement with the flow's own checks, equivalence of that netlist with the RTL, the early sign-off of both levels on their placed layouts, the floorplan check, and one sign-off run, `signoff run signoff/greenockite.toml --only lock,design,bench,coverage,mutants` |
 | `make synth LANES=n` | synthesis and cell count |
 | `make place` | both revisions through detailed placement |
 | `make final` | both revisions to GDS and hand-off views (`build/LEVEL/views`) |
