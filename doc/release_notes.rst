@@ -230,6 +230,11 @@ this kit can reach a spare's output without such a via, and this change
 needs one at least, on the QN pin of the spare SDFHx1 that takes
 ``TONE_WAIT``. Tried again on ``closing-9``'s layout with the same sign-off
 version, 1.6d (run ``frozen-retry``), the check gave the same 74 changes.
+Tried once more on layouts rebuilt from commit 624f872 in a fresh clone
+(run ``frozen-retry-2``: ``make final eco-final``, then ``signoff run
+signoff/LEVEL.toml --only frozen`` on each ECO level, sign-off 1.6d), it
+gave 74 and 72 changes again, the first listed at the place that
+``closing-9`` gave.
 The item was listed in ``signoff/pending`` as a tool item (reason starting
 ``tool:``), so ``make signoff`` ended OPEN and a release run failed on it.
 Release 2.0 stays the signed-off release to integrate. Release 2.1's layouts

@@ -91,3 +91,5 @@ release-9,greenockite,47cab60,sign-off --release,25.5,0,9.3,0,0,10189.5,"commit 
 release-9,greenockite_b,47cab60,sign-off --release,37.5,0,12.2,0,0,10192.2,"commit e43443d (closing-11 clone); SIGNOFF FAIL on goals (die_area_um2) alone, 29 passed, record 17/17; DRC draws --seed 2 and 3 PASS"
 four-state-3-0,greenockite,47cab60,make bench-four-state,,,,,,,"clk 813.8 ps; 6 of 12 runs FAIL: the last word of 8-record reports offered unknown (report_tx select below the vector)"
 four-state-3-0,greenockite,01a692a,make bench-four-state,,,,,,,"clk 813.8 ps; 12 of 12 BENCH PASS after the four-bit record index; final netlists of closing-11 (both revisions) EQUIVALENT to this RTL"
+frozen-retry-2,greenockite_eco,624f872 (release 2.1),signoff --only frozen,,,,,,,"release 2.1 rebuilt in a fresh clone (make final eco-final); frozen 15 of 16, layer/M1 74 changes (tool item, as closing-9)"
+frozen-retry-2,greenockite_b_eco,624f872 (release 2.1),signoff --only frozen,,,,,,,"release 2.1 rebuilt in a fresh clone (make final eco-final); frozen 15 of 16, layer/M1 72 changes (tool item, as closing-9)"

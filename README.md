@@ -64,7 +64,9 @@ Open:
   hold. Release 3.0 is therefore not SIGNOFF PASS; its release runs fail on
   those two goals alone (`release-9`: both levels SIGNOFF FAIL on `goals` alone, 29 checks passed, `record` 17 of 17).
 - Release 2.1 (commit 624f872, `closing-10`) is not signed off: every check
-  passes but the sign-off's `frozen` item `layer/M1`, a tool item.
+  passes but the sign-off's `frozen` item `layer/M1`, a tool item; tried
+  again on a rebuild of its commit (run `frozen-retry-2`, sign-off 1.6d),
+  it gave the same 74 and 72 changes.
 - The testbench is locked. Its `IRQ_SET` sweep against the `UNSUPPORTED`
   event reaches the event's edge only by the phase of the two clocks in each
   slot; a register stage in the search's power sum, tried in this release,
