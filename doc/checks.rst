@@ -671,7 +671,9 @@ without the drop check, which the sign-off's ``ir`` check had taken over:
 The closing run ``closing-11`` of release 3.0 (commit e43443d, RTL frozen at
 47cab60) ran every project check as the last step of ``make signoff`` on the
 layouts it had built with ``clk`` at 813.8 ps, and gave
-PASS.
+PASS. The closing run ``closing-12`` (commit 6bdfb4a, corrected RTL of
+01a692a) built the same layouts byte for byte and gave PASS with the same
+item counts and figures.
 
 .. list-table::
    :header-rows: 1

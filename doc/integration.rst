@@ -9,8 +9,11 @@ the two revisions are logically equal and differ only in outline, east pin
 positions, placement and the sizes and buffers that timing repair chose.
 
 These notes describe Release 3.0, the speed grade with clk at 1,228.8 MHz
-(813.8 ps), built from commit e43443d with its RTL frozen at commit
-47cab60. It keeps the port budgets in absolute terms, the insertion budget,
+(813.8 ps), built from commit 6bdfb4a, whose RTL is the one frozen at commit
+47cab60 with the report unit's record index corrected (commit 01a692a). The
+closing run of that commit, ``closing-12``, built the same layouts byte for
+byte as the earlier closing run ``closing-11`` (commit e43443d) and gave the
+same figures, so the views and figures below hold for both. It keeps the port budgets in absolute terms, the insertion budget,
 the pin edges and the outline rule, and bounds the crossings and resets at
 0.8 ns. Flow figures come from run ``timing-3-0``, which ran the same flow
 as the closing run, and sign-off figures from the closing run
@@ -494,7 +497,8 @@ timing views               at 813.8 ps
 
 Its closing run ``closing-11`` is one ``make signoff SIGNOFF_FLAGS=--record``
 in a fresh clone of commit e43443d with ``build/`` linked to an empty
-folder. Its figures stand beside the flow's own from ``timing-3-0``:
+folder; ``closing-12``, the same at commit 6bdfb4a on the corrected RTL,
+built the same layouts and gave the same figures. Its figures stand beside the flow's own from ``timing-3-0``:
 
 .. list-table::
    :header-rows: 1

@@ -6,8 +6,9 @@ outlines, the first revision (level ``greenockite``) and the second
 (``greenockite_b``), which gives up an east strip to the channel estimator.
 Release 2.0 is the signed-off release, and its levels are the ones to
 integrate. Release 3.0, a speed grade at 1,228.8 MHz, has its RTL frozen and
-its layout built, and its closing run ``closing-11`` gave
-SIGNOFF OPEN on the two die-area goals alone.
+its layout built, and its closing runs ``closing-11`` and, on the corrected
+RTL with the same layouts, ``closing-12`` gave SIGNOFF OPEN on the two
+die-area goals alone.
 
 Release history
 ---------------
@@ -34,8 +35,10 @@ Release Commit                  Closing run            What it is               
                                 2baccce: the same      ``greenockite_eco``, ``greenockite_b_eco``);
                                 layouts)               OPEN on the ``frozen`` item ``layer/M1`` (tool
                                                        item); not signed off
-3.0     e43443d (RTL 47cab60)   ``closing-11``         1,228.8 MHz speed grade of both revisions;       ``git checkout e43443d && make signoff``
-                                                       SIGNOFF OPEN on the two die-area goals alone
+3.0     6bdfb4a (RTL 01a692a)   ``closing-12``         1,228.8 MHz speed grade of both revisions;       ``git checkout 6bdfb4a && make signoff``
+                                (``closing-11`` at     SIGNOFF OPEN on the two die-area goals alone
+                                e43443d, RTL 47cab60:
+                                the same layouts)
 ======= ======================= ====================== ================================================ ========================================
 
 Each rebuild runs from a clean checkout of its commit with ``build/`` linked
@@ -480,7 +483,9 @@ a report or a failing test. One followed the closing run: the report unit's
 record index for a report's last word is taken in four bits (commit
 01a692a), because six four-state runs of the testbench found that word
 unknown; both final netlists of ``closing-11`` are proved equal to the
-corrected RTL (run record ``closing-11``). The freeze run ``freeze-3-0`` (``signoff run
+corrected RTL (run record ``closing-11``), and the closing run
+``closing-12`` signed off the corrected RTL (section Closing run on the
+corrected RTL). The freeze run ``freeze-3-0`` (``signoff run
 signoff/greenockite.toml --only lock,design,bench,coverage,mutants,faults``
 on a clean clone of that commit) gave bench 16 of 16 at 813.8 ps with
 ``bench_group_cycles`` 1,892, coverage of 98.9% of lines and 98.1% of
@@ -596,6 +601,24 @@ in the same clone.
      - every run passes
      - 24 of 24
      - 24 of 24
+
+Closing run on the corrected RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The closing run ``closing-12`` is one ``make signoff SIGNOFF_FLAGS=--record``
+in a fresh clone of commit 6bdfb4a, whose RTL is that of commit 01a692a,
+with ``build/`` linked to an empty folder on a machine with no earlier
+build (run record ``closing-12``). It built the same layouts as
+``closing-11`` byte for byte (final DEF SHA-256 prefixes ``231782e2b03f`` and
+``28b96c0a4c05``) and wrote the same figures to ``runs/signoff.csv``, so the
+table above holds for it. Both levels gave SIGNOFF OPEN on their
+``die_area_um2`` goals alone (28 passed), the revisions EQUIVALENT (mode
+strict) and the project checks PASS; the function checks judged the
+corrected RTL: bench 16 of 16, coverage 98.9% and 98.1%, mutants 28 of 30
+and 19 of 20, faults 8 of 8. Its release runs ``release-10`` gave both
+levels SIGNOFF FAIL on ``goals`` (``die_area_um2``) alone, 29 checks
+passed, ``record`` 17 of 17, and the further DRC draws ``--seed 2`` and
+``3`` of each level passed.
 
 Open in release 3.0:
 

@@ -692,4 +692,5 @@ failing test. One was made: the report unit takes the record index of a
 report's last word in four bits (commit 01a692a), because the
 four-state runs of the testbench found that word unknown. The final
 netlists of the closing run ``closing-11`` are proved equal to the corrected
-RTL.
+RTL, and the closing run ``closing-12`` signed off the corrected RTL with the
+same layouts.

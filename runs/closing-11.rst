@@ -159,7 +159,7 @@ to the corrected RTL by the project's equivalence check (the checker's mode
 replace, ``scan_en`` held at 0, scan outputs taken off, an unknown in the
 RTL taken as any value): EQUIVALENT for ``greenockite`` and
 ``greenockite_b``. The layouts of ``closing-11`` therefore implement the
-corrected RTL; the sign-off itself has not been run on it, and its
+corrected RTL; this run's sign-off was not run on it, and its
 function checks (bench, coverage, mutants, faults) judged the RTL before the
 change.
 
@@ -171,4 +171,5 @@ What was not checked here
 - Antenna rules: the kit has none (N/A).
 - The DRC deck ran on a drawn share of the die's windows (164 of 816 on the
   first revision); the release runs and the further draws cover others.
-- A whole sign-off of the corrected RTL (see above) was not run.
+- A whole sign-off of the corrected RTL (see above) was not run here; the
+  later closing run ``closing-12`` ran it and built the same layouts.

@@ -93,3 +93,8 @@ four-state-3-0,greenockite,47cab60,make bench-four-state,,,,,,,"clk 813.8 ps; 6 
 four-state-3-0,greenockite,01a692a,make bench-four-state,,,,,,,"clk 813.8 ps; 12 of 12 BENCH PASS after the four-bit record index; final netlists of closing-11 (both revisions) EQUIVALENT to this RTL"
 frozen-retry-2,greenockite_eco,624f872 (release 2.1),signoff --only frozen,,,,,,,"release 2.1 rebuilt in a fresh clone (make final eco-final); frozen 15 of 16, layer/M1 74 changes (tool item, as closing-9)"
 frozen-retry-2,greenockite_b_eco,624f872 (release 2.1),signoff --only frozen,,,,,,,"release 2.1 rebuilt in a fresh clone (make final eco-final); frozen 15 of 16, layer/M1 72 changes (tool item, as closing-9)"
+report-test,greenockite,01a692a,"make report-test, make report-test-four-state",,,,,,,"report_tx unit test, 5 report_ready patterns: PASS in two and four states; 10 of 10 mutants killed; report_tx of 47cab60 fails all 5 patterns in four states"
+closing-12,greenockite,01a692a,make signoff --record,25.5,0,9.3,0,0,10189.5,commit 6bdfb4a; final DEF equal to closing-11's (231782e2b03f); SIGNOFF OPEN on goals (die_area_um2 78612 against 78216) alone; EQUIVALENT (strict); project checks PASS
+closing-12,greenockite_b,01a692a,make signoff --record,37.5,0,12.2,0,0,10192.2,commit 6bdfb4a; final DEF equal to closing-11's (28b96c0a4c05); SIGNOFF OPEN on goals (die_area_um2 71602 against 71209) alone; EQUIVALENT (strict)
+release-10,greenockite,01a692a,sign-off --release,25.5,0,9.3,0,0,10189.5,"commit 6bdfb4a (closing-12 clone); SIGNOFF FAIL on goals (die_area_um2) alone, 29 passed, record 17/17; DRC draws --seed 2 and 3 PASS"
+release-10,greenockite_b,01a692a,sign-off --release,37.5,0,12.2,0,0,10192.2,"commit 6bdfb4a (closing-12 clone); SIGNOFF FAIL on goals (die_area_um2) alone, 29 passed, record 17/17; DRC draws --seed 2 and 3 PASS"

@@ -17,9 +17,12 @@ up an east strip to the channel estimator.
 
 ## Targets and results
 
-The figures are those of release 3.0, from its closing run `closing-11`
-(commit e43443d, RTL frozen at 47cab60; figures also in `runs/signoff.csv`,
-written by its `--record`), unless a row names another run.
+The figures are those of release 3.0, from its closing run `closing-12`
+(commit 6bdfb4a, RTL of 01a692a: the RTL frozen at 47cab60 with the report
+unit's corrected record index; figures also in `runs/signoff.csv`, written
+by its `--record`), unless a row names another run. Its layouts are byte for
+byte those of the earlier closing run `closing-11` (commit e43443d), and so
+are its figures.
 
 | Target | Limit | First revision | Second revision | Source |
 |---|---|---|---|---|
@@ -56,13 +59,35 @@ Closed:
   mutants 28 of 30 and 19 of 20, faults 8 of 8), the outline derived from the
   frozen netlist, both revisions laid out, and the closing run `closing-11`
   ([runs/closing-11.rst](runs/closing-11.rst)) with both levels SIGNOFF OPEN on their `die_area_um2` goals alone, the revisions equivalent and every project check passed.
+- The RTL was changed once after `closing-11`, for a failing test: the
+  four-state runs of the testbench (`make bench-four-state`) found the last
+  word of an 8-record report unknown, from a select below a vector in
+  `report_tx`, which the two-state sign-off bench reads as intended; the
+  index is now taken in four bits (commit 01a692a). The closing run
+  `closing-12` ([runs/closing-12.rst](runs/closing-12.rst)) signed off the
+  corrected RTL at commit 6bdfb4a: the same layouts byte for byte, both
+  levels SIGNOFF OPEN on their `die_area_um2` goals alone, the revisions
+  equivalent, every project check passed; release runs `release-10`:
+  both levels SIGNOFF FAIL on `goals` (`die_area_um2`) alone, 29 checks
+  passed, `record` 17 of 17.
+- The report unit has a unit test of its own, in two and four states, with
+  ten mutants that it kills (`make report-test`, `make
+  report-test-four-state`), and `make ci` runs it and the testbench's
+  four-state runs.
+- The interface, the integration notes and the specification state the
+  first access and the restart after `rst_n`, the register and window
+  rules at the AHB port and the search's unmeasured occasions as the RTL
+  behaves, and the shift-mode constraints' comments say what `test_mode`
+  does to the reset synchronizers.
 
 Open:
 
 - Both `die_area_um2` goals stand in `signoff/pending`: release 3.0's outline
   (78,612 and 71,602 um2) is larger than release 2.0's, which the limits still
   hold. Release 3.0 is therefore not SIGNOFF PASS; its release runs fail on
-  those two goals alone (`release-9`: both levels SIGNOFF FAIL on `goals` alone, 29 checks passed, `record` 17 of 17).
+  those two goals alone (`release-10` on the corrected RTL, as `release-9`
+  before it: both levels SIGNOFF FAIL on `goals` alone, 29 checks passed,
+  `record` 17 of 17).
 - Release 2.1 (commit 624f872, `closing-10`) is not signed off: every check
   passes but the sign-off's `frozen` item `layer/M1`, a tool item; tried
   again on a rebuild of its commit (run `frozen-retry-2`, sign-off 1.6d),
@@ -72,14 +97,6 @@ Open:
   slot; a register stage in the search's power sum, tried in this release,
   made it miss (listed in [verification](doc/verification.rst), "Known
   weaknesses").
-- The RTL was changed once after the closing run, for a failing test: the
-  four-state runs of the testbench (`make bench-four-state`, part of `make ci`
-  but not of the sign-off) found the last word of an 8-record report unknown, from a select
-  below a vector in `report_tx`, which the two-state sign-off bench reads as
-  intended. With the index taken in four bits (commit 01a692a) all
-  twelve four-state and two-state runs pass, and both final netlists of
-  `closing-11` are proved equal to the corrected RTL; no whole sign-off has
-  run on the corrected RTL ([runs/closing-11.rst](runs/closing-11.rst)).
 - Not met: the aim of no failing endpoint at global placement where the fix
   costs no cycles (the power sum, the phase loop and a descrambler path
   still fail there before repair; none fails from detailed placement on).
@@ -93,7 +110,7 @@ Open:
 | 1.1 | 8975666, recorded at b0ed70e | `closing-5` | SIGNOFF PASS, all four levels |
 | 2.0 | a771786 | `closing-8` | SIGNOFF PASS, both levels; the release to integrate |
 | 2.1 | 624f872 | `closing-10` | SIGNOFF OPEN on a tool item; not signed off |
-| 3.0 | e43443d (RTL 47cab60) | `closing-11` | SIGNOFF OPEN on the two die-area goals alone; not signed off until the limits take its outline |
+| 3.0 | 6bdfb4a (RTL 01a692a) | `closing-12` (`closing-11` at e43443d, RTL 47cab60, built the same layouts) | SIGNOFF OPEN on the two die-area goals alone; not signed off until the limits take its outline |
 
 Each release is rebuilt with `git checkout COMMIT && make signoff` from a
 clean checkout. The [release notes](doc/release_notes.rst) give each
