@@ -581,7 +581,8 @@ def case_table(keep_groups=False):
 
 def case_sizes(keep_groups=False):
     script = Script("sizes", "64, 256 and 1,024 points, 1,024 then 64 (R3), mixed sizes, 1,632 tones in two halves, "
-                    "a phase next to a rounding boundary of the sine index",
+                    "a phase next to a rounding boundary of the sine index, groups of 39 to 1,023 tones whose count "
+                    "is not a multiple of four",
                     branches=2, seed=14, keep_groups=keep_groups)
     entries = {
         0: Entry(tag=0, first_symbol=0, comb=0, first_tone=0, m_rb=170, root=300, cyclic_shift=2),
@@ -592,6 +593,14 @@ def case_sizes(keep_groups=False):
         8: Entry(tag=1, first_symbol=0, comb=2, first_tone=4, m_rb=24, root=30, cyclic_shift=0),
         9: Entry(tag=1, first_symbol=0, comb=0, first_tone=1, m_rb=170, root=555, cyclic_shift=6),
         16: Entry(tag=2, first_symbol=0, comb=0, first_tone=40, m_rb=36, root=182, cyclic_shift=3),
+        # tone counts 39, 42, 45, 135, 42, 1,023 and 1,026 (two halves of 513)
+        24: Entry(tag=3, first_symbol=0, comb=1, first_tone=5, m_rb=13, root=11, cyclic_shift=3),
+        25: Entry(tag=3, first_symbol=0, comb=1, first_tone=402, m_rb=14, root=29, cyclic_shift=0),
+        26: Entry(tag=3, first_symbol=0, comb=1, first_tone=803, m_rb=15, root=7, cyclic_shift=11),
+        27: Entry(tag=3, first_symbol=0, comb=2, first_tone=1204, m_rb=90, root=101, cyclic_shift=5),
+        28: Entry(tag=3, first_symbol=1, comb=0, first_tone=2400, m_rb=7, root=5, cyclic_shift=7),
+        29: Entry(tag=3, first_symbol=2, comb=1, first_tone=2, m_rb=341, root=500, cyclic_shift=4),
+        30: Entry(tag=3, first_symbol=3, comb=0, first_tone=1, m_rb=171, root=300, cyclic_shift=2),
     }
     start(script, entries)
     delays = {0: 110, 1: 1, 2: 7, 3: 30, 4: 1}
@@ -608,6 +617,15 @@ def case_sizes(keep_groups=False):
     script.transmitters = [Transmitter(entries[16], amplitude=12000, gains=(1.0, 0.8j), delays=late(entries[16], 2))]
     script.send_symbol(0)
     script.end_slot()
+
+    # groups whose last word is partly zero, with and without zero words after it
+    delays = {24: 1, 25: 0, 26: 2, 27: 3, 28: 1, 29: 20, 30: 40}
+    script.transmitters = [Transmitter(entries[index], amplitude=4000, gains=(1.0, 0.6j),
+                                       delays=late(entries[index], min(taps, room(entries[index]))))
+                           for index, taps in delays.items()]
+    for symbol in (0, 1, 2, 3):
+        script.send_symbol(symbol)
+    script.end_slot()
     script.finish()
 
     sizes = [group.size for group in script.engine.groups]
@@ -620,7 +638,11 @@ def case_sizes(keep_groups=False):
     theta = phases_direct(resource.fraction, 0, resource.group_tones)
     script.require(int((theta[141] + (1 << 21)) % (1 << 22)) < 32,
                    "the phase of sequence index 141 lies within 32 of 2^32 above a rounding boundary")
-    for slot, index in ((0, 0), (0, 1), (0, 2), (0, 3), (0, 4), (1, 8), (1, 9), (2, 16)):
+    counts = [group.count for group in script.engine.groups if group.slot == 3]
+    script.require(sorted(set(counts)) == [39, 42, 45, 135, 513, 1023] and all(count % 4 for count in counts),
+                   "slot 3 runs groups of 39, 42, 45, 135, 513 and 1,023 tones, none a multiple of four")
+    for slot, index in ((0, 0), (0, 1), (0, 2), (0, 3), (0, 4), (1, 8), (1, 9), (2, 16), (3, 24), (3, 25), (3, 26),
+                        (3, 27), (3, 28), (3, 29), (3, 30)):
         record = script.record(slot, index)
         script.require(flags_of(record) == 0 and record[1] > 10000, f"entry {index} measured")
     return script
