@@ -92,9 +92,12 @@ revision-equivalence: $(LEVEL_A)/final.v $(LEVEL_B)/final.v
 	$(call prove_revisions,$(LEVEL_A),$(LEVEL_B),$(REVISION_EQUIVALENCE_DIR))
 
 # the testbench's runs in four states; the simulator exits 0 after BENCH FAIL, so each log's verdict is read.
-# BENCH_DESIGN names the design description
+# BENCH_DESIGN names the design description; BENCH_LANES, where given, sets the design's LANES through
+# tests/lanes/bench_lanes.sv, a second top that leaves the testbench as it is
 BENCH_DESIGN ?= design.json
+BENCH_LANES ?=
 BENCH_FOLDER ?= $(BUILD)/bench_four_state
+BENCH_LANES_TOP = $(if $(BENCH_LANES),--top bench_lanes -D BENCH_LANES=$(BENCH_LANES) tests/lanes/bench_lanes.sv)
 bench_field = $(shell $(PYTHON) -c "import json; design = json.load(open('$(BENCH_DESIGN)')); print(' '.join($(1)))")
 BENCH_FILES = $(call bench_field,design['files']) $(wildcard models/*.v) \
   $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(call bench_field,design['bench']['files'])
@@ -107,7 +110,7 @@ bench-four-state:
 	@failed=0; index=0; while read -r run; do index=$$((index + 1)); \
 	  log=$(BENCH_FOLDER)/run$$index.log; \
 	  $(POPPY) sim --timescale 1ns/1ps $(addprefix -I,$(call bench_field,design['bench']['inc'])) --top greenockite_tb \
-	    --threads $(SIMULATION_THREADS) $(BENCH_FILES) $$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    $(BENCH_LANES_TOP) --threads $(SIMULATION_THREADS) $(BENCH_FILES) $$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -n 1); \
 	  echo "$$run: $${verdict:-no verdict}"; [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	  done < $(BENCH_FOLDER)/runs.txt; exit $$failed
