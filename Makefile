@@ -246,7 +246,26 @@ model-test:
 report-test:
 	$(PYTHON) tests/report_tx/run.py --build $(BUILD)/report_tx --mutants
 
-ci: model-test bench-four-state report-test report-test-four-state ci-flow equivalence early check-floorplan
+# the testbench's runs in four states with the design at LANES = 3, the ahb run once more with its added
+# status-timing slots aimed (tests/lanes/aimed_sweep.patch on a copy of the testbench), and the mutants of
+# tests/lanes/lanes.py, four at a time; tests/lanes/lanes.py judges every log
+LANES_FOLDER ?= $(BUILD)/bench_lanes
+.PHONY: lanes-test
+lanes-test:
+	@rm -rf $(LANES_FOLDER) && mkdir -p $(LANES_FOLDER)
+	@$(MAKE) --no-print-directory bench-four-state BENCH_LANES=3 BENCH_FOLDER=$(LANES_FOLDER)/base \
+	  > $(LANES_FOLDER)/base.out 2>&1 || true
+	@$(PYTHON) tests/lanes/lanes.py aimed --out $(LANES_FOLDER)/aimed
+	@$(MAKE) --no-print-directory bench-four-state BENCH_LANES=3 BENCH_DESIGN=$(LANES_FOLDER)/aimed/design.json \
+	  BENCH_FOLDER=$(LANES_FOLDER)/aimed > $(LANES_FOLDER)/aimed.out 2>&1 || true
+	@for name in $$($(PYTHON) tests/lanes/lanes.py names); do \
+	  $(PYTHON) tests/lanes/lanes.py mutate $$name --out $(LANES_FOLDER)/mutant_$$name || exit 1; done
+	@$(PYTHON) tests/lanes/lanes.py names | xargs -P 4 -I NAME sh -c '$(MAKE) --no-print-directory bench-four-state \
+	  BENCH_LANES=3 BENCH_DESIGN=$(LANES_FOLDER)/mutant_NAME/design.json BENCH_FOLDER=$(LANES_FOLDER)/mutant_NAME \
+	  > $(LANES_FOLDER)/mutant_NAME.out 2>&1 || true'
+	$(PYTHON) tests/lanes/lanes.py judge $(LANES_FOLDER)
+
+ci: model-test bench-four-state lanes-test report-test report-test-four-state ci-flow equivalence early check-floorplan
 	signoff run signoff/greenockite.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 clean:

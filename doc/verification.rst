@@ -3,7 +3,8 @@ Verification
 
 The testbench ``greenockite_tb`` checks ``greenockite`` at its ports. It holds
 one instance of the design, ``dut``, with default parameters, and reaches
-nothing inside it. The checks follow the specification and the interface
+nothing inside it; the runs at ``LANES`` = 3 set that parameter from a second
+top (section Runs at LANES = 3). The checks follow the specification and the interface
 specification. Report words are compared with the bit-exact reference model
 through the cases in ``tests/cases``, ``tests/cases_1_1`` and
 ``tests/cases_2_1``. A run either executes one case or a directed test written
@@ -662,6 +663,81 @@ commit 01a692a, unchanged since, the five patterns passed in both
 simulators and all ten mutants were killed, each at one pattern or more;
 the report unit of commit 47cab60 failed all five patterns in four states
 (word 16 of 8-record reports unknown) and passed them in Verilator.
+
+Runs at LANES = 3
+-----------------
+
+The specification accepts 1 to 3 descrambler lanes. The sign-off and
+``make bench-four-state`` build the design at its default of 2 lanes, where
+the descrambler's three-lane word assembly (the ``g_pack`` branch taken
+where ``4 % LANES`` is not 0) and the phase recursion's three-lane step
+(``zc_phase``, ``g_step`` for ``LANES == 3``) are not elaborated.
+
+``make lanes-test``, part of ``make ci``, runs the testbench's twelve runs
+in the four-state simulator with the design at ``LANES`` = 3. The
+testbench is left as it is: ``tests/lanes/bench_lanes.sv`` is a second top
+whose ``defparam`` sets ``greenockite_tb.dut.LANES``. The target then runs
+eleven one-line changes of the code that only three lanes elaborate, each
+on its own copy of the RTL through the same twelve runs, and
+``tests/lanes/lanes.py`` judges every log:
+
+- every run passes but the one listed miss below, which must fail with its
+  listed error and no other;
+- each of the ten mutants fails at least one run: the slot written at
+  ``offset == total`` (the change above), ``full`` at a level of five, one
+  spill more, the spill taken one position early, one arriving sample
+  less, no word sent while ``ending``, ``fill`` kept after a last sample
+  that leaves the word short, the phase increment's step ``c*L*L = 9c``
+  made ``5c`` or ``8c``, and a carry term lost in that step's adder;
+- the eleventh change, the queue taking one lane more (``<= LANES``), is
+  argued to change no output and must fail no run. It alters only queue
+  position ``spill_count + 3``; a slot takes position ``offset`` only below
+  ``total = spill_count + arriving``, at most ``spill_count + 3``, and a
+  spill register takes position ``4 - fill + index`` only where it lies
+  below ``total``, which is what the next cycle's ``spill_count`` covers, so
+  that position is never read.
+
+In run ``lanes-1`` (run table) the eleven runs other than ``ahb`` passed, all ten mutants were killed and the
+equivalent change passed every run. The change ``offset[2:0] <= total``
+failed eleven of the twelve runs: after a group's last sample it writes
+lane 0's current output into the first free slot of each following word,
+where zeros belong up to the transform size (``workload``, whose groups of
+1,020 tones leave one such word, passed). ``fill`` kept after a short last
+word failed only the two ``sizes`` runs. The workload's group period at three lanes was 1,885
+cycles (1,892 at two), within the target of 2,700; what sets it at three
+lanes was not analysed.
+
+The fourth slot of ``sizes`` runs groups of 39, 42, 45, 135, 513 and 1,023
+tones (reference model, Cases). It is the only place where a group's last
+word is partly zero: every other group of the cases has a multiple of four
+tones (read from the reference model's groups of each case), as have the
+directed tests' 36-tone and 1,020-tone resources. Without that slot the
+mutant that keeps ``fill`` after a short last word passes every run. The
+slot also reaches the two-lane word assembly's short last word: with
+``emit`` taken without ``sample_last`` in the two-lane branch, both
+``sizes`` runs fail in four states at ``LANES`` = 2, and with the
+``sizes`` case of commit cd50408, which lacks the slot, both pass (runs
+outside ``make ci``).
+
+The listed miss is the ``ahb`` run. At 904.2 ps its status-timing sweep
+ran its forty planned slots and the eighty slots it may add, and ended with
+two starts of the slot copy, at clk edges 22 and 26 after the anchor (both
+printed by a diagnostic copy of the testbench, not committed), that each
+explain all 317 reads, where it requires exactly one (``2 starts of
+the copy explain the reads' wait states, one expected``). The sweep places
+its reads by phase; only a read seen at edge 22 whose prompt and late ends
+fall in different hclk cycles tells the two starts apart, and none was
+placed there. Every read was explained by the handshake timing that the
+interface specification gives, with either start. The testbench is locked,
+so the sweep is left as it is, and ``lanes-test`` also runs the ``ahb`` run
+on a copy of the testbench with ``tests/lanes/aimed_sweep.patch`` applied:
+each added slot first issues one read at once, aimed by feedback at the
+lowest start that still explains every read. That run must pass; in
+``lanes-1`` it ended after 53 slots with the copy from clk edge 26, the
+start that the locked testbench finds at two lanes, and BENCH PASS.
+
+Not done at ``LANES`` = 3: the two-state runs in Verilator, coverage, the
+sign-off's mutant draw, synthesis or layout, and any run at ``LANES`` = 1.
 
 Mutants
 -------
@@ -1464,3 +1540,8 @@ The testbench has these known weaknesses. None of them is fixed in release
   report unit, which only the four-state runs showed (section Four-state
   runs). The four-state runs are part of ``make ci``, not of the sign-off or
   the project checks.
+- At ``LANES`` = 3 the ``ahb`` run fails: its status-timing sweep cannot
+  choose between two starts of the slot copy, and stays a listed miss of
+  ``make lanes-test``; the aimed copy of the sweep passes (section Runs at
+  LANES = 3). The runs at three lanes are four-state only, outside the
+  sign-off, with no coverage figure, and one lane is run nowhere.

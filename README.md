@@ -74,6 +74,16 @@ Closed:
   ten mutants that it kills (`make report-test`, `make
   report-test-four-state`), and `make ci` runs it and the testbench's
   four-state runs.
+- The design at LANES = 3 is judged at its ports: `make lanes-test`, in
+  `make ci`, runs the testbench's twelve runs in four states with three
+  lanes, and ten one-line mutants of the code that only three lanes
+  elaborate, among them a slot written at `offset[2:0] <= total`, must each
+  fail a run; all ten were killed in run `lanes-1`. The `sizes` case holds
+  a slot of groups whose tone count is not a multiple of four, the only
+  groups of the cases whose last word is partly zero; with it the bench
+  passed the sign-off's `lock`, `design`, `bench`, `coverage`, `mutants`
+  and `faults` (run `function-sizes`: 16 of 16 bench items, coverage
+  98.9%/98.1%, mutants 28 of 30 and 19 of 20, faults 8 of 8).
 - The interface, the integration notes and the specification state the
   first access and the restart after `rst_n`, the register and window
   rules at the AHB port and the search's unmeasured occasions as the RTL
@@ -97,6 +107,12 @@ Open:
   slot; a register stage in the search's power sum, tried in this release,
   made it miss (listed in [verification](doc/verification.rst), "Known
   weaknesses").
+- At LANES = 3 the `ahb` run of the locked testbench fails its status-timing
+  sweep, which ends with two starts of the slot copy that each explain every
+  read; it is a listed miss of `make lanes-test`, and the same run with the
+  sweep's added slots aimed (a patch on a copy of the testbench) passes.
+  Three lanes are run in four states only, outside the sign-off, without
+  coverage; one lane is run nowhere.
 - Not met: the aim of no failing endpoint at global placement where the fix
   costs no cycles (the power sum, the phase loop and a descrambler path
   still fail there before repair; none fails from detailed placement on).
@@ -122,7 +138,8 @@ the sign-off's `lock` at their own commits.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses, then `make ci` |
-| `make ci` | model self-tests, the testbench's twelve runs in four states (`make bench-four-state`), the report unit's unit test in two and four states with its ten mutants (`make report-test`, `make report-test-four-state`), synthesis through global placement with the flow's own checks, equivalence of that netlist with the RTL, the early sign-off of both levels on their placed layouts, the floorplan check, and one sign-off run, `signoff run signoff/greenockite.toml --only lock,design,bench,coverage,mutants` |
+| `make ci` | model self-tests, the testbench's twelve runs in four states (`make bench-four-state`), the same runs with the design at LANES = 3 with their mutants (`make lanes-test`), the report unit's unit test in two and four states with its ten mutants (`make report-test`, `make report-test-four-state`), synthesis through global placement with the flow's own checks, equivalence of that netlist with the RTL, the early sign-off of both levels on their placed layouts, the floorplan check, and one sign-off run, `signoff run signoff/greenockite.toml --only lock,design,bench,coverage,mutants` |
+| `make lanes-test` | the testbench's twelve runs in four states at LANES = 3, the `ahb` run once more with its status-timing sweep aimed, and ten mutants of the three-lane code that must each fail a run ([verification](doc/verification.rst), "Runs at LANES = 3") |
 | `make synth LANES=n` | synthesis and cell count |
 | `make place` | both revisions through detailed placement |
 | `make final` | both revisions to GDS and hand-off views (`build/LEVEL/views`) |
