@@ -697,13 +697,14 @@ on its own copy of the RTL through the same twelve runs, and
   below ``total``, which is what the next cycle's ``spill_count`` covers, so
   that position is never read.
 
-In run ``lanes-1`` (run table) the eleven runs other than ``ahb`` passed, all ten mutants were killed and the
-equivalent change passed every run. The change ``offset[2:0] <= total``
-failed eleven of the twelve runs: after a group's last sample it writes
-lane 0's current output into the first free slot of each following word,
-where zeros belong up to the transform size (``workload``, whose groups of
-1,020 tones leave one such word, passed). ``fill`` kept after a short last
-word failed only the two ``sizes`` runs. The workload's group period at three lanes was 1,885
+In run ``lanes-1`` (run table) the eleven runs other than ``ahb`` passed,
+all ten mutants were killed and the equivalent change passed every run.
+The change ``offset[2:0] <= total`` failed eleven of the twelve runs:
+after a group's last sample it writes lane 0's current output into the
+first free slot of each following word, where zeros belong up to the
+transform size (``workload``, whose groups of 1,020 tones leave one such
+word, passed). ``fill`` kept after a short last word failed only the two
+``sizes`` runs. The workload's group period at three lanes was 1,885
 cycles (1,892 at two), within the target of 2,700; what sets it at three
 lanes was not analysed.
 
@@ -717,7 +718,11 @@ slot also reaches the two-lane word assembly's short last word: with
 ``emit`` taken without ``sample_last`` in the two-lane branch, both
 ``sizes`` runs fail in four states at ``LANES`` = 2, and with the
 ``sizes`` case of commit cd50408, which lacks the slot, both pass (runs
-outside ``make ci``).
+outside ``make ci``). With the slot, ``signoff run signoff/greenockite.toml
+--only lock,design,bench,coverage,mutants,faults`` passed every item (run
+``function-sizes``: bench 16 of 16 items, ``bench_group_cycles`` 1,892,
+coverage 98.9% and 98.1%, mutants 28 of 30 and 19 of 20 with the three
+survivors of section Mutants, faults 8 of 8).
 
 The listed miss is the ``ahb`` run. At 904.2 ps its status-timing sweep
 ran its forty planned slots and the eighty slots it may add, and ended with

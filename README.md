@@ -22,7 +22,9 @@ The figures are those of release 3.0, from its closing run `closing-12`
 unit's corrected record index; figures also in `runs/signoff.csv`, written
 by its `--record`), unless a row names another run. Its layouts are byte for
 byte those of the earlier closing run `closing-11` (commit e43443d), and so
-are its figures.
+are its figures. The testbench's `sizes` case has since gained a fourth slot
+(commit 001f04a); the sign-off's function checks on it (run
+`function-sizes`) gave the same group period, coverage and mutant figures.
 
 | Target | Limit | First revision | Second revision | Source |
 |---|---|---|---|---|
