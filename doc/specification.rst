@@ -566,7 +566,9 @@ period                                  1,892     measured at 813.8 ps
 
 The steps add up to about 1,910 cycles, which the testbench takes as its
 bound on the measured period. The budget and that bound are for ``LANES`` =
-2; ``LANES`` = 3 is held to the target of 2,700 cycles. The locked testbench measures 1,892 cycles
+2; ``LANES`` = 3 is held to the target of 2,700 cycles, and the
+testbench's workload run measures 1,885 cycles with three lanes at 813.8 ps
+(run ``lanes-1``). The locked testbench measures 1,892 cycles
 at 813.8 ps (run ``freeze-3-0``), as in release 2.0, because release 3.0's
 timing changes add no cycle. The target is 2,700 cycles; 14 groups then
 take 37,800 cycles, within the 4,384 samples at 122.88 MHz of a normal 30
