@@ -620,6 +620,16 @@ levels SIGNOFF FAIL on ``goals`` (``die_area_um2``) alone, 29 checks
 passed, ``record`` 17 of 17, and the further DRC draws ``--seed 2`` and
 ``3`` of each level passed.
 
+The later closing run ``closing-13`` (commit 4947ccc, run record
+``closing-13``) has the same RTL, constraints and flow; its testbench case
+``sizes`` holds a fourth slot of groups whose tone count is not a multiple
+of four. It built the same layouts byte for byte, left ``runs/signoff.csv``
+unchanged and gave the same verdicts: both levels SIGNOFF OPEN on
+``die_area_um2`` alone, EQUIVALENT (mode strict), project checks PASS, with
+bench 16 of 16, coverage 98.9% and 98.1%, mutants 28 of 30 and 19 of 20,
+faults 8 of 8 and gate-level runs 24 of 24 on each level. The release
+stays commit 6bdfb4a.
+
 Open in release 3.0:
 
 - Both die-area goals stand in ``signoff/pending`` with release 3.0's

@@ -100,3 +100,5 @@ release-10,greenockite,01a692a,sign-off --release,25.5,0,9.3,0,0,10189.5,"commit
 release-10,greenockite_b,01a692a,sign-off --release,37.5,0,12.2,0,0,10192.2,"commit 6bdfb4a (closing-12 clone); SIGNOFF FAIL on goals (die_area_um2) alone, 29 passed, record 17/17; DRC draws --seed 2 and 3 PASS"
 function-sizes,greenockite,01a692a,"sign-off --only lock,design,bench,coverage,mutants,faults",,,,,,,"files of commit 816e96e (sizes case with its fourth slot); bench 16/16, bench_group_cycles 1892, coverage 98.9%/98.1%, mutants 28/30 and 19/20, faults 8/8"
 lanes-1,greenockite,01a692a,make lanes-test,,,,,,,"commit 816e96e; LANES = 3, four states: 11 of 12 runs PASS, ahb a listed miss (2 starts of the copy explain the reads); aimed sweep PASS (copy from clk edge 26 after 53 slots); 10 of 10 mutants killed, the equivalent change passes every run; workload group_cycles 1885"
+closing-13,greenockite,01a692a,make signoff --record,25.5,0,9.3,0,0,10189.5,commit 4947ccc (sizes case with its fourth slot); final DEF equal to closing-12's (231782e2b03f); SIGNOFF OPEN on goals (die_area_um2 78612 against 78216) alone; gatesim 24/24; EQUIVALENT (strict); project checks PASS
+closing-13,greenockite_b,01a692a,make signoff --record,37.5,0,12.2,0,0,10192.2,commit 4947ccc; final DEF equal to closing-12's (28b96c0a4c05); SIGNOFF OPEN on goals (die_area_um2 71602 against 71209) alone; gatesim 24/24; EQUIVALENT (strict)

@@ -23,8 +23,10 @@ unit's corrected record index; figures also in `runs/signoff.csv`, written
 by its `--record`), unless a row names another run. Its layouts are byte for
 byte those of the earlier closing run `closing-11` (commit e43443d), and so
 are its figures. The testbench's `sizes` case has since gained a fourth slot
-(commit 001f04a); the sign-off's function checks on it (run
-`function-sizes`) gave the same group period, coverage and mutant figures.
+(commit 001f04a); the closing run `closing-13` at commit 4947ccc
+([runs/closing-13.rst](runs/closing-13.rst)) built the same layouts again
+with the same figures and verdicts, and its gate-level runs, bench,
+coverage and mutants include that slot.
 
 | Target | Limit | First revision | Second revision | Source |
 |---|---|---|---|---|
@@ -85,7 +87,9 @@ Closed:
   groups of the cases whose last word is partly zero; with it the bench
   passed the sign-off's `lock`, `design`, `bench`, `coverage`, `mutants`
   and `faults` (run `function-sizes`: 16 of 16 bench items, coverage
-  98.9%/98.1%, mutants 28 of 30 and 19 of 20, faults 8 of 8).
+  98.9%/98.1%, mutants 28 of 30 and 19 of 20, faults 8 of 8), and the
+  whole sign-off `closing-13` (commit 4947ccc) gave the same layouts and
+  verdicts as `closing-12`, gate-level runs 24 of 24 on each level.
 - The interface, the integration notes and the specification state the
   first access and the restart after `rst_n`, the register and window
   rules at the AHB port and the search's unmeasured occasions as the RTL
@@ -128,7 +132,7 @@ Open:
 | 1.1 | 8975666, recorded at b0ed70e | `closing-5` | SIGNOFF PASS, all four levels |
 | 2.0 | a771786 | `closing-8` | SIGNOFF PASS, both levels; the release to integrate |
 | 2.1 | 624f872 | `closing-10` | SIGNOFF OPEN on a tool item; not signed off |
-| 3.0 | 6bdfb4a (RTL 01a692a) | `closing-12` (`closing-11` at e43443d, RTL 47cab60, built the same layouts) | SIGNOFF OPEN on the two die-area goals alone; not signed off until the limits take its outline |
+| 3.0 | 6bdfb4a (RTL 01a692a) | `closing-12` (`closing-11` at e43443d, RTL 47cab60, and `closing-13` at 4947ccc, with the extended `sizes` case, built the same layouts) | SIGNOFF OPEN on the two die-area goals alone; not signed off until the limits take its outline |
 
 Each release is rebuilt with `git checkout COMMIT && make signoff` from a
 clean checkout. The [release notes](doc/release_notes.rst) give each
